@@ -1,0 +1,502 @@
+.. ============================================================================
+.. specification.rst    magnesite-SISO block specification
+.. ============================================================================
+
+===========================================
+magnesite-SISO block specification
+===========================================
+
+1 Overview
+==========
+
+magnesite-SISO is the soft-input decoder of a 32-track tape read channel.
+It takes eight lanes of 6-bit channel LLRs from the detectors, runs
+max-log BCJR over the 32-state product trellis of run length and parity
+syndrome, and passes eight lanes of 6-bit extrinsic LLRs to the LDPC
+decoder. The block is built in ASAP7 at 937.5 MHz as eight instances of a
+hardened tile (``siso_tile``) under the top level (``magnesite_siso``),
+which holds the feeders, the block LLR buffers and the forward-metric
+memories.
+
+A lane carries four bit-interleaved tracks. Each tile decodes the four
+tracks of its lane, one 64-step window at a time, and runs at exactly the
+input rate.
+
+The rates follow from the clock, which is four times the track bit rate.
+
+=================================  ===========================
+Quantity                           Value
+=================================  ===========================
+Clock ``clk``                      937.5 MHz, 1066.67 ps
+Track rate                         234.375 Mb/s
+Lane and tile rate                 937.5 Mb/s (one LLR a cycle)
+Block rate                         7.5 Gb/s (eight LLRs a cycle)
+Window                             64 steps of one track
+Latency bound                      900 cycles, input to output
+=================================  ===========================
+
+The two levels and their planned sizes are listed below. The state-metric
+width ``SM_WIDTH`` is a parameter of the tile with the values 8 and 7.
+
+======================  ==========  ===========  ===============================
+Level                   Instances   Planned      Contents
+======================  ==========  ===========  ===============================
+``siso_tile``           8           24,000       branch metrics, forward,
+                                                 acquisition and backward ACS
+                                                 arrays, combiner, packet
+                                                 decoder, slot control
+``magnesite_siso``      1           14,000 own   feeders, slot schedulers,
+                                                 unpackers, 8 block LLR
+                                                 buffers, 16 forward-metric
+                                                 memories, output registers
+======================  ==========  ===========  ===============================
+
+
+2 Lane format
+=============
+
+2.1 Symbols
+-----------
+
+Each detector lane presents one symbol in every cycle in which its
+``det_valid`` bit is high. A symbol is a 6-bit two's-complement number.
+Detectors saturate symmetrically at -31 and +31, so the code ``100000``
+(-32) never carries an LLR. It is the marker. A positive LLR favours bit 1.
+
+A marker on any lane ends the data set on that lane and starts the next
+one. On lane 0 a marker is also followed by a configuration packet, whose
+payload is the next five valid symbols. Every other valid symbol is a
+data symbol.
+
+2.2 Configuration packet
+------------------------
+
+The payload symbols carry five bits each in bits 4 to 0. Bit 5 of a payload
+symbol must be 0, so a payload symbol never equals the marker. The payload
+forms a 25-bit value ``V``, in which symbol ``i`` gives bits ``5i`` to
+``5i+4``. The fields are listed below.
+
+==========  ========  =======================================================
+Bits of V   Field     Meaning
+==========  ========  =======================================================
+7:0         length    codeword length ``L`` in bits, 16 to 255
+23:8        pattern   parity group of each codeword position, repeating
+                      every 16 positions (bit ``j mod 16`` for position
+                      ``j``): 0 selects ``m = 01``, 1 selects ``m = 10``
+24          reserved  ignored
+==========  ========  =======================================================
+
+A packet is dropped, and its data set has no configuration, if any payload
+symbol has bit 5 set, if ``L`` is below 16, or if its marker came less than
+1,024 cycles after the previous accepted marker on lane 0 (section 2.4).
+The payload symbols are counted whatever their value, so a malformed packet
+never shifts the data that follows it.
+
+2.3 Data sets and tracks
+------------------------
+
+The data symbols of a data set are numbered from 0 in arrival order.
+Symbol ``i`` is step ``t = i div 4`` of track ``k = i mod 4``. Each track's
+steps are cut into windows of 64 steps, window ``n`` holding steps
+``64n`` to ``64n + 63``. The last window of a track can be partial. Every
+track of a data set is a stream of whole codewords of length ``L``,
+starting at codeword position 0. The last real step of each track is taken
+as a codeword end, whatever its position.
+
+2.4 Sender rules
+----------------
+
+The decoder assumes the rules below from the detectors. The first three
+are needed for correct data, the others for the latency bound.
+
+======  =====================================================================
+Rule    Requirement
+======  =====================================================================
+S1      LLRs saturate at -31 and +31. A data symbol is never ``100000``.
+S2      The markers that end one data set arrive on all eight lanes within
+        128 cycles of each other.
+S3      Markers on one lane are at least 1,024 cycles apart.
+S4      Within a data set, a lane has at most 59 invalid cycles in any span
+        of 900 cycles.
+S5      After each marker (after the payload on lane 0) the lane is idle for
+        at least the flush gap ``G`` of section 5.4 before its next data
+        symbol.
+======  =====================================================================
+
+A marker that breaks S3 still ends the data set on its lane. On lane 0 its
+packet is dropped, so the data set that it opens is decoded without output.
+Section 5.4 states what follows from a short flush gap.
+
+
+3 Trellis and number formats
+============================
+
+3.1 States and transitions
+--------------------------
+
+A state is ``(r, p)`` with run length ``r`` in 0 to 7 and syndrome ``p``
+in 0 to 3. State index ``s = 4r + p`` is used for the metric vectors and
+the memory word. Step ``t`` has codeword position ``c``, group value
+``m_t`` (01 or 10, from the pattern bit of ``c mod 16``) and an end flag
+``e_t``, which is set at ``c = L - 1`` and at the last real step of the
+track.
+
+==========  ==================  =============================================
+Bit         From                To
+==========  ==================  =============================================
+0           ``(r, p)``, r < 7   ``(r+1, p)``
+1           ``(r, p)``          ``(0, p XOR m_t)``
+==========  ==================  =============================================
+
+When ``e_t`` is set, only states with ``p = 0`` are valid after the step.
+The run length carries across codeword ends. A bit 0 from ``r = 7`` does
+not exist.
+
+3.2 Branch metrics
+------------------
+
+The branch metric of bit 0 is 0. The branch metric of bit 1 is the channel
+LLR ``x`` divided by ``2^(9 - SM_WIDTH)`` and truncated toward zero. The
+largest branch metric ``B`` follows from the width.
+
+==========  =========  =====  =======  ==================================
+SM_WIDTH    Divisor    B      Scale    Modulo compare holds below
+==========  =========  =====  =======  ==================================
+8           2          15     2        128
+7           4          7      4        64
+==========  =========  =====  =======  ==================================
+
+3.3 Metrics, masks and compares
+-------------------------------
+
+State metrics are ``SM_WIDTH``-bit unsigned numbers taken modulo
+``2^SM_WIDTH``. Metric ``a`` is at least metric ``b`` when
+``(a - b) mod 2^SM_WIDTH`` is below ``2^(SM_WIDTH-1)``. A compare is right
+only while the true difference of the two metrics is below
+``2^(SM_WIDTH-1)``, which section 3.6 bounds.
+
+Every metric vector has a 32-bit validity mask. A masked state loses every
+compare against a valid one. Where both inputs of a compare are masked,
+the result is masked and its metric is undefined. Masked metrics are
+never used.
+
+``max2(a, b)`` below returns ``a`` when ``a`` is valid and at least ``b`` or
+``b`` is masked, and ``b`` otherwise. Ties return either, with the same value.
+
+3.4 Recursions
+--------------
+
+The forward metric ``A_t`` is the vector before step ``t``. The update for
+a real step is:
+
+* ``A_{t+1}(r+1, p) = A_t(r, p)`` for ``r < 7``, with its mask bit.
+* ``C(q)``, the column maximum of syndrome ``q``, is the balanced tree
+  ``max2(max2(max2(A(0,q), A(1,q)), max2(A(2,q), A(3,q))),
+  max2(max2(A(4,q), A(5,q)), max2(A(6,q), A(7,q))))``.
+* ``A_{t+1}(0, q) = C(q XOR m_t) + bm_t`` modulo ``2^SM_WIDTH``, valid when
+  any state of column ``q XOR m_t`` is valid.
+* If ``e_t`` is set, states with ``p != 0`` are masked in ``A_{t+1}``.
+
+At the start of a data set, ``A_0`` is 0 for every state, with ``(r, 0)``
+valid for every ``r`` and all other states masked.
+
+The backward metric ``D_{t+1}`` is the vector after step ``t``. The update
+for a real step is:
+
+* If ``e_t`` is set, states with ``p != 0`` are masked in ``D_{t+1}``
+  before use.
+* ``D_t(r, p) = max2(D_{t+1}(r+1, p), D_{t+1}(0, p XOR m_t) + bm_t)`` for
+  ``r < 7``, and ``D_t(7, p) = D_{t+1}(0, p XOR m_t) + bm_t``.
+
+A padded step (beyond the last real step of a track) is an identity step
+in both directions: every metric and mask bit is kept.
+
+3.5 Acquisition and window boundaries
+-------------------------------------
+
+Window ``n`` of a track is decoded with three recursions.
+
+* The forward recursion runs over window ``n`` from the vector that
+  window ``n - 1`` ended with, or from ``A_0`` at the start of the data set.
+* The acquisition recursion runs backward over window ``n + 1`` from a
+  vector of zeros with all 32 states valid. Its result ``D_{64(n+1)}``
+  starts the backward recursion of window ``n``.
+* If window ``n`` is the last window of the track, the backward recursion
+  starts from zeros with all states valid. The forced end flag of the last
+  real step then masks every ``p != 0`` state, and the padded steps keep
+  the vector, so the backward recursion starts from the codeword boundary.
+
+The acquisition recursion follows the same update as the backward one,
+including the end flags of its window. Within a window, forward and
+backward metrics are exact max-log metrics. Across the window boundary the
+backward start is the 64-step acquisition estimate.
+
+3.6 Metric spread bounds
+------------------------
+
+The reference model derives the bounds below by exhaustive search of the
+normalised metric vectors, and asserts them at every step. Section 9 of
+the model report gives the search and its results. ``B`` is the largest
+branch metric.
+
+=========================================  =============  ============
+Quantity                                   Bound          Must be below
+=========================================  =============  ============
+Forward pair compared in a column tree     see model      2^(SM_WIDTH-1)
+Forward column maxima, any two             see model      2^(SM_WIDTH-1)
+Backward pair compared in one update       see model      2^(SM_WIDTH-1)
+Valid spread of any vector                 see model      2^SM_WIDTH
+=========================================  =============  ============
+
+3.7 Extrinsic output
+--------------------
+
+For a real step ``t`` the combiner takes ``A_t`` with its mask and
+``D_{t+1}`` with its mask (after the end-flag masking of step ``t``).
+
+1. The reference of each vector is its valid maximum, found as the maximum
+   of the four column maxima. Every valid metric is read as its unsigned
+   distance below the reference, ``(ref - a) mod 2^SM_WIDTH``.
+2. Each transition ``(s, b)`` of step ``t`` with a valid source ``s`` in
+   ``A_t`` and a valid destination ``s'`` in ``D_{t+1}`` has the sum
+   ``dist_A(s) + dist_D(s')`` at full width.
+3. ``S1`` is the smallest sum over bit-1 transitions and ``S0`` over bit-0
+   transitions.
+4. The output is ``(S0 - S1) * scale``, saturated to -31 and +31.
+
+If no bit-1 transition is valid, the output is -31. If no bit-0 transition
+is valid, it is +31. If neither is valid, it is 0. The output is therefore
+the a posteriori LLR less the branch metric of bit 1, in channel units.
+
+The reference model is the definition of every output value.
+
+
+4 Configuration
+===============
+
+The lane 0 feeder parses every accepted marker and its five payload symbols
+and sends them down the configuration chain, tagged with lane 0's data-set
+count modulo 4. Each tile registers the chain, decodes the packet, and
+passes the symbols east to the next tile.
+
+A tile holds two configuration banks, each with a codeword length, a
+pattern, a 2-bit data-set tag and a valid bit. A complete and well-formed
+packet for data set ``d`` writes bank ``d mod 2`` and sets its tag to
+``d mod 4``. A window of data set ``d`` on the tile's lane is decoded with
+bank ``d mod 2``, and its outputs are sent only if that bank is valid and
+its tag equals ``d mod 4``. Reset clears both valid bits.
+
+Each lane counts its own data sets from 0 at its first accepted marker
+after reset. Sender rule S2 and the arming rule of section 6 keep the
+counts of all lanes equal.
+
+
+5 Tile schedule
+===============
+
+5.1 Slots
+---------
+
+The tile works in slots of 64 cycles. Slot ``s`` of a data set covers
+track ``k = s mod 4`` and window ``n = s div 4``.
+
+=============  ========================  ========  ================================
+Recursion      Window                    Order     Start vector
+=============  ========================  ========  ================================
+Forward        track ``k``, window ``n``  forward   end vector of window ``n - 1``
+                                                   of track ``k``, or ``A_0``
+Acquisition    track ``k``, window        reversed  zeros, all valid
+               ``n + 1``
+Backward       window of slot ``s - 1``   reversed  acquisition result of slot
+                                                   ``s - 1``, or the boundary
+=============  ========================  ========  ================================
+
+A slot whose track has fewer windows runs no forward recursion and sends
+no outputs in the next slot. After the last slot of a data set one flush
+slot runs the last backward recursion. The slots of one data set run in
+order of ``n`` and then ``k``, so the outputs of a lane come window by
+window in that order, each window from its last real step down to step 0.
+
+5.2 Forward-metric memories
+---------------------------
+
+Each tile has two single-port 64 x 256 memories. The forward recursion of
+slot ``s`` writes ``A_t`` of step ``t`` of its window to address ``t`` of
+bank ``s mod 2``. The backward recursion of slot ``s + 1`` reads it back in
+reverse order. Each bank is busy in every cycle of a back-to-back run, so
+the read of step ``t`` has the same offset within its slot as the write of
+step ``t``. A word holds the 32 metrics, state ``s`` in bits
+``SM_WIDTH * s`` upward. Unused bits are written as 0.
+
+5.3 Slot start
+--------------
+
+A slot starts when the forward and acquisition windows are complete in the
+block buffer, or without waiting at a data-set end (flush). It then runs 64
+cycles without a stall. Slots follow back to back with no idle cycle while
+data is waiting.
+
+5.4 Latency and flush gap
+-------------------------
+
+With a lane valid in every cycle, window ``n + 1`` of track ``k`` is
+complete about ``256n + 508 + k`` cycles after the first data symbol. The
+LLR of step ``i`` of window ``n`` then leaves about
+``T0 + 127 + 63k - 5i + P`` cycles after it arrived, where ``T0`` is the
+write and read pipeline and ``P`` the combiner and output pipeline. The
+worst LLR is step 0 of track 3. Section 10 records the measured figures.
+
+At a data-set end the flush slots take up to nine slots. The flush gap
+``G`` of rule S5 lets them finish before the next data set's first slot
+is due. A lane that sends a shorter gap is still decoded correctly, but
+the next data set's latency grows by the missing cycles. If the backlog
+reaches the block buffer's size, the feeder stops writing that lane and
+drops the rest of its data set, and decoding resumes at the next marker.
+
+
+6 Reset
+=======
+
+``rst_n`` is synchronous and active low. The top registers it once and
+passes it to each feeder and tile through two more registers, so every
+register of the block is reset within three cycles of ``rst_n`` going
+low, and leaves reset within three cycles of it going high. The memories
+are not reset. There is one clock domain, so a reset always resets the
+whole block.
+
+Cycles are counted at the rising edges of ``clk``. Let ``c0`` be the first
+edge at which ``rst_n`` is sampled high after being low. The constants
+below fix what the ports accept around a reset.
+
+=================  =======  ================================================
+Constant           Value    Meaning
+=================  =======  ================================================
+``RESET_DROP``     3        detector symbols sampled before edge
+                            ``c0 + RESET_DROP`` are dropped, markers too
+``ARM_QUIET``      128      edges without a marker on any lane that arm
+                            the block
+``MARKER_SPACING`` 1024     least spacing of markers on one lane (S3)
+``FLUSH_GAP``      128      idle cycles after a marker (S5), ``G``
+=================  =======  ================================================
+
+While the block is in reset, ``ldpc_valid`` is low and every detector
+symbol is dropped. From edge ``c0 + RESET_DROP`` on, the block counts edges
+at which no lane presents a valid marker. It is armed once that count
+reaches ``ARM_QUIET`` consecutive edges, and a marker resets the count.
+Until it is armed every marker is ignored. Once armed, each lane drops its
+symbols until its next marker, which is its first accepted marker and
+starts data set 0 on that lane. A marker group that straddles the end of a
+reset is therefore ignored on every lane.
+
+A marker on lane 0 at edge ``c`` is early if the previous accepted marker
+on lane 0 came at an edge after ``c - MARKER_SPACING``. An early marker
+still ends the data set, and its packet is dropped.
+
+A tile sends outputs for a data set only with a configuration from a
+complete packet received since reset. Windows in flight when reset is
+asserted are lost.
+
+
+7 Ports
+=======
+
+7.1 Top level
+-------------
+
+Lane ``j`` uses bits ``[6j+5:6j]`` of the 6-bit buses, ``[2j+1:2j]`` of
+``ldpc_track`` and ``[8j+7:8j]`` of ``ldpc_window``.
+
+=====================  =====  ======  =========================================
+Port                   Dir    Width   Function
+=====================  =====  ======  =========================================
+``clk``                in     1       clock, 937.5 MHz
+``rst_n``              in     1       synchronous reset, active low
+``det_valid``          in     8       detector lane valid
+``det_llr``            in     48      detector symbols
+``ldpc_valid``         out    8       output lane valid
+``ldpc_llr``           out    48      extrinsic LLRs
+``ldpc_track``         out    16      track within the lane's four
+``ldpc_window``        out    64      window number within the data set,
+                                      modulo 256
+``scan_en``            in     1       scan shift enable
+``scan_in``            in     4       top scan chain inputs
+``scan_out``           out    4       top scan chain outputs
+``scan_tile_in``       in     64      tile chains, eight per tile
+``scan_tile_out``      out    64      tile chains, eight per tile
+=====================  =====  ======  =========================================
+
+Inputs are timed with an input delay of 480 ps and outputs with an output
+delay of 530 ps against ``clk``.
+
+7.2 Tile
+--------
+
+Every signal port of the tile is registered inside the tile.
+
+=====================  =====  ======  ======  ===================================
+Port                   Dir    Width   Edge    Function
+=====================  =====  ======  ======  ===================================
+``clk``                in     1       south   clock
+``rst_n``              in     1       south   reset from the top's pipeline
+``scan_en``            in     1       south   scan shift enable
+``scan_in``            in     8       south   scan chain inputs
+``scan_out``           out    8       south   scan chain outputs
+``slot_start``         in     1       south   slot descriptor valid
+``slot_track``         in     2       south   track ``k``
+``slot_window``        in     8       south   window ``n``, modulo 256
+``slot_set``           in     2       south   data-set count modulo 4
+``slot_first``         in     1       south   window ``n`` is window 0
+``slot_fwd_steps``     in     7       south   real steps of window ``n``,
+                                              0 to 64
+``slot_fwd_last``      in     1       south   window ``n`` is the track's last
+``slot_acq_steps``     in     7       south   real steps of window ``n + 1``,
+                                              0 to 64
+``slot_acq_last``      in     1       south   window ``n + 1`` is the last
+``fwd_llr``            in     6       south   forward stream
+``acq_llr``            in     6       south   acquisition stream
+``bwd_llr``            in     6       south   backward stream
+``out_valid``          out    1       south   output valid
+``out_llr``            out    6       south   extrinsic LLR
+``out_track``          out    2       south   track of the output
+``out_window``         out    8       south   window of the output
+``fmem_wdata``         out    256     north   write data, both banks
+``fmem0_addr``         out    6       north   bank 0 address
+``fmem0_ce``           out    1       north   bank 0 enable
+``fmem0_we``           out    1       north   bank 0 write
+``fmem0_rdata``        in     256     north   bank 0 read data
+``fmem1_addr``         out    6       north   bank 1 address
+``fmem1_ce``           out    1       north   bank 1 enable
+``fmem1_we``           out    1       north   bank 1 write
+``fmem1_rdata``        in     256     north   bank 1 read data
+``cfg_in_valid``       in     1       west    configuration symbol valid
+``cfg_in_data``        in     6       west    marker or payload symbol
+``cfg_in_set``         in     2       west    data-set count modulo 4
+``cfg_out_valid``      out    1       east    ``cfg_in_valid``, registered
+``cfg_out_data``       out    6       east    ``cfg_in_data``, registered
+``cfg_out_set``        out    2       east    ``cfg_in_set``, registered
+=====================  =====  ======  ======  ===================================
+
+A slot descriptor is valid in the cycle that ``slot_start`` is high. The
+three streams then carry one LLR a cycle for the next 64 cycles: the
+forward stream steps 0 to 63 of window ``n``, the acquisition stream
+steps 63 down to 0 of window ``n + 1``, and the backward stream steps 63
+down to 0 of the previous slot's forward window. Values on padded steps
+are ignored. ``slot_start`` is high at most once in 64 cycles.
+
+
+8 Clock, test and implementation
+================================
+
+There is one clock, ``clk``. The modes are listed below.
+
+========  ============  ===============
+Mode      Period        Case analysis
+========  ============  ===============
+func      1066.67 ps    ``scan_en = 0``
+shift     10 ns         ``scan_en = 1``
+========  ============  ===============
+
+Every register is a scan register without asynchronous reset. Clock gates
+are ASAP7 ICG cells behind a wrapper whose test enable is ``scan_en``, and
+every gate's enable includes the local reset. The tile has eight scan
+chains and the top four.
