@@ -1,0 +1,194 @@
+.. ============================================================================
+.. design_review.rst    findings against the plan and their cover
+.. ============================================================================
+
+=====================================
+magnesite-SISO design review findings
+=====================================
+
+1 Scope
+=======
+
+The plan was checked against the requirements by working concrete cases
+through it. Each finding below gives the failing case, its severity, the
+change made to the specification, and the test or run that covers it.
+Runs named in the last column are bench runs (``+test=NAME``) of the
+top-level testbench, model tests under ``tests/model``, or flow runs
+recorded in ``runs/``. A cover marked open has not been run yet.
+
+2 First review
+==============
+
+The findings of the first review of the plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - The last window of every track has its backward pass in the slot
+       after the data set, which never starts while the lane is idle, so
+       up to 64 outputs a track are never sent.
+     - serious
+     - Flush slots start without waiting at a data-set end, and one more
+       slot after the last one runs the final backward pass (section 5).
+     - bench ``flush_idle``
+   * - L2
+     - A reset in mid-traffic restarts a lane at an arbitrary track and
+       codeword position, and can swallow lane 0's packet.
+     - serious
+     - Each lane drops its symbols until its first accepted marker after
+       arming, and outputs need a configuration from a packet received
+       since reset (sections 4 and 6).
+     - bench ``reset_mid``, ``reset_packet``
+   * - L3
+     - Two short data sets in a row let a third packet overwrite a bank
+       that the first data set still uses.
+     - serious
+     - Markers on a lane are at least 1,024 cycles apart (rule S3). An
+       early packet is dropped and its data set has no output.
+     - bench ``early_packet``
+   * - L4
+     - A detector that saturates at -32 sends the marker code inside
+       data, and a payload can contain the marker code.
+     - serious
+     - Detectors saturate at +-31 (rule S1). Payload symbols carry five
+       bits with bit 5 at 0 and are counted, not parsed (section 2.2).
+     - bench ``bad_payload``
+   * - L5
+     - Starting the backward pass of a partial last window from the
+       boundary set at a padded step masks (7,0), although a codeword
+       may legally end on seven zeros.
+     - moderate
+     - Padded steps are identity steps and the boundary is applied at the
+       last real step (section 3.4).
+     - model test, bench ``seven_zeros``
+   * - L6
+     - A masked state chosen as the combiner's reference flips the sign
+       of the output.
+     - moderate
+     - The reference is the valid maximum of each vector, found from the
+       masks (section 3.7).
+     - model test, bench ``witness``
+   * - L7
+     - Gated registers miss the pipelined reset and keep a stale valid
+       bit, so ``ldpc_valid`` pulses after reset.
+     - moderate
+     - Every clock-gate enable includes the local reset (section 8).
+     - bench ``reset_mid``; four-state reset simulation open
+   * - B1
+     - 1,040 memory nets do not fit a 33 um stretch of the tile's north
+       edge or the SRAM channel.
+     - serious
+     - One shared write bus, two read buses, 784 pins spread over the
+       middle 80 um of the north edge, and a routing band under the SRAM
+       row.
+     - tile pin placement; top global route open
+   * - B2
+     - The tile may use 80 of the block's 100 ps of skew and 330 of its
+       595 ps of insertion, which leaves nothing for the top.
+     - serious
+     - Tile targets of 290 ps within 15 ps and 50 ps of skew, top pin to
+       tile pin about 240 ps, block target 560 ps and 80 ps.
+     - insertion and skew scripts, open
+   * - B3
+     - A 60-cycle input gap before the last LLR of a window pushes its
+       output past 900 cycles.
+     - serious
+     - The bound is stated for at most 59 invalid cycles in any 900-cycle
+       span (rule S4).
+     - bench ``workload``, ``gaps``
+   * - B4
+     - An SRAM clock offset of 60 ps at SS shrinks to about 35 ps at FF,
+       under the macros' hold need.
+     - moderate
+     - SRAMs clocked at least 45 ps early at FF and about 80 ps at SS;
+       address and write paths pay in setup.
+     - sign-off hold at FF, open
+   * - B5
+     - A 2% share of the static drop is too small for the SRAM row's
+       current density.
+     - moderate
+     - 0.5% to the tile and 2.5% to the top, bumps at 50 um or less per
+       rail, straps over the SRAMs.
+     - sign-off drop at both levels, open
+   * - O1
+     - From a codeword start, LLRs +31, -31 x4, +31 x7 spread one column
+       over 150, beyond an 8-bit signed difference, so the output
+       saturates whatever the channel says.
+     - serious
+     - Column maxima as balanced trees in run-length order, a valid
+       maximum as reference, unsigned distances, rescaling by the branch
+       scale (sections 3.3 to 3.7), with the bounds derived by the model.
+     - model bounds search and test, bench ``witness``
+   * - O2
+     - At 7 bits with halving the witness makes a wrong modulo compare.
+     - moderate
+     - Each width is its own format with its own branch scale (section
+       3.2); vectors are generated for the selected width.
+     - model test at both widths
+
+3 Second review
+===============
+
+The cases of a second review of the plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R1
+     - ``ldpc_`` outputs would keep only 25 ps of their budget if the
+       530 ps output delay counted from the clock pin while the registers
+       are clocked 480 ps or more after it.
+     - none
+     - Port delays count from the mean clock arrival at the port
+       registers, so insertion delay does not come out of the budget and
+       only the spread of those registers does.
+     - sign-off port timing after the clock tree, open
+   * - R2
+     - Markers that straddle the end of a reset make lanes count data sets
+       differently, so windows use another data set's configuration.
+     - serious
+     - Markers of one data-set end arrive within 128 cycles on all lanes
+       (rule S2), and after reset every marker is ignored until 128 cycles
+       have passed without one (section 6).
+     - bench ``reset_packet``
+   * - R3
+     - A block-buffer word is read and written in one cycle when an input
+       gap delays the write of the last LLRs of a window.
+     - moderate
+     - A read that meets the write address is delayed one cycle. The
+       buffer's simulation model corrupts a colliding read.
+     - bench ``gaps``
+   * - R4
+     - A reset that ends inside a packet can make a payload symbol of
+       ``100000`` look like a marker.
+     - serious
+     - Payload symbols carry five bits with bit 5 at 0, so a payload
+       symbol never equals the marker (section 2.2).
+     - bench ``reset_packet``, ``bad_payload``
+   * - R5
+     - A pattern that leaves one bit value without a valid path leaves
+       the combiner's minimum undefined.
+     - moderate
+     - The output is -31 when no bit-1 transition is valid, +31 when no
+       bit-0 transition is valid (section 3.7).
+     - model test, bench ``lengths``
+   * - R6
+     - At 7 bits a divisor of ``2^(SM_WIDTH-7)`` gives B = 31, and
+       rounding 31/4 to 8 puts a compared pair at the modulo limit.
+     - serious
+     - The divisor is ``2^(9-SM_WIDTH)`` with truncation toward zero, so
+       B is 15 at 8 bits and 7 at 7 bits (section 3.2).
+     - model test at both widths
