@@ -234,19 +234,38 @@ backward start is the 64-step acquisition estimate.
 3.6 Metric spread bounds
 ------------------------
 
-The reference model derives the bounds below by exhaustive search of the
-normalised metric vectors, and asserts them at every step. Section 9 of
-the model report gives the search and its results. ``B`` is the largest
-branch metric.
+A modulo compare is right only while the true difference of its inputs is
+below ``2^(SM_WIDTH-1)``, and a combiner distance only while the valid
+spread of its vector is below ``2^SM_WIDTH``. The reference model checks
+both on every step of every simulation by running each recursion a second
+time in unbounded integers, and stops on the first disagreement.
 
-=========================================  =============  ============
-Quantity                                   Bound          Must be below
-=========================================  =============  ============
-Forward pair compared in a column tree     see model      2^(SM_WIDTH-1)
-Forward column maxima, any two             see model      2^(SM_WIDTH-1)
-Backward pair compared in one update       see model      2^(SM_WIDTH-1)
-Valid spread of any vector                 see model      2^SM_WIDTH
-=========================================  =============  ============
+An exhaustive search of the reachable normalised vectors did not finish.
+At B = 1 the forward search passes three million vectors, and a
+difference-bound abstraction does not converge. The figures below are the
+largest differences found by a search cut off at 200,000 vectors per
+width (``python3 -m model.bounds``), in units of ``B``. They are lower
+bounds, not proofs. The backward search at B = 1 finished, and because
+scaling every branch metric by ``B`` is a legal input, its figures are
+lower bounds at every ``B``.
+
+=========================================  =========  ==========  ==========
+Quantity                                   Found      8-bit limit 7-bit limit
+=========================================  =========  ==========  ==========
+Forward pair compared in a column tree     6B         8.5B        9.1B
+Forward column maxima, any two             2B         8.5B        9.1B
+Forward valid spread                       10B        17B         18.3B
+Backward pair compared in one update       8B         8.5B        9.1B
+Backward column maxima, any two            7B         8.5B        9.1B
+Backward valid spread                      8B         17B         18.3B
+=========================================  =========  ==========  ==========
+
+The forward spread of 10B is the spread witness: from a codeword start,
+LLRs +31, -31 x4, +31 x7 with groups 01 01 01 10 10 10 10 10 01 01 01 10.
+The backward compare is the tightest case found, with 120 against 128 at
+8 bits and 56 against 64 at 7 bits. No upper bound is proven, so the
+safety of either width rests on the run-time checks of the model and on
+the tests, and is listed as open.
 
 3.7 Extrinsic output
 --------------------
@@ -254,8 +273,8 @@ Valid spread of any vector                 see model      2^SM_WIDTH
 For a real step ``t`` the combiner takes ``A_t`` with its mask and
 ``D_{t+1}`` with its mask (after the end-flag masking of step ``t``).
 
-1. The reference of each vector is its valid maximum, found as the maximum
-   of the four column maxima. Every valid metric is read as its unsigned
+1. The reference of each vector is its valid maximum,
+   ``max2(max2(C(0), C(1)), max2(C(2), C(3)))`` of its column maxima. Every valid metric is read as its unsigned
    distance below the reference, ``(ref - a) mod 2^SM_WIDTH``.
 2. Each transition ``(s, b)`` of step ``t`` with a valid source ``s`` in
    ``A_t`` and a valid destination ``s'`` in ``D_{t+1}`` has the sum
@@ -331,8 +350,11 @@ step ``t``. A word holds the 32 metrics, state ``s`` in bits
 5.3 Slot start
 --------------
 
-A slot starts when the forward and acquisition windows are complete in the
-block buffer, or without waiting at a data-set end (flush). It then runs 64
+Slot ``(k, n)`` starts when window ``n + 1`` of track ``k`` is closed,
+which means that track ``k`` has a step in window ``n + 2`` or that its
+data set has ended (flush). Waiting for the close makes the last-window
+flags exact, at a cost of four cycles. A data set that no marker ends sends
+a window only once the next slot has started. It then runs 64
 cycles without a stall. Slots follow back to back with no idle cycle while
 data is waiting.
 
@@ -376,7 +398,7 @@ Constant           Value    Meaning
 ``ARM_QUIET``      128      edges without a marker on any lane that arm
                             the block
 ``MARKER_SPACING`` 1024     least spacing of markers on one lane (S3)
-``FLUSH_GAP``      128      idle cycles after a marker (S5), ``G``
+``FLUSH_GAP``      320      idle cycles after a marker (S5), ``G``
 =================  =======  ================================================
 
 While the block is in reset, ``ldpc_valid`` is low and every detector
@@ -389,7 +411,7 @@ starts data set 0 on that lane. A marker group that straddles the end of a
 reset is therefore ignored on every lane.
 
 A marker on lane 0 at edge ``c`` is early if the previous accepted marker
-on lane 0 came at an edge after ``c - MARKER_SPACING``. An early marker
+on lane 0, early or not, came at an edge after ``c - MARKER_SPACING``. An early marker
 still ends the data set, and its packet is dropped.
 
 A tile sends outputs for a data set only with a configuration from a
