@@ -1,0 +1,37 @@
+// ============================================================================
+// fakeregfile_128x64.sv    simulation model of the 128 x 64 register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+    input  logic        rclk,
+    input  logic        wclk,
+    input  logic        ren_in,
+    input  logic        wen_in,
+    input  logic [6:0]  raddr_in,
+    input  logic [6:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in,
+    output logic [63:0] rdata_out
+);
+
+    logic [63:0] memory [128];
+
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // A read of the word being written returns the inverted old word, where
+    // a real array gives undefined data.
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            if (wen_in && waddr_in == raddr_in) begin
+                rdata_out <= ~memory[raddr_in];
+            end else begin
+                rdata_out <= memory[raddr_in];
+            end
+        end
+    end
+
+endmodule
