@@ -65,7 +65,7 @@ module lane_feeder #(
     logic [2:0]      payload_left;
     logic            forwarding;
     logic [10:0]     since_marker;
-    logic [2:0]      write_slot;
+    logic [2:0]      write_bay;
     logic [4:0]      write_word;
     logic [3:0]      write_field;
 
@@ -119,18 +119,18 @@ module lane_feeder #(
 
     // Window a lies in bay a mod 5 of every track region. The four tracks
     // share one step position.
-    logic [2:0] next_slot;
-    logic [2:0] previous_slot;
+    logic [2:0] next_bay;
+    logic [2:0] previous_bay;
     logic [4:0] jump_word;
     logic [3:0] jump_field;
 
-    assign next_slot     = write_slot == 3'd4 ? 3'd0 : write_slot + 3'd1;
-    assign previous_slot = write_slot == 3'd0 ? 3'd4 : write_slot - 3'd1;
+    assign next_bay     = write_bay == 3'd4 ? 3'd0 : write_bay + 3'd1;
+    assign previous_bay = write_bay == 3'd0 ? 3'd4 : write_bay - 3'd1;
 
     // Only the start of the next bay is needed here
     /* verilator lint_off PINCONNECTEMPTY */
     bay_layout u_jump_layout (
-        .bay         (next_slot),
+        .bay         (next_bay),
         .first_word  (jump_word),
         .first_field (jump_field),
         .last_word   (),
@@ -176,14 +176,14 @@ module lane_feeder #(
     always_ff @(posedge position_clk) begin
         if (!rst_n) begin
             write_window <= 4'd0;
-            write_slot   <= 3'd0;
+            write_bay    <= 3'd0;
             write_step   <= 6'd0;
             write_track  <= 2'd0;
             write_word   <= 5'd0;
             write_field  <= 4'd0;
         end else if (!write_enable) begin
             write_window <= write_window + 4'd1;
-            write_slot   <= next_slot;
+            write_bay    <= next_bay;
             write_step   <= 6'd0;
             write_track  <= 2'd0;
             write_word   <= jump_word;
@@ -200,7 +200,7 @@ module lane_feeder #(
                 end
                 if (write_step == 6'd63) begin
                     write_window <= write_window + 4'd1;
-                    write_slot   <= next_slot;
+                    write_bay    <= next_bay;
                 end
             end
         end
@@ -217,30 +217,30 @@ module lane_feeder #(
     always_comb begin
         record_end = '0;
         if (set_end && !window_opening) begin
-            record_end[write_slot] = 1'b1;
+            record_end[write_bay] = 1'b1;
         end else if (set_end && has_data) begin
-            record_end[previous_slot] = 1'b1;
+            record_end[previous_bay] = 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int slot = 0; slot < BAYS; slot++) begin
-            if (record_end[slot]) begin
-                window_last[slot] <= 1'b1;
-            end else if (write_enable && window_opening && write_slot == 3'(slot)) begin
-                window_last[slot] <= 1'b0;
-                window_set[slot]  <= set_count;
+        for (int bay = 0; bay < BAYS; bay++) begin
+            if (record_end[bay]) begin
+                window_last[bay] <= 1'b1;
+            end else if (write_enable && window_opening && write_bay == 3'(bay)) begin
+                window_last[bay] <= 1'b0;
+                window_set[bay]  <= set_count;
             end
         end
     end
 
-    for (genvar slot = 0; slot < BAYS; slot++) begin : g_record
+    for (genvar bay = 0; bay < BAYS; bay++) begin : g_record
         logic       count_clk;
         logic [8:0] count;
 
         clock_gate u_count_gate (
             .clk         (clk),
-            .enable      (record_end[slot] || !rst_n),
+            .enable      (record_end[bay] || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (count_clk)
         );
@@ -249,7 +249,7 @@ module lane_feeder #(
             count <= window_opening ? 9'd256 : {1'b0, write_step, write_track};
         end
 
-        assign window_count[slot] = count;
+        assign window_count[bay] = count;
     end
 
     // ========================================================================

@@ -50,7 +50,7 @@ module slot_scheduler (
     // ========================================================================
 
     logic [3:0] next_window;
-    logic [2:0] next_slot;
+    logic [2:0] next_bay;
     logic [1:0] next_track;
     logic [7:0] next_number;
     logic       next_flush;
@@ -59,8 +59,8 @@ module slot_scheduler (
     logic       running;
     logic [5:0] step;
 
-    logic [2:0] after_slot;
-    logic [2:0] later_slot;
+    logic [2:0] after_bay;
+    logic [2:0] later_bay;
     logic [3:0] distance_a;
     logic [3:0] distance_b;
     logic [3:0] distance_closing;
@@ -79,8 +79,8 @@ module slot_scheduler (
     logic       slot_free;
     logic       start;
 
-    assign after_slot        = next_slot == 3'd4 ? 3'd0 : next_slot + 3'd1;
-    assign later_slot        = after_slot == 3'd4 ? 3'd0 : after_slot + 3'd1;
+    assign after_bay        = next_bay == 3'd4 ? 3'd0 : next_bay + 3'd1;
+    assign later_bay        = after_bay == 3'd4 ? 3'd0 : after_bay + 3'd1;
     assign writer_moved     = write_step != 6'd0 || write_track != 2'd0;
     assign distance_a       = write_window - next_window;
     assign distance_b       = write_window - next_window - 4'd1;
@@ -91,9 +91,9 @@ module slot_scheduler (
     assign written_a = (distance_a != 4'd0 && !distance_a[3]) || (distance_a == 4'd0 && writer_moved);
     assign written_b = (distance_b != 4'd0 && !distance_b[3]) || (distance_b == 4'd0 && writer_moved);
     assign written_c = (distance_closing != 4'd0 && !distance_closing[3]) || (distance_closing == 4'd0 && writer_moved);
-    assign last_a    = window_last[next_slot];
-    assign last_b    = written_b && window_last[after_slot];
-    assign last_c    = written_c && window_last[later_slot];
+    assign last_a    = window_last[next_bay];
+    assign last_b    = written_b && window_last[after_bay];
+    assign last_c    = written_c && window_last[later_bay];
 
     // Window n+1 of track k is closed once the track has a step in window
     // n+2, or its data set has ended. Only then is slot_acq_last known.
@@ -116,13 +116,13 @@ module slot_scheduler (
     logic [6:0] acq_steps;
     logic       acq_last;
 
-    assign fwd_steps = last_a ? track_steps(window_count[next_slot], next_track) : 7'd64;
-    assign acq_steps = last_a ? 7'd0 : last_b ? track_steps(window_count[after_slot], next_track) : 7'd64;
+    assign fwd_steps = last_a ? track_steps(window_count[next_bay], next_track) : 7'd64;
+    assign acq_steps = last_a ? 7'd0 : last_b ? track_steps(window_count[after_bay], next_track) : 7'd64;
 
     // Window n+1 is also the track's last when the data set's last window
     // holds no step of this track.
     assign acq_last = acq_steps != 7'd0
-                   && (last_b || (last_c && track_steps(window_count[later_slot], next_track) == 7'd0));
+                   && (last_b || (last_c && track_steps(window_count[later_bay], next_track) == 7'd0));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -147,16 +147,16 @@ module slot_scheduler (
     always_ff @(posedge start_clk) begin
         slot_track     <= next_flush ? 2'd0 : next_track;
         slot_window    <= next_flush ? next_number + 8'd1 : next_number;
-        slot_set       <= window_set[next_slot];
+        slot_set       <= window_set[next_bay];
         slot_first     <= !next_flush && next_number == 8'd0;
         slot_fwd_steps <= next_flush ? 7'd0 : fwd_steps;
         slot_fwd_last  <= !next_flush && fwd_steps != 7'd0 && acq_steps == 7'd0;
         slot_acq_steps <= next_flush ? 7'd0 : acq_steps;
         slot_acq_last  <= !next_flush && acq_last;
         fwd_active     <= !next_flush;
-        fwd_bay        <= next_slot;
+        fwd_bay        <= next_bay;
         acq_active     <= !next_flush;
-        acq_bay        <= after_slot;
+        acq_bay        <= after_bay;
         bwd_active     <= bwd_needed;
         bwd_bay        <= previous_fwd_bay;
     end
@@ -168,7 +168,7 @@ module slot_scheduler (
     always_ff @(posedge start_clk) begin
         if (!rst_n) begin
             next_window         <= 4'd0;
-            next_slot            <= 3'd0;
+            next_bay            <= 3'd0;
             next_track          <= 2'd0;
             next_number         <= 8'd0;
             next_flush          <= 1'b0;
@@ -179,7 +179,7 @@ module slot_scheduler (
             if (next_flush) begin
                 next_flush  <= 1'b0;
                 next_window <= next_window + 4'd1;
-                next_slot    <= after_slot;
+                next_bay    <= after_bay;
                 next_track  <= 2'd0;
                 next_number <= 8'd0;
             end else if (next_track == 2'd3) begin
@@ -187,7 +187,7 @@ module slot_scheduler (
                     next_flush <= 1'b1;
                 end else begin
                     next_window <= next_window + 4'd1;
-                    next_slot    <= after_slot;
+                    next_bay    <= after_bay;
                     next_track  <= 2'd0;
                     next_number <= next_number + 8'd1;
                 end
@@ -198,7 +198,7 @@ module slot_scheduler (
             // Windows before the previous slot's forward window have had
             // their backward pass once this slot starts.
             previous_fwd_window <= next_flush ? next_window + 4'd1 : next_window;
-            previous_fwd_bay    <= next_slot;
+            previous_fwd_bay    <= next_bay;
             free_window         <= previous_fwd_window;
         end
     end
