@@ -36,16 +36,22 @@ Latency bound                      900 cycles, input to output
 =================================  ===========================
 
 The two levels and their planned sizes are listed below. The state-metric
-width ``SM_WIDTH`` is a parameter of the tile with the values 8 and 7.
+width ``SM_WIDTH`` is a parameter of the tile with the values 8 and 7. The
+first synthesis (Yosys and ABC, ASAP7 LVT at SS, before scan and repair)
+gave 34,400 cells a tile at 8 bits and 31,600 at 7 bits, so the width is
+set to 7, the one nearer the planned 24,000 cells, and the planned sizes
+are corrected to the synthesised ones. The combiner (13,300 cells at 8 bits)
+and the forward-mask history (4,100) are the parts the first estimate left
+out.
 
 ======================  ==========  ===========  ===============================
 Level                   Instances   Planned      Contents
 ======================  ==========  ===========  ===============================
-``siso_tile``           8           24,000       branch metrics, forward,
+``siso_tile``           8           32,000       branch metrics, forward,
                                                  acquisition and backward ACS
                                                  arrays, combiner, packet
                                                  decoder, slot control
-``magnesite_siso``      1           14,000 own   feeders, slot schedulers,
+``magnesite_siso``      1           27,000 own   feeders, slot schedulers,
                                                  unpackers, 8 block LLR
                                                  buffers, 16 forward-metric
                                                  memories, output registers

@@ -19,6 +19,7 @@ from model import block  # noqa: E402
 # ----------------------------------------------------------------------------
 
 LANES          = 8
+TILE_SOURCE    = os.path.join(ROOT, "rtl", "tile", "siso_tile.sv")
 MARKER         = -32
 LLR_MAX        = 31
 RESET_DROP     = 3
@@ -44,6 +45,16 @@ CASES = os.path.join(ROOT, "tests", "cases")
 # ----------------------------------------------------------------------------
 # Packets and data
 # ----------------------------------------------------------------------------
+
+
+def metric_width():
+    """SM_WIDTH as the tile's parameter default sets it, so the cases follow the RTL."""
+    with open(TILE_SOURCE) as source:
+        for line in source:
+            words = line.replace("=", " = ").replace(",", " ").split()
+            if words[:3] == ["parameter", "int", "SM_WIDTH"]:
+                return int(words[4])
+    raise SystemExit("gen_cases.py: no SM_WIDTH default in " + TILE_SOURCE)
 
 def packet(length, pattern, reserved=0):
     value = (length & 0xFF) | ((pattern & 0xFFFF) << 8) | ((reserved & 1) << 24)
@@ -521,7 +532,7 @@ def expected(stim):
     such an epoch.
     """
     epochs = epochs_of(stim.rst_n)
-    outputs = block.run(stim.cycles())
+    outputs = block.run(stim.cycles(), width=metric_width())
     assert len(outputs) == LANES
     lanes = []
     for lane in range(LANES):
