@@ -189,6 +189,38 @@ The cases of a second review of the plan are listed below.
      - At 7 bits a divisor of ``2^(SM_WIDTH-7)`` gives B = 31, and
        rounding 31/4 to 8 puts a compared pair at the modulo limit.
      - serious
-     - The divisor is ``2^(9-SM_WIDTH)`` with truncation toward zero, so
-       B is 15 at 8 bits and 7 at 7 bits (section 3.2).
+     - Truncation toward zero at both widths, with the divisor of finding
+       V1, ``2^(10-SM_WIDTH)`` (section 3.2).
      - model test at both widths
+
+4 Findings during implementation
+================================
+
+The finding below came from the model's bound search and changed the
+number formats, so it was checked in the same way as the plan's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - Codeword length 17, pattern ``0x0001``, LLRs +31 at steps 7, 9,
+       17, 25, 30 to 33 and -31 elsewhere: at step 34 the root compare of
+       column 0 meets 120 and -30, a difference of 10B = 150 against 128
+       at 8 bits with halved metrics (70 against 64 at 7 bits with
+       quartered ones). The wrong run length wins. The plan's 8B bound for
+       compared pairs does not hold, and no balanced tree shape avoids a
+       10B node.
+     - serious
+     - The branch divisor becomes ``2^(10 - SM_WIDTH)`` (B = 7 at 8 bits,
+       B = 3 at 7 bits). Every compare and distance is then inside its
+       range by proof (section 3.6). The width is set to 8, because 7 bits
+       would keep only two magnitude bits of each LLR.
+     - ``python3 -m model.bounds``; model test
+       ``test_column_tree_counterexample``; bench ``witness``
+

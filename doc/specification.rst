@@ -38,16 +38,18 @@ Latency bound                      900 cycles, input to output
 The two levels and their planned sizes are listed below. The state-metric
 width ``SM_WIDTH`` is a parameter of the tile with the values 8 and 7. The
 first synthesis (Yosys and ABC, ASAP7 LVT at SS, before scan and repair)
-gave 34,400 cells a tile at 8 bits and 31,600 at 7 bits, so the width is
-set to 7, the one nearer the planned 24,000 cells, and the planned sizes
-are corrected to the synthesised ones. The combiner (13,300 cells at 8 bits)
+gave 34,400 cells a tile at 8 bits and 31,600 at 7 bits. The width is set
+to 8 although 7 is nearer the planned 24,000 cells, because the proven
+bounds of section 3.6 leave 7 bits a branch metric of at most 3, which
+would discard three of the five magnitude bits of every LLR. The planned
+sizes are corrected to the synthesised ones. The combiner (13,300 cells)
 and the forward-mask history (4,100) are the parts the first estimate left
 out.
 
 ======================  ==========  ===========  ===============================
 Level                   Instances   Planned      Contents
 ======================  ==========  ===========  ===============================
-``siso_tile``           8           32,000       branch metrics, forward,
+``siso_tile``           8           34,000       branch metrics, forward,
                                                  acquisition and backward ACS
                                                  arrays, combiner, packet
                                                  decoder, slot control
@@ -162,15 +164,19 @@ not exist.
 ------------------
 
 The branch metric of bit 0 is 0. The branch metric of bit 1 is the channel
-LLR ``x`` divided by ``2^(9 - SM_WIDTH)`` and truncated toward zero. The
+LLR ``x`` divided by ``2^(10 - SM_WIDTH)`` and truncated toward zero. The
 largest branch metric ``B`` follows from the width.
 
 ==========  =========  =====  =======  ==================================
 SM_WIDTH    Divisor    B      Scale    Modulo compare holds below
 ==========  =========  =====  =======  ==================================
-8           2          15     2        128
-7           4          7      4        64
+8           4          7      4        128
+7           8          3      8        64
 ==========  =========  =====  =======  ==================================
+
+The divisor is the smallest power of two for which the forward column
+tree, whose compared pairs can differ by 10B (section 3.6), stays inside
+the modulo range. Halving at 8 bits (B = 15) fails that compare.
 
 3.3 Metrics, masks and compares
 -------------------------------
@@ -242,36 +248,43 @@ backward start is the 64-step acquisition estimate.
 
 A modulo compare is right only while the true difference of its inputs is
 below ``2^(SM_WIDTH-1)``, and a combiner distance only while the valid
-spread of its vector is below ``2^SM_WIDTH``. The reference model checks
-both on every step of every simulation by running each recursion a second
-time in unbounded integers, and stops on the first disagreement.
+spread of its vector is below ``2^SM_WIDTH``. The bounds below are proven
+for every legal configuration, and the reference model also checks both
+on every step by running each recursion a second time in unbounded
+integers.
 
-An exhaustive search of the reachable normalised vectors did not finish.
-At B = 1 the forward search passes three million vectors, and a
-difference-bound abstraction does not converge. The figures below are the
-largest differences found by a search cut off at 200,000 vectors per
-width (``python3 -m model.bounds``), in units of ``B``. They are lower
-bounds, not proofs. The backward search at B = 1 finished, and because
-scaling every branch metric by ``B`` is a legal input, its figures are
-lower bounds at every ``B``.
+The bounds follow from an exchange argument. Let P be the best path into
+one state and Q any valid path into the other, for the same groups and end
+flags. Their metrics differ only at the steps where their bits differ, and
+each such step moves the difference by at most B, so the difference is at
+most B times the least number of differing bits. The bound is reached when
+the branch metrics are +B on the ones of P and -B on its zeros, so every
+worst case is a whole multiple of B, reached with LLRs of +31 and -31.
 
-=========================================  =========  ==========  ==========
-Quantity                                   Found      8-bit limit 7-bit limit
-=========================================  =========  ==========  ==========
-Forward pair compared in a column tree     6B         8.5B        9.1B
-Forward column maxima, any two             2B         8.5B        9.1B
-Forward valid spread                       10B        17B         18.3B
-Backward pair compared in one update       8B         8.5B        9.1B
-Backward column maxima, any two            7B         8.5B        9.1B
-Backward valid spread                      8B         17B         18.3B
-=========================================  =========  ==========  ==========
+The exchange distances were found by an exhaustive search over pairs of a
+path state and the distance vector of all 32 states, with the group free
+on every step and codeword ends at least 16 steps apart, which covers every
+legal configuration (``python3 -m model.bounds``, 4,347,803 forward and
+42,345 backward states, every one expanded). Each largest value was
+reproduced by the model from its witness.
 
-The forward spread of 10B is the spread witness: from a codeword start,
-LLRs +31, -31 x4, +31 x7 with groups 01 01 01 10 10 10 10 10 01 01 01 10.
-The backward compare is the tightest case found, with 120 against 128 at
-8 bits and 56 against 64 at 7 bits. No upper bound is proven, so the
-safety of either width rests on the run-time checks of the model and on
-the tests, and is listed as open.
+=========================================  =====  =========  ==========
+Quantity                                   Bound  8 bits     7 bits
+=========================================  =====  =========  ==========
+Forward pair compared in a column tree     10B    70 / 128   30 / 64
+Forward column maxima, any two             5B     35 / 128   15 / 64
+Forward valid spread                       13B    91 / 256   39 / 128
+Backward pair compared in one update       6B     42 / 128   18 / 64
+Backward pair compared in a column tree    6B     42 / 128   18 / 64
+Backward column maxima, any two            5B     35 / 128   15 / 64
+Backward valid spread                      6B     42 / 256   18 / 128
+=========================================  =====  =========  ==========
+
+The forward column tree is the tight case. With codeword length 17 and
+pattern ``0x0001`` (positions 0 and 16 in group 10), LLRs of +31 at steps
+7, 9, 17, 25, 30, 31, 32 and 33 and -31 elsewhere put run lengths 0 and 7
+of column 0 10B apart at step 34. The same case breaks halved branch
+metrics at both widths, and the model's tests keep it.
 
 3.7 Extrinsic output
 --------------------

@@ -24,9 +24,9 @@ END_KEEP = sum(1 << (4 * r) for r in range(RUN_MAX + 1))
 
 
 class Format:
-    def __init__(self, width):
+    def __init__(self, width, divisor=None):
         self.width = width
-        self.divisor = 1 << (9 - width)
+        self.divisor = divisor or 1 << (10 - width)
         self.branch_max = LLR_MAX // self.divisor
         self.scale = self.divisor
         self.modulus = 1 << width

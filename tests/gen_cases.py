@@ -79,6 +79,40 @@ def saturated_llrs(rng, count):
     return [rng.choice((-LLR_MAX, LLR_MAX)) for _ in range(count)]
 
 
+def coded_llrs(rng, steps, length, pattern):
+    """Saturated LLRs of valid codewords, rich in runs of seven zeros.
+
+    A one that ends a run of seven zeros can only be flipped together with
+    two more bits, so its extrinsic output saturates.
+    """
+    bits = []
+    run = 0
+    while len(bits) < steps:
+        while True:
+            word = []
+            place = run
+            while len(word) < length:
+                if place == 7:
+                    word.append(1)
+                elif place == 0 and rng.random() < 0.5:
+                    zeros = min(7, length - len(word))
+                    word.extend([0] * zeros)
+                    place += zeros
+                    continue
+                else:
+                    word.append(rng.randint(0, 1))
+                place = 0 if word[-1] else place + 1
+            syndrome = 0
+            for position, bit in enumerate(word):
+                if bit:
+                    syndrome ^= 2 if (pattern >> (position % 16)) & 1 else 1
+            if syndrome == 0:
+                break
+        bits.extend(word)
+        run = place
+    return [LLR_MAX if bit else -LLR_MAX for bit in bits[:steps]]
+
+
 def window_ok(idle, span=LATENCY_BOUND, limit=GAP_LIMIT):
     """True when no span of cycles holds more than limit idle ones."""
     count = 0
@@ -407,18 +441,30 @@ def case_seven_zeros(stim):
             tracks = [random_llrs(rng, steps - 7) + [-LLR_MAX] * 7
                       for steps in track_steps(count + 5 * lane)]
             stim.data(lane, interleave(tracks))
+
+    # clean codewords with many runs of seven zeros
+    for length, pattern in ((32, 0x0101), (24, 0x0410)):
+        stim.markers(packet(length, pattern))
+        for lane in range(LANES):
+            tracks = [coded_llrs(rng, steps, length, pattern) for steps in track_steps(960 + lane)]
+            stim.data(lane, interleave(tracks))
     stim.finish()
 
 
 def case_lengths(stim):
     opening(stim)
     rng = stim.rng
+
+    # Lengths 65 and 43 end a codeword in group 10 on the first step of a
+    # window, so an acquisition result carries masked states.
     plan = [
         (16,  rng.getrandbits(16), 920),
         (255, rng.getrandbits(16), 920),
         (16,  1 << 5,              920),
         (17,  1 << 15,             920),
         (254, 0,                   920),
+        (65,  0x0001,              920),
+        (43,  0x0400,              920),
     ]
     for length, pattern, count in plan:
         stim.markers(packet(length, pattern))
@@ -427,17 +473,28 @@ def case_lengths(stim):
 
 
 def case_no_config(stim):
-    stim.reset(8)
+    rng = stim.rng
+    release = stim.reset(8) + 8
+
+    # A marker on lane 0 alone restarts the arming count, so the marker
+    # group that follows 120 edges later is still ignored.
     for lane in range(LANES):
-        stim.data(lane, random_llrs(stim.rng, 350))
+        stim.cursor[lane] = release
+        for cycle in range(release, release + 350):
+            if lane == 0 and cycle == release + 40:
+                stim.put(0, MARKER)
+            else:
+                stim.put(lane, rng.randint(-LLR_MAX, LLR_MAX))
+    stim.cursor = [release + 160] * LANES
+    stim.markers(packet(100, rng.getrandbits(16)), aligned=False, gap=0)
+    for lane in range(LANES):
+        stim.data(lane, random_llrs(rng, 300))
     stim.idle(ARM_IDLE)
     for lane in range(LANES):
-        stim.data(lane, random_llrs(stim.rng, 300))
+        stim.data(lane, random_llrs(rng, 300))
 
-    # The dropped packets of sets 3 to 5 leave the banks as sets 1 and 2
-    # wrote them, so set 5 matches the tag of set 1 and decodes with its
-    # configuration.
-    rng = stim.rng
+    # Every dropped packet leaves its data set without outputs, also where
+    # the bank of that set still holds a matching tag (sets 1 and 5).
     bit5 = packet(180, rng.getrandbits(16))
     bit5[1] = (bit5[1] | 0x21) - 0x40
     plan = [

@@ -9,7 +9,7 @@ module branch_metric #(
     output logic [SM_WIDTH-1:0] branch
 );
 
-    localparam int SHIFT = 9 - SM_WIDTH;
+    localparam int SHIFT = 10 - SM_WIDTH;
 
     // Negative values are biased before the arithmetic shift so that the
     // quotient is truncated toward zero, as the model does.

@@ -22,7 +22,7 @@ module combiner #(
 );
 
     localparam int KEY_WIDTH = SM_WIDTH + 2;
-    localparam int SHIFT     = 9 - SM_WIDTH;
+    localparam int SHIFT     = 10 - SM_WIDTH;
     localparam int LIMIT     = 31 >> SHIFT;
 
     typedef logic [SM_WIDTH-1:0]  metric_t;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module siso_tile #(
-    parameter int SM_WIDTH = 7
+    parameter int SM_WIDTH = 8
 ) (
     input  logic         clk,
     input  logic         rst_n,

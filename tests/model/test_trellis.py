@@ -24,16 +24,16 @@ def run_forward(fmt, llrs, groups):
 # ----------------------------------------------------------------------------
 
 @pytest.mark.parametrize("width, llr, expected", [
-    (8, 31, 15), (8, -31, -15), (8, -3, -1), (8, 1, 0),
-    (7, 31, 7), (7, -31, -7), (7, -7, -1), (7, 3, 0),
+    (8, 31, 7), (8, -31, -7), (8, -7, -1), (8, 3, 0), (8, -4, -1),
+    (7, 31, 3), (7, -31, -3), (7, -15, -1), (7, 7, 0), (7, -8, -1),
 ])
 def test_branch_metric_truncates_toward_zero(width, llr, expected):
     assert trellis.branch_metric(FORMATS[width], llr) == expected
 
 
 def test_format_constants():
-    assert (FORMATS[8].branch_max, FORMATS[8].scale, FORMATS[8].half) == (15, 2, 128)
-    assert (FORMATS[7].branch_max, FORMATS[7].scale, FORMATS[7].half) == (7, 4, 64)
+    assert (FORMATS[8].branch_max, FORMATS[8].scale, FORMATS[8].half) == (7, 4, 128)
+    assert (FORMATS[7].branch_max, FORMATS[7].scale, FORMATS[7].half) == (3, 8, 64)
 
 
 # ----------------------------------------------------------------------------
@@ -41,8 +41,8 @@ def test_format_constants():
 # ----------------------------------------------------------------------------
 
 @pytest.mark.parametrize("width, column, spread", [
-    (8, [120, 90, 60, 60, 30, 30, 0, -30], 150),
-    (7, [56, 42, 28, 28, 14, 14, 0, -14], 70),
+    (8, [56, 42, 28, 28, 14, 14, 0, -14], 70),
+    (7, [24, 18, 12, 12, 6, 6, 0, -6], 30),
 ])
 def test_witness_distances_are_exact(width, column, spread):
     fmt = FORMATS[width]
@@ -70,12 +70,27 @@ def test_modulo_compare_error_is_caught():
 
 def test_seven_bit_rejects_half_scale_witness():
     fmt = FORMATS[7]
+    halved = trellis.Format(8, divisor=2)
     vector = trellis.start_forward(fmt)
     with pytest.raises(ModuloError):
         for llr, group in zip(WITNESS_LLRS, WITNESS_GROUPS):
-            bm = trellis.branch_metric(FORMATS[8], llr)
+            bm = trellis.branch_metric(halved, llr)
             vector = trellis.forward_step(fmt, vector, bm, group, False)
         trellis.column_maxima(fmt, vector)
+
+
+# Codeword length 17 with only positions 0 and 16 in group 10 lets two run
+# lengths of one column differ by 10B, so halved branch metrics break the
+# root compare of the column tree at both widths.
+COUNTER_LLRS = [31 if t in (7, 9, 17, 25, 30, 31, 32, 33) else -31 for t in range(34)] + [0] * 30
+
+
+@pytest.mark.parametrize("width", [8, 7])
+def test_column_tree_counterexample(width):
+    halved = trellis.Format(width, divisor=1 << (9 - width))
+    with pytest.raises(ModuloError):
+        decode_track(halved, COUNTER_LLRS, True, 17, 0x0001, 1)
+    decode_track(FORMATS[width], COUNTER_LLRS, True, 17, 0x0001, 1)
 
 
 # ----------------------------------------------------------------------------
