@@ -1,0 +1,19 @@
+// ============================================================================
+// clock_gate_icg.sv    clock gate wrapper mapped to the ASAP7 ICG
+// ============================================================================
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    ICGx1_ASAP7_75t_L u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
