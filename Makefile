@@ -139,7 +139,7 @@ check-floorplan: $(TILE)/stitch.odb
 	else echo "check-floorplan: magnesite_siso is not stitched, so only siso_tile was checked"; fi
 
 ci:
-	.ci/run
+	bash flow/ci_checks.sh
 
 # ============================================================================
 # Later stages

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_checks.sh    integration checks, tile flow and early sign-off
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+export THREADS=${THREADS:-8}
+export TMPDIR=/tmp
+
+for command in yosys openroad signoff verilator gcc; do
+    command -v "$command" > /dev/null || { echo "ci: $command is not installed"; exit 1; }
+done
+: "${FLOW_HOME:?ci: FLOW_HOME must name the OpenROAD flow scripts folder with the asap7 platform}"
+
+mkdir -p build/ci
+failed=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        echo "ci: $name FAILED in $((SECONDS - start)) s (build/ci/$name.log)"
+        tail -15 "build/ci/$name.log"
+        failed+=("$name")
+    fi
+}
+
+# ----------------------------------------------------------------------------
+# Design and bench checks, beside the flow
+# ----------------------------------------------------------------------------
+
+# Both levels run the same bench, so the two checks share the cores with
+# the placement below.
+step_background() {
+    local name=$1
+    shift
+    ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+}
+
+start=$SECONDS
+step_background checks_siso_tile signoff run signoff/siso_tile.toml -j 3 \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_siso_tile
+step_background checks_magnesite_siso signoff run signoff/magnesite_siso.toml -j 3 \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_magnesite_siso
+
+# ----------------------------------------------------------------------------
+# Model, its bounds and the generated cases
+# ----------------------------------------------------------------------------
+
+step model_tests python3 -m pytest -q tests/model
+step model_bounds python3 -m model.bounds
+step cases_current python3 tests/gen_cases.py --check
+
+# ----------------------------------------------------------------------------
+# Tile through placement, top netlist
+# ----------------------------------------------------------------------------
+
+step place_tile make place-tile stitch-tile
+step views_tile make abstract-tile
+step synth_top make synth-top
+
+# ----------------------------------------------------------------------------
+# Early sign-off and floorplan targets
+# ----------------------------------------------------------------------------
+
+step early_siso_tile signoff run signoff/siso_tile.toml --early build/siso_tile/stitch.odb
+step early_magnesite_siso signoff run signoff/magnesite_siso.toml --early build/magnesite_siso/synth.v
+step check_floorplan make check-floorplan
+
+wait
+for name in checks_siso_tile checks_magnesite_siso; do
+    status=$(cat "build/ci/$name.status" 2> /dev/null || echo 1)
+    if [ "$status" -eq 0 ]; then
+        echo "ci: $name passed"
+    else
+        echo "ci: $name FAILED (build/ci/$name.log)"
+        tail -15 "build/ci/$name.log"
+        failed+=("$name")
+    fi
+done
+
+echo "ci: $((SECONDS - start)) s in all"
+total=$(grep -c '^step\( \|_background \)[a-z]' "$0")
+echo "ci: $((total - ${#failed[@]})) passed, ${#failed[@]} failed"
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "ci: failed: ${failed[*]}"
+    exit 1
+fi
