@@ -1,0 +1,34 @@
+.. ============================================================================
+.. runs.rst    table of implementation and verification runs
+.. ============================================================================
+
+==========================
+magnesite-SISO run records
+==========================
+
+1 Run table
+===========
+
+Every run that decided something is listed below, failed ones too. Timing
+is at SS (0.63 V, 100 C), mode func, 5% OCV and 32 ps setup uncertainty.
+Until the clock tree is built, clocks are ideal and hold is not judged.
+Area is the standard-cell area without taps.
+
+====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
+Run   Level and change                 Stage        WNS (ps)  TNS      Hold    Overflow  DRC     Area (um2)
+====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
+R01   tile, first netlist              placement    +8.6      0        n/a     n/a       n/a     4,805
+R02   tile, scan_en buffered           placement    +68.0     0        n/a     n/a       n/a     4,805
+R03   top, tiles not black-boxed       synthesis    n/a       n/a      n/a     n/a       n/a     381k cells
+R04   model, bound search              model        n/a       n/a      n/a     n/a       n/a     n/a
+R05   tile, SM_WIDTH 8 and 7           synthesis    n/a       n/a      n/a     n/a       n/a     4,579
+R06   bench, flush gap 128             simulation   n/a       n/a      n/a     n/a       n/a     n/a
+R07   tile, B = 7 at 8 bits            placement    +94.1     0        n/a     n/a       n/a     5,025
+R08   top, B = 7 at 8 bits             placement    +181.6    0        n/a     n/a       n/a     5,005
+====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
+
+2 Records
+=========
+
+The records are in the files ``rNN_*.rst`` of this folder. Figures in the
+documents name the run that made them.
