@@ -292,9 +292,10 @@ metrics at both widths, and the model's tests keep it.
 For a real step ``t`` the combiner takes ``A_t`` with its mask and
 ``D_{t+1}`` with its mask (after the end-flag masking of step ``t``).
 
-1. The reference of each vector is its valid maximum,
-   ``max2(max2(C(0), C(1)), max2(C(2), C(3)))`` of its column maxima. Every valid metric is read as its unsigned
-   distance below the reference, ``(ref - a) mod 2^SM_WIDTH``.
+1. The reference of each vector is its valid maximum, found from its
+   column maxima as ``max2(max2(C(0), C(1)), max2(C(2), C(3)))``. Every
+   valid metric is read as its unsigned distance below the reference,
+   ``(ref - a) mod 2^SM_WIDTH``.
 2. Each transition ``(s, b)`` of step ``t`` with a valid source ``s`` in
    ``A_t`` and a valid destination ``s'`` in ``D_{t+1}`` has the sum
    ``dist_A(s) + dist_D(s')`` at full width.
@@ -338,16 +339,17 @@ counts of all lanes equal.
 The tile works in slots of 64 cycles. Slot ``s`` of a data set covers
 track ``k = s mod 4`` and window ``n = s div 4``.
 
-=============  ========================  ========  ================================
-Recursion      Window                    Order     Start vector
-=============  ========================  ========  ================================
-Forward        track ``k``, window ``n``  forward   end vector of window ``n - 1``
-                                                   of track ``k``, or ``A_0``
-Acquisition    track ``k``, window        reversed  zeros, all valid
-               ``n + 1``
-Backward       window of slot ``s - 1``   reversed  acquisition result of slot
-                                                   ``s - 1``, or the boundary
-=============  ========================  ========  ================================
+==============  ===========================  ==========  ===========================
+Recursion       Window                       Order       Start vector
+==============  ===========================  ==========  ===========================
+Forward         track ``k``, window ``n``    forward     end vector of window
+                                                         ``n - 1`` of track ``k``,
+                                                         or ``A_0``
+Acquisition     track ``k``, window          reversed    zeros, all valid
+                ``n + 1``
+Backward        window of slot ``s - 1``     reversed    acquisition result of slot
+                                                         ``s - 1``, or the boundary
+==============  ===========================  ==========  ===========================
 
 A slot whose track has fewer windows runs no forward recursion and sends
 no outputs in the next slot. After the last slot of a data set one flush
@@ -380,20 +382,40 @@ data is waiting.
 5.4 Latency and flush gap
 -------------------------
 
-With a lane valid in every cycle, window ``n + 1`` of track ``k`` is
-complete about ``256n + 508 + k`` cycles after the first data symbol. The
-LLR of step ``i`` of window ``n`` then leaves about
-``T0 + 127 + 63k - 5i + P`` cycles after it arrived, where ``T0`` is the
-write and read pipeline and ``P`` the combiner and output pipeline. The
-worst LLR is step 0 of track 3. Section 10 records the measured figures.
+A detector symbol is sampled into the feeder's input register and written
+into the block buffer at the next edge. Slot ``(k, n)`` is started at the
+edge after the symbol that closes window ``n + 1`` of track ``k`` (step
+``64n + 128``), and its streams begin in the next cycle. With a lane valid
+in every cycle, the first slot of a data set therefore starts
+``T0 = 513`` edges after the first data symbol. The tile sends the output
+of a backward step eight edges after the step is on its ``bwd_llr`` port,
+and the top registers it once more. The worst LLR is step 0 of track 3,
+because it waits for the longest forward and backward passes, and the
+measured figures are listed below (bench runs ``workload`` and ``gaps``).
 
-At a data-set end the flush slots take up to nine slots. The flush gap
-``G`` of rule S5 lets them finish before the next data set's first slot
-is due. A lane that sends a shorter gap is still decoded correctly, but
-the next data set's latency grows by the missing cycles. If the backlog
-reaches the block buffer's size, the feeder stops writing that lane and
-drops the rest of its data set, and decoding resumes at the next marker.
+==========================================  ==============
+Input                                       Worst latency
+==========================================  ==============
+valid in every cycle                        840 cycles
+59 invalid cycles in any 900 (rule S4)      899 cycles
+bound                                       900 cycles
+==========================================  ==============
 
+At a data-set end the flush slots start without waiting. A data set of
+``M`` symbols has ``W`` windows per track and ``4W + 1`` slots with the
+flush slot, which run back to back from ``T0`` after its first symbol. The
+next data set's first slot is not delayed when the gap ``G`` after the
+marker satisfies ``G >= 63 + 256W - M``. The worst case,
+``M = 256(W - 1) + 1``, needs 318 cycles on lanes 1 to 7 and 313 after
+lane 0's payload, so rule S5 asks for 320.
+
+A lane that sends a shorter gap is still decoded correctly, but the next
+data set's latency grows by the missing cycles, and the delay adds up over
+data sets, because the tile runs at exactly the input rate. If a write
+would reach a buffer window that is not yet freed, the feeder stops
+writing that lane. Its data set ends there, the windows already written
+are decoded as if it had ended, and the rest is dropped until the next
+marker.
 
 6 Reset
 =======
@@ -409,16 +431,16 @@ Cycles are counted at the rising edges of ``clk``. Let ``c0`` be the first
 edge at which ``rst_n`` is sampled high after being low. The constants
 below fix what the ports accept around a reset.
 
-=================  =======  ================================================
-Constant           Value    Meaning
-=================  =======  ================================================
-``RESET_DROP``     3        detector symbols sampled before edge
-                            ``c0 + RESET_DROP`` are dropped, markers too
-``ARM_QUIET``      128      edges without a marker on any lane that arm
-                            the block
-``MARKER_SPACING`` 1024     least spacing of markers on one lane (S3)
-``FLUSH_GAP``      320      idle cycles after a marker (S5), ``G``
-=================  =======  ================================================
+===================  =======  ==============================================
+Constant             Value    Meaning
+===================  =======  ==============================================
+``RESET_DROP``       3        detector symbols sampled before edge
+                              ``c0 + RESET_DROP`` are dropped, markers too
+``ARM_QUIET``        128      edges without a marker on any lane that arm
+                              the block
+``MARKER_SPACING``   1024     least spacing of markers on one lane (S3)
+``FLUSH_GAP``        320      idle cycles after a marker (S5), ``G``
+===================  =======  ==============================================
 
 While the block is in reset, ``ldpc_valid`` is low and every detector
 symbol is dropped. From edge ``c0 + RESET_DROP`` on, the block counts edges
@@ -540,4 +562,124 @@ shift     10 ns         ``scan_en = 1``
 Every register is a scan register without asynchronous reset. Clock gates
 are ASAP7 ICG cells behind a wrapper whose test enable is ``scan_en``, and
 every gate's enable includes the local reset. The tile has eight scan
-chains and the top four.
+chains and the top four, each set balanced within 10%.
+
+8.1 Clock budget
+----------------
+
+The clock budget from the top's ``clk`` pin is below. The tile's own
+targets are tighter than its limits, so that the block-wide skew has room
+for the spread between tile pins and the top's registers, and the
+insertion has room for the difference between a tile model and the routed
+tile.
+
+==============================  ======================  ======================
+Segment                         Limit                   Target
+==============================  ======================  ======================
+Top pin to tile ``clk`` pin     none of its own         240 ps
+Tile ``clk`` pin to registers   330 ps, skew 80 ps      290 ps within 15 ps,
+                                                        skew 50 ps
+All registers, top and tiles    595 ps, skew 100 ps     560 ps, skew 80 ps
+==============================  ======================  ======================
+
+The SRAMs are clocked ahead of the registers that drive them, by at least
+45 ps at FF and about 80 ps at SS, so that their 50 ps hold need is met
+without hold buffers. The write and address paths pay for it in setup,
+and the read paths gain it.
+
+Port delays count from the mean clock arrival at the port registers, so
+the insertion delay does not come out of the ``det_`` and ``ldpc_``
+budgets. Only the spread of the port registers around that mean does.
+
+8.2 Tile port budgets
+---------------------
+
+Every tile port is registered next to its pin, so the path inside the tile
+is one pin-to-register wire. The tile's SDC gives 60% of the period
+(640 ps in func, 6 ns in shift) to the top's side of every port and keeps
+40% for that wire. The top's side holds a register in the feeder band or
+the SRAM row and up to about 130 um of wire.
+
+8.3 Timing corners
+------------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at FF and SS, each with
+5% OCV on cells and nets, a setup uncertainty of 32 ps and a hold
+uncertainty of 8 ps. LVT is the main flavour. SLVT is allowed on at most
+28% of the cells.
+
+
+9 Floorplan
+===========
+
+9.1 Tile
+--------
+
+The tile core is sized from its synthesised cell area plus the scan
+flops' extra area at 52% utilisation, a density chosen for the wire-bound
+trellis, as a 3:2 rectangle with the wide side north.
+
+=============================  ==============
+Quantity                       Value (R07)
+=============================  ==============
+Synthesised cell area          4,579 um2
+Scan flop extra area           409 um2
+Core at 52%                    9,585 um2
+Core                           119.9 x 79.9 um
+Die                            122.1 x 82.1 um
+=============================  ==============
+
+The pins are placed by edge, as listed below. The 784 memory pins are
+spread over the middle 80 um of the north edge on M3 and M5, and the
+configuration pins of the west and east edges share their offsets, so
+that tiles placed side by side connect in a straight line.
+
+======  ========================================================  =========
+Edge    Ports                                                     Layers
+======  ========================================================  =========
+north   ``fmem_*``                                                M3, M5
+south   ``clk``, ``rst_n``, ``scan_*``, ``slot_*``, streams,      M3, M5
+        ``out_*``
+west    ``cfg_in_*``                                              M4
+east    ``cfg_out_*``                                             M4
+======  ========================================================  =========
+
+The tile routes M1 to M6. One M6 track in three is left free for the
+top's buses over the tile. The tile's grid has M1 and M2 rails, M5 straps
+and M6 straps, which are its power pins.
+
+9.2 Top
+-------
+
+The top is three bands from south to north. The feeder band holds the
+feeders, the eight block buffers and each lane's ``det_`` and ``ldpc_``
+ports under its tile. The tile row holds the eight tiles, unmirrored, in
+configuration-chain order from west to east. The SRAM row holds the two
+forward-metric memories of each tile above it, mirrored about a shared
+pin channel, since the memories' pins are on their west edge. A routing
+band between the SRAM row and the tile row spreads the shared write bus
+and the two read buses along the tile's north edge.
+
+=============================  ==============
+Quantity                       Value (R08)
+=============================  ==============
+Die                            1018.7 x 190.1 um
+Tile pitch                     127.4 um
+Channel between tiles          5.3 um
+Feeder band                    45.4 um
+Routing band                   10.8 um
+Memory pin channel             33.0 um
+=============================  ==============
+
+The die is wider than the first plan's 870 um because the tile is
+35,400 cells instead of 24,000. The top routes to M7. M8 and M9 carry the
+grid, with straps over the SRAMs down to their M4 supply pins, fed from
+bump sites on M9 at a pitch of 50 um or less per rail.
+
+9.3 Static drop
+---------------
+
+The static drop limit of 3% per rail is shared between the levels, since
+their drops add: 0.5% to the tile and 2.5% to the top. The SRAM row alone
+draws about 2.4 W/mm2 at the limits' 6 mW per 64 x 256 and 2 mW per
+128 x 64, which is why the top takes the larger share.
