@@ -44,6 +44,10 @@ class ModuloError(Exception):
     pass
 
 
+class MonotoneError(Exception):
+    pass
+
+
 def branch_metric(fmt, llr):
     magnitude = abs(llr) // fmt.divisor
     return magnitude if llr >= 0 else -magnitude
@@ -152,6 +156,17 @@ def backward_step(fmt, vector, bm, group, end):
         s = 4 * RUN_MAX + p
         new_exact[s], new_metric[s] = reset[0], reset[1]
         new_mask |= reset_valid << s
+
+    # A path valid from run length r + 1 is valid from r, so backward metrics
+    # never increase with run length and run length 0 holds each column's
+    # maximum. The combiner relies on nothing else about the column trees.
+    for p in range(4):
+        for r in range(RUN_MAX):
+            longer = 4 * (r + 1) + p
+            if (new_mask >> longer) & 1:
+                shorter = 4 * r + p
+                if not (new_mask >> shorter) & 1 or new_exact[shorter] < new_exact[longer]:
+                    raise MonotoneError(f"backward metric rises with run length at state {longer}")
     return new_exact, new_metric, new_mask
 
 
