@@ -168,3 +168,11 @@ def test_forced_end_at_last_real_step():
     assert sorted(outputs) == list(range(20))
     assert outputs[3] == -31
     assert outputs[19] == -31
+
+
+def test_backward_monotone_check_fails_on_rising_input():
+    fmt = FORMATS[8]
+    exact = [4 * (s // 4) for s in range(32)]
+    vector = (exact, [value % fmt.modulus for value in exact], trellis.ALL_VALID)
+    with pytest.raises(trellis.MonotoneError):
+        trellis.backward_step(fmt, vector, 0, GROUP_01, False)
