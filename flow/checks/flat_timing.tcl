@@ -1,0 +1,104 @@
+# ============================================================================
+# flat_timing.tcl    tile port slacks, flat or with the tile model
+# ============================================================================
+
+source flow/platform.tcl
+source flow/checks/parasitics.tcl
+
+set view   $::env(VIEW)
+set corner $::env(CORNER)
+set result [open $::env(RESULT) w]
+
+# ----------------------------------------------------------------------------
+# Netlists, views and parasitics
+# ----------------------------------------------------------------------------
+
+foreach lib [concat [cell_libs $corner] $sram_libs] {
+    read_liberty $lib
+}
+if {$view eq "model"} {
+    read_liberty $::env(TILE_LIBERTY)
+}
+read_verilog $::env(TOP_NETLIST)
+if {$view eq "flat"} {
+    read_verilog $::env(TILE_NETLIST)
+}
+link_design magnesite_siso
+
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/magnesite_siso.sdc
+
+set tiles [get_cells -hierarchical * -filter "ref_name==siso_tile"]
+puts $result "tiles [llength $tiles]"
+if {$::env(TOP_SPEF) ne ""} {
+    read_spef $::env(TOP_SPEF)
+}
+if {$view eq "flat" && $::env(TILE_SPEF) ne ""} {
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+    }
+}
+if {$::env(TOP_SPEF) ne ""} {
+    puts $result "unannotated [loaded_unannotated $::env(RESULT).annotation]"
+} else {
+    puts $result "unannotated all"
+}
+
+# ----------------------------------------------------------------------------
+# Worst slack through every tile port
+# ----------------------------------------------------------------------------
+
+# The slack of a leaf pin is that of the worst path through it. Flat, an
+# input is judged at its loads inside the tile. With the model, it is a path
+# end at the tile pin. An output is judged at its loads in the top, alike in
+# both views.
+set property [expr {$::env(ANALYSIS) eq "setup" ? "slack_max" : "slack_min"}]
+
+proc worst {pins} {
+    set slacks {}
+    foreach pin $pins {
+        set slack [get_property $pin $::property]
+        if {$slack ne "" && abs($slack) < 1e20} {
+            lappend slacks $slack
+        }
+    }
+    return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+}
+
+foreach tile $tiles {
+    set name [get_full_name $tile]
+    foreach pin [get_pins -of_objects $tile] {
+        set port [$pin port_name]
+        if {$port in {clk VDD VSS} || [$pin is_pwr_gnd]} {
+            continue
+        }
+        set inside {}
+        set outside {}
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+            set leaf [$connected next]
+            if {![$leaf is_leaf] || ![$leaf is_load] || $leaf eq $pin} {
+                continue
+            }
+            if {[string first "$name/" [get_full_name $leaf]] == 0} {
+                lappend inside $leaf
+            } else {
+                lappend outside $leaf
+            }
+        }
+        $connected finish
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+            set loads $outside
+        } elseif {$view eq "flat"} {
+            set loads $inside
+        } else {
+            set loads [list $pin]
+        }
+        puts $result "port $name $port $direction [llength $loads] [worst $loads]"
+    }
+}
+
+puts $result "end"
+close $result

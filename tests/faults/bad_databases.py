@@ -1,0 +1,65 @@
+# ============================================================================
+# bad_databases.py    databases broken on purpose for the project checks
+# ============================================================================
+
+import sys
+
+import odb
+from openroad import Design, Tech
+
+kind, source, target = sys.argv[1:4]
+
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+database = design.getDb()
+
+# ----------------------------------------------------------------------------
+# Scan enable tied low on the first flop of chain 3
+# ----------------------------------------------------------------------------
+
+if kind == "scan_enable":
+    first = [iterm.getInst() for iterm in block.findBTerm("scan_in[3]").getNet().getITerms()
+             if iterm.getMTerm().getName() == "SI"]
+    if len(first) != 1:
+        raise SystemExit("scan_in[3] does not drive exactly one SI pin")
+    tie = odb.dbInst.create(block, database.findMaster("TIELOx1_ASAP7_75t_L"), "fault_tie_low")
+    low = odb.dbNet.create(block, "fault_low")
+    tie.findITerm("L").connect(low)
+    first[0].findITerm("SE").disconnect()
+    first[0].findITerm("SE").connect(low)
+    print(f"bad database: SE of {first[0].getName()} tied low")
+
+# ----------------------------------------------------------------------------
+# A third of the logic cells swapped to SLVT
+# ----------------------------------------------------------------------------
+
+elif kind == "slvt":
+    swapped = 0
+    for index, inst in enumerate(block.getInsts()):
+        name = inst.getMaster().getName()
+        twin = database.findMaster(name[:-2] + "_SL") if name.endswith("_ASAP7_75t_L") else None
+        if index % 3 == 0 and twin is not None and inst.getMaster().getType() == "CORE":
+            inst.swapMaster(twin)
+            swapped += 1
+    print(f"bad database: {swapped} cells swapped to SLVT")
+
+# ----------------------------------------------------------------------------
+# Forty registers clocked straight from the clk port
+# ----------------------------------------------------------------------------
+
+elif kind == "clock":
+    root = block.findBTerm("clk").getNet()
+    moved = 0
+    for inst in block.getInsts():
+        if moved < 40 and inst.getMaster().getName().startswith("SDFH"):
+            inst.findITerm("CLK").disconnect()
+            inst.findITerm("CLK").connect(root)
+            moved += 1
+    print(f"bad database: {moved} registers on the clk port net")
+
+else:
+    raise SystemExit(f"unknown fault {kind}")
+
+design.writeDb(target)

@@ -1,0 +1,148 @@
+# ============================================================================
+# run_faults.py    project checks run on inputs broken on purpose
+# ============================================================================
+
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, "flow/checks")
+from table import Table
+
+work = Path("build/checks/faults")
+work.mkdir(parents=True, exist_ok=True)
+table = Table("check-faults", ["fault", "check", "exit", "expected row", "seen"])
+opendb = ["openroad", "-no_init", "-no_splash", "-python", "-exit"]
+builder = "tests/faults/bad_databases.py"
+wanted = sys.argv[1:]
+
+
+def latest(level, stages):
+    found = [Path(f"build/{level}/{stage}.odb") for stage in stages if Path(f"build/{level}/{stage}.odb").is_file()]
+    return str(found[0]) if found else f"build/{level}/{stages[-1]}.odb"
+
+
+def expect(fault, check, command, row, folder):
+    """The check must exit 1 and print the FAIL row that names the fault."""
+    log = folder / "check.log"
+    with open(log, "w") as stream:
+        done = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=dict(os.environ, CHECK_WORK=str(folder / "work")))
+    text = log.read_text()
+    seen = re.search(rf"^FAIL\s+{re.escape(row)}", text, re.M) is not None
+    verdict = re.search(rf"^{check}\S*.*: FAIL", text, re.M) is not None
+    table.row(done.returncode == 1 and seen and verdict, fault, check, done.returncode, row,
+              "yes" if seen else f"no, see {log}")
+
+
+def build(command, folder):
+    with open(folder / "build.log", "w") as stream:
+        return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT).returncode == 0
+
+
+def folder_for(name):
+    folder = work / name
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    return folder
+
+
+# ----------------------------------------------------------------------------
+# Scan shift: one flop whose SE is tied low
+# ----------------------------------------------------------------------------
+
+if not wanted or "scan" in wanted:
+    folder = folder_for("scan_enable")
+    if build(opendb + [builder, "scan_enable", "build/siso_tile/stitch.odb", str(folder / "bad.odb")], folder):
+        expect("SE tied low", "check-scan-shift", ["python3", "flow/checks/scan_shift.py", "siso_tile", str(folder / "bad.odb")],
+               "scan_in[3]", folder)
+    else:
+        table.fail("SE tied low", f"no bad database, see {folder / 'build.log'}")
+
+# ----------------------------------------------------------------------------
+# Reset: the marker spacing counter left without its reset
+# ----------------------------------------------------------------------------
+
+# An unknown count makes the first marker after reset early or not, and the
+# configuration chain carries that unknown to every tile.
+if not wanted or "reset" in wanted:
+    folder = folder_for("reset_counter")
+    for part in ("rtl", "designs"):
+        shutil.copytree(part, folder / part)
+    feeder = folder / "rtl/top/lane_feeder.sv"
+    text = feeder.read_text()
+    reset = "            since_marker <= MARKER_SPACING;\n"
+    if text.count(reset) != 1:
+        table.fail("counter without reset", "the reset of since_marker was not found in lane_feeder.sv")
+    else:
+        feeder.write_text(text.replace(reset, ""))
+        expect("counter without reset", "check-reset-x", ["python3", "flow/checks/reset_x.py", str(folder)], "cfg_out_valid", folder)
+
+# ----------------------------------------------------------------------------
+# Targets: a third of the cells in SLVT
+# ----------------------------------------------------------------------------
+
+if not wanted or "targets" in wanted:
+    folder = folder_for("slvt")
+    if build(opendb + [builder, "slvt", "build/siso_tile/stitch.odb", str(folder / "bad.odb")], folder):
+        expect("SLVT share", "check-targets", opendb + ["flow/checks/targets.py", "siso_tile", str(folder / "bad.odb")],
+               "siso_tile cells", folder)
+    else:
+        table.fail("SLVT share", f"no bad database, see {folder / 'build.log'}")
+
+# ----------------------------------------------------------------------------
+# Clock: forty registers off the tree
+# ----------------------------------------------------------------------------
+
+if not wanted or "clock" in wanted:
+    folder = folder_for("clock_skew")
+    source = latest("siso_tile", ["final", "route", "cts"])
+    if build(opendb + [builder, "clock", source, str(folder / "bad.odb")], folder):
+        expect("registers off the tree", "check-clock", ["python3", "flow/checks/clock.py", "siso_tile", "--tile-db", str(folder / "bad.odb")],
+               "siso_tile skew", folder)
+    else:
+        table.fail("registers off the tree", f"no bad database from {source}, see {folder / 'build.log'}")
+
+# ----------------------------------------------------------------------------
+# Flat timing: a tile netlist from before the clock tree
+# ----------------------------------------------------------------------------
+
+# The model knows the tile's tree, while the stitched netlist has none, so
+# every clock path inside the tile differs by the tree's delay.
+if not wanted or "flat" in wanted:
+    folder = folder_for("flat_model")
+    trace = ["flow/checks/scan_trace.py"]
+    if (build(opendb + trace + ["build/siso_tile/stitch.odb", str(folder / "siso_tile.v"), str(folder / "siso_tile.json")], folder)
+            and build(opendb + trace + ["build/magnesite_siso/stitch.odb", str(folder / "magnesite_siso.v"), str(folder / "top.json")], folder)):
+        expect("tile netlist without tree", "check-flat-timing",
+               ["python3", "flow/checks/flat_timing.py", "--corners", "SS:setup", "--tile-netlist", str(folder / "siso_tile.v"),
+                "--top-netlist", str(folder / "magnesite_siso.v"), "--tile-spef", "none", "--top-spef", "none"],
+               "setup slack", folder)
+    else:
+        table.fail("tile netlist without tree", f"no netlists, see {folder / 'build.log'}")
+
+# ----------------------------------------------------------------------------
+# IR: two levels that each look fair and add up to too much
+# ----------------------------------------------------------------------------
+
+if not wanted or "ir" in wanted:
+    folder = folder_for("ir_sum")
+
+    def report(path, drops):
+        items = [{"name": f"drop/{rail}", "status": "pass", "text": f"{value:.5g} % (at most 5), 1 mV at cell (1, 1)"}
+                 for rail, value in drops.items()]
+        path.write_text(json.dumps({"verdict": "PASS", "checks": {"ir": {"status": "pass", "items": items}}}))
+
+    report(folder / "siso_tile.json", {"VDD": 0.45, "VSS": 0.40})
+    report(folder / "magnesite_siso.json", {"VDD": 2.60, "VSS": 2.40})
+    expect("drops over 3% together", "check-ir",
+           ["python3", "flow/checks/ir.py", str(folder / "siso_tile.json"), str(folder / "magnesite_siso.json")], "VDD", folder)
+
+    (folder / "empty.json").write_text(json.dumps({"verdict": "FAIL", "checks": {}}))
+    expect("no ir figures", "check-ir",
+           ["python3", "flow/checks/ir.py", str(folder / "empty.json"), str(folder / "magnesite_siso.json")], "siso_tile", folder)
+
+table.finish()
