@@ -79,9 +79,13 @@ module stream_unpacker #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // The acquisition window after a data set's last window is never used,
-    // so it is fetched without waiting for data.
-    assign permitted = complete(fetch_window, fetch_track)
-                    || (LOOKAHEAD && complete(fetch_window - 4'd1, fetch_track) && window_last[previous_bay]);
+    // so it is fetched without waiting for data. This is always_comb rather
+    // than an assign because complete() reads the writer's position, which
+    // an assign's sensitivity does not include in every simulator.
+    always_comb begin
+        permitted = complete(fetch_window, fetch_track)
+                 || (LOOKAHEAD && complete(fetch_window - 4'd1, fetch_track) && window_last[previous_bay]);
+    end
 
     assign occupancy     = filled + {1'b0, pending};
     assign request       = permitted && occupancy < 2'(DEPTH);
