@@ -19,7 +19,11 @@ TILE_FILES  ?= $(shell python3 flow/design_files.py designs/siso_tile.json files
 TOP_FILES   ?= $(shell python3 flow/design_files.py designs/magnesite_siso.json files)
 PERIOD_PS   := $(shell python3 flow/design_files.py designs/siso_tile.json period_ps)
 
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+REPAIR_CORNERS := SS FF
+
 LOADING     := flow/platform.tcl flow/load.tcl
+BACK_END    := flow/timing.tcl $(LOADING)
 CONSTRAINTS := flow/constraints/func.sdc flow/constraints/shift.sdc
 TILE_SDC    := $(CONSTRAINTS) flow/constraints/siso_tile.sdc
 TOP_SDC     := $(CONSTRAINTS) flow/constraints/magnesite_siso.sdc
@@ -27,7 +31,65 @@ TOP_SDC     := $(CONSTRAINTS) flow/constraints/magnesite_siso.sdc
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-tile floorplan-tile place-tile abstract-tile \
         synth-top floorplan-top place-top early check-floorplan signoff ci \
-        stitch-tile stitch-top cts-tile route-tile gds-tile cts-top route-top gds-top
+        stitch-tile stitch-top cts-tile route-tile eco-tile gds-tile views \
+        cts-top route-top eco-top gds-top eco pictures
+
+# ============================================================================
+# Stages after placement, alike at both levels
+# ============================================================================
+
+# $(call back_end,FOLDER,LEVEL,SDC FILES,EXTRA INPUTS)
+define back_end
+$(1)/cts.stamp: $(1)/stitch.odb FORCE
+	@$$(STAMP) $$@ $(1)/stitch.odb flow/cts.tcl $$(BACK_END) $(3) $(4)
+
+$(1)/cts.odb: $(1)/cts.stamp
+	LEVEL=$(2) CORNER="$$(REPAIR_CORNERS)" $$(OPENROAD) flow/cts.tcl > $(1)/cts.log 2>&1 || (tail -20 $(1)/cts.log; exit 1)
+	@cat $(1)/cts.rpt
+
+$(1)/route_global.stamp: $(1)/cts.odb FORCE
+	@$$(STAMP) $$@ $(1)/cts.odb flow/global_route.tcl flow/tile_tracks.tcl flow/port_buffers.tcl $$(BACK_END) $(3)
+
+$(1)/route_global.odb: $(1)/route_global.stamp
+	LEVEL=$(2) CORNER="$$(REPAIR_CORNERS)" $$(OPENROAD) flow/global_route.tcl > $(1)/global_route.log 2>&1 || (tail -20 $(1)/global_route.log; exit 1)
+	@cat $(1)/route_global.rpt
+
+$(1)/route.stamp: $(1)/route_global.odb FORCE
+	@$$(STAMP) $$@ $(1)/route_global.odb flow/detail_route.tcl $$(LOADING)
+
+$(1)/route.odb: $(1)/route.stamp
+	LEVEL=$(2) $$(OPENROAD) flow/detail_route.tcl > $(1)/detail_route.log 2>&1 || (tail -20 $(1)/detail_route.log; exit 1)
+	@cat $(1)/route.rpt
+
+$(1)/fill.stamp: $(1)/route.odb FORCE
+	@$$(STAMP) $$@ $(1)/route.odb flow/fill.tcl $$(LOADING)
+
+$(1)/fill.odb: $(1)/fill.stamp
+	LEVEL=$(2) $$(OPENROAD) flow/fill.tcl > $(1)/fill.log 2>&1 || (tail -20 $(1)/fill.log; exit 1)
+
+$(1)/eco.stamp: $(1)/fill.odb FORCE
+	@$$(STAMP) $$@ $(1)/fill.odb flow/eco.tcl flow/port_buffers.tcl $$(BACK_END) $(3)
+
+$(1)/final.odb: $(1)/eco.stamp
+	LEVEL=$(2) CORNER="$$(CORNERS)" $$(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
+	@cat $(1)/final.rpt
+
+$(1)/final_patches.txt: $(1)/final.odb flow/wire_patches.py
+	$$(OPENDB) flow/wire_patches.py $(1)/final.odb $$@ > $(1)/wire_patches.log 2>&1 || (tail -20 $(1)/wire_patches.log; exit 1)
+
+$(1)/final.gds: $(1)/final.odb $(1)/final_patches.txt flow/stream.py $(5)
+	klayout -b -r flow/stream.py -rd design=$(2) -rd in_def=$(1)/final.def -rd out_file=$$@ \
+	    -rd patch_file=$(1)/final_patches.txt \
+	    -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$$(STREAM_LEFS) $(6)" \
+	    -rd gds_files="$$(STREAM_GDS) $(5)" -rd allow_empty="$(7)" > $(1)/stream.log 2>&1 || (tail -20 $(1)/stream.log; exit 1)
+	@tail -1 $(1)/stream.log
+endef
+
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+STREAM_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # ============================================================================
 # siso_tile
@@ -71,9 +133,17 @@ $(TILE)/stitch.odb: $(TILE)/stitch.stamp
 	$(OPENDB) flow/scan_stitch.py $(TILE)/place.odb $@ > $(TILE)/stitch.log 2>&1 || (tail -20 $(TILE)/stitch.log; exit 1)
 	@tail -1 $(TILE)/stitch.log
 
-# Views for the top, from the placed and stitched tile, one corner a session
-$(TILE)/abstract.stamp: $(TILE)/stitch.odb FORCE
-	@$(STAMP) $@ $(TILE)/stitch.odb flow/abstract.tcl $(LOADING) $(TILE_SDC)
+cts-tile: $(TILE)/cts.odb
+route-tile: $(TILE)/route.odb
+eco-tile: $(TILE)/final.odb
+gds-tile: $(TILE)/final.gds
+views: abstract-tile gds-tile
+
+$(eval $(call back_end,$(TILE),siso_tile,$(TILE_SDC)))
+
+# Views for the top, from the routed tile, one corner a session
+$(TILE)/abstract.stamp: $(TILE)/final.odb FORCE
+	@$(STAMP) $@ $(TILE)/final.odb $(TILE)/final.spef flow/abstract.tcl $(LOADING) $(TILE_SDC)
 
 $(TILE)/siso_tile.lef: $(TILE)/abstract.stamp
 	LEVEL=siso_tile CORNER=SS VIEW=lef $(OPENROAD) flow/abstract.tcl > $(TILE)/abstract_lef.log 2>&1 || (tail -20 $(TILE)/abstract_lef.log; exit 1)
@@ -124,6 +194,18 @@ $(TOP)/stitch.odb: $(TOP)/stitch.stamp
 	$(OPENDB) flow/scan_stitch.py $(TOP)/place.odb $@ > $(TOP)/stitch.log 2>&1 || (tail -20 $(TOP)/stitch.log; exit 1)
 	@tail -1 $(TOP)/stitch.log
 
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+eco-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+eco: eco-tile eco-top
+
+TILE_VIEWS := $(foreach corner,$(CORNERS),$(TILE)/siso_tile_$(corner).lib)
+SRAM_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# The memories have no layout, so their cells stay empty in the GDS.
+$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS),$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*))
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -141,20 +223,82 @@ check-floorplan: $(TILE)/stitch.odb
 ci:
 	bash flow/ci_checks.sh
 
+# Pictures of the routed levels for the run records
+pictures: runs/siso_tile_routed.png runs/magnesite_siso_routed.png
+
+runs/%_routed.png: build/%/final.gds flow/routed_picture.py
+	klayout -b -r flow/routed_picture.py -rd gds_file=$< -rd layer_file=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    -rd picture=$@ -rd width=$(if $(filter siso_tile,$*),700,1400)
+
 # ============================================================================
-# Later stages
+# Project checks
 # ============================================================================
 
-# Clock tree, routing, final views and GDS are not built yet. Their targets
-# fail, so that no run reads as complete.
-cts-tile route-tile gds-tile cts-top route-top gds-top:
-	@echo "$@: this stage is not implemented yet" >&2; exit 1
+# Each check reads the latest database of a level, and fails when an input is
+# missing. The clock check needs a built tree, and flat timing and IR need the
+# sign-off runs of both levels.
+TILE_LATEST  = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb $(TILE)/cts.odb) $(TILE)/stitch.odb)
+TOP_LATEST   = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb $(TOP)/cts.odb) $(TOP)/stitch.odb)
+TILE_TREE    = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb) $(TILE)/cts.odb)
+TOP_TREE     = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb) $(TOP)/cts.odb)
+CHECKS       := check-scan-shift check-reset-x check-targets check-clock check-flat-timing check-ir
 
-signoff: $(TILE)/stitch.odb abstract-tile $(TOP)/stitch.odb
-	signoff run signoff/siso_tile.toml --only lock,design,bench
-	signoff run signoff/magnesite_siso.toml --only lock,design,bench
-	signoff run signoff/siso_tile.toml --early $(TILE)/stitch.odb
-	signoff run signoff/magnesite_siso.toml --early $(TOP)/stitch.odb
-	$(MAKE) gds-tile gds-top
-	signoff run signoff/siso_tile.toml
-	signoff run signoff/magnesite_siso.toml
+.PHONY: checks check-faults $(CHECKS)
+
+check-scan-shift:
+	@status=0; \
+	python3 flow/checks/scan_shift.py siso_tile $(TILE_LATEST) || status=1; \
+	python3 flow/checks/scan_shift.py magnesite_siso $(TILE_LATEST) $(TOP_LATEST) || status=1; \
+	exit $$status
+
+check-reset-x:
+	python3 flow/checks/reset_x.py
+
+# Utilisation, outline, channels and chains are placement targets, which
+# check-floorplan holds on the stitched levels.
+check-targets:
+	@status=0; \
+	$(OPENDB) flow/check_floorplan.py siso_tile $(TILE)/stitch.odb || status=1; \
+	$(OPENDB) flow/check_floorplan.py magnesite_siso $(TOP)/stitch.odb || status=1; \
+	$(OPENDB) flow/checks/targets.py siso_tile $(TILE_LATEST) || status=1; \
+	$(OPENDB) flow/checks/targets.py magnesite_siso $(TOP_LATEST) $(TILE_LATEST) || status=1; \
+	exit $$status
+
+# ASAP7 has one set of extraction rules, so a final database has one SPEF
+# for every corner.
+check-clock:
+	python3 flow/checks/clock.py magnesite_siso --tile-db $(TILE_TREE) --top-db $(TOP_TREE) \
+	    $(if $(filter %/final.odb,$(TILE_TREE)),--tile-spef $(TILE)/final.spef) \
+	    $(if $(filter %/final.odb,$(TOP_TREE)),--top-spef $(TOP)/final.spef)
+
+check-flat-timing:
+	python3 flow/checks/flat_timing.py
+
+check-ir:
+	python3 flow/checks/ir.py build/signoff/siso_tile/report.json build/signoff/magnesite_siso/report.json
+
+# Every check runs, whatever an earlier one found.
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL ($$failed )"; exit 1; fi; \
+	echo "checks: PASS"
+
+# Each check seen to fail on an input made bad on purpose
+check-faults:
+	python3 tests/faults/run_faults.py
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+# The tile's run must come first, because the top's levels check reads it,
+# and the project's checks last, because flat timing and drop read both runs.
+signoff: views gds-top
+	@status=0; \
+	signoff run signoff/siso_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/magnesite_siso.toml -j $(THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

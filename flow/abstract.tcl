@@ -1,9 +1,9 @@
 # ============================================================================
-# abstract.tcl    siso_tile abstract LEF and timing model
+# abstract.tcl    siso_tile abstract LEF, timing models and SDC
 # ============================================================================
 
 source flow/load.tcl
-read_db $build/stitch.odb
+read_db $build/final.odb
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -44,8 +44,12 @@ if {$::env(VIEW) eq "lef"} {
 
 # Without a driving cell on clk the model's arcs start at the clock pin.
 set ::writing_views 1
+set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/siso_tile.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/final.spef
 write_timing_model -library_name siso_tile_$corner $build/siso_tile_$corner.lib
+
+if {$corner eq "SS"} {
+    write_sdc -no_timestamp $build/siso_tile.sdc
+}

@@ -61,7 +61,6 @@ step cases_current python3 tests/gen_cases.py --check
 # ----------------------------------------------------------------------------
 
 step place_tile make place-tile stitch-tile
-step views_tile make abstract-tile
 step synth_top make synth-top
 
 # ----------------------------------------------------------------------------

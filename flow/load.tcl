@@ -29,19 +29,31 @@ if {$level eq "magnesite_siso"} {
 # Timing views of one corner
 # ----------------------------------------------------------------------------
 
-set corner SS
+set corners SS
 if {[info exists ::env(CORNER)]} {
-    set corner $::env(CORNER)
+    set corners $::env(CORNER)
 }
+set corner [lindex $corners 0]
 
-foreach lib [cell_libs $corner] {
-    read_liberty $lib
+# Repair stages load a slow and a fast corner together; every other stage,
+# and each timing view, reads exactly one.
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-if {$level eq "magnesite_siso"} {
-    foreach lib $sram_libs {
-        read_liberty $lib
+foreach analysis $corners {
+    set option {}
+    if {[llength $corners] > 1} {
+        set option [list -corner $analysis]
     }
-    read_liberty $tile/siso_tile_$corner.lib
+    foreach lib [cell_libs $analysis] {
+        read_liberty {*}$option $lib
+    }
+    if {$level eq "magnesite_siso"} {
+        foreach lib $sram_libs {
+            read_liberty {*}$option $lib
+        }
+        read_liberty {*}$option $tile/siso_tile_$analysis.lib
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -36,8 +36,13 @@ set tile_pitch    [expr {$x_grid * ceil(($tile_width + $tile_channel) / $x_grid)
 set pair_width    [expr {2 * [width_of $ram_master] + $memory_channel}]
 set side_margin   [expr {$x_grid * ceil(max($margin, ($pair_width - $tile_width) / 2 + $margin) / $x_grid)}]
 
+# The tile row sits on an 8.64 um grid, the least common multiple of the
+# row height and the M6 pitch, so that the M6 tracks a tile leaves free line
+# up with the top's own tracks.
+set tile_grid     8.64
 set feeder_band   [expr {$y_grid * ceil(([height_of $buffer_master] + 2 * $buffer_halo) / $y_grid)}]
-set tile_row      [expr {$margin + $feeder_band}]
+set tile_row      [expr {$tile_grid * ceil(($margin + $feeder_band) / $tile_grid)}]
+set feeder_band   [expr {$tile_row - $margin}]
 set memory_row    [expr {$y_grid * ceil(($tile_row + $tile_height + $routing_band) / $y_grid)}]
 set die_height    [expr {$y_grid * ceil(($memory_row + [height_of $ram_master] + $margin) / $y_grid)}]
 set die_width     [expr {$x_grid * ceil((2 * $side_margin + 7 * $tile_pitch + $tile_width) / $x_grid)}]

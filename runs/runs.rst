@@ -12,6 +12,8 @@ magnesite-SISO run records
 Every run that decided something is listed below, failed ones too. Timing
 is at SS (0.63 V, 100 C), mode func, 5% OCV and 32 ps setup uncertainty.
 Until the clock tree is built, clocks are ideal and hold is not judged.
+Hold is the worst slack at FF. The DRC column counts the router's markers
+unless it names the deck.
 Area is the standard-cell area without taps.
 
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========

@@ -1,0 +1,72 @@
+# ============================================================================
+# global_route.tcl    global route and repair on its parasitics
+# ============================================================================
+
+source flow/load.tcl
+source flow/timing.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_timing_constraints
+
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+if {$level eq "siso_tile"} {
+    source flow/tile_tracks.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+source flow/port_buffers.tcl
+if {[buffer_ports_meeting_logic] > 0} {
+    detailed_placement
+    global_connect
+}
+
+# ----------------------------------------------------------------------------
+# Global route and repair
+# ----------------------------------------------------------------------------
+
+set stage_start [clock seconds]
+pin_access
+if {[catch {global_route -congestion_report_file $build/route_congestion.rpt -verbose} message]} {
+    write_db $build/route_global_failed.odb
+    error $message
+}
+set global_seconds [expr {[clock seconds] - $stage_start}]
+
+estimate_parasitics -global_routing
+report_stage $build/route_global_before.rpt [list global_route $global_seconds]
+
+# The fast corner's slew limit is the one met with the least room, so the
+# repair keeps a margin.
+set stage_start [clock seconds]
+repair_design -slew_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+set hold_repair [catch {repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 20} message]
+if {$hold_repair} {
+    puts "global_route: hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+global_connect
+set repair_seconds [expr {[clock seconds] - $stage_start}]
+
+estimate_parasitics -global_routing
+report_stage $build/route_global.rpt [list global_route $global_seconds repair $repair_seconds]
+report_tree $build/route_tree.rpt
+write_db $build/route_global.odb

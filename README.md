@@ -10,19 +10,22 @@ holds the feeders, 8 block LLR buffers and 16 forward-metric memories.
 
 ![Placed siso_tile](runs/siso_tile_placed.png)
 
-The design is **not signed off**. Both levels are synthesised, floorplanned
-and placed at the real clock. The clock trees, routing, GDS and the whole
-sign-off run are the next work.
+The design is **not signed off**. The tile is routed, streamed to GDS and
+has run the whole sign-off, which it passes in timing, equivalence,
+function, drop and LVS, and fails in routing rules, DRC and port
+buffering (listed in `signoff/pending`). The top is placed at the real
+clock, and its clock tree is the next work.
 
 ## Targets and results
 
-The figures below come from commit `4b5bf78` and the runs named in the last
-column (records in `runs/`). Figures that depend on the SRAMs rest on their
+The figures below come from the runs named in the last column (records in
+`runs/`), on the RTL of commit `7c2dc7a` and later, whose function has not
+changed since. Figures that depend on the SRAMs rest on their
 abstract, typical-only models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1066.67 ps) | placed WNS tile +94.1 ps, top +181.6 ps (SS, ideal clock) | R07, R08 |
+| Clock | 937.5 MHz (1066.67 ps) | tile routed and extracted: setup WNS +30.8 ps at SS, hold +6.7 ps at FF; sign-off slack passes in both modes at every corner; top placed +181.6 ps (ideal clock) | R10, R11, R08 |
 | Block throughput | 7500 Mb/s | 7500 Mb/s | bench `workload` |
 | Latency, input to output | 900 cycles | 840 (gap-free), 899 (59 idle cycles in 900) | bench `workload`, `gaps` |
 | Tile cells | planned 34,000 (limit 48,000) | 35,446 synthesised, 35,618 placed | R07 |
@@ -33,9 +36,9 @@ abstract, typical-only models and are estimates.
 | Scan chains | 8 a tile, 4 at the top, within 10% | 8 of 701 to 702; 4 of 1,673 to 1,674 | R07, R08 |
 | Setup and hold uncertainty | 32 ps, 8 ps | in the SDC of both modes | |
 | Port delays | det 480 ps in, LDPC 530 ps out | in the SDC, judged at sign-off (open) | |
-| Tile insertion and skew | 330 ps, 80 ps | open (no clock tree yet) | |
-| Top insertion and skew | 595 ps, 100 ps | open (no clock tree yet) | |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | open | |
+| Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | 263.3 to 295.1 ps, mean 273.3 ps, skew 31.8 ps at SS, extracted | R09 |
+| Top insertion and skew | 595 ps, 100 ps | first tree 630.6 to 851.8 ps: over the limit, open | R12 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.24% (VDD), 0.24% (VSS); top open | R11 |
 | Tile Liberty at SS, TT, FF | within 10 ps of flat timing | views from the placed tile only; comparison open | |
 
 ## Status
@@ -46,16 +49,21 @@ passing, with coverage and mutants passing the bars), the constraints of
 both modes, and both levels through placement on their designed floorplans
 with scan stitched.
 
-Open: clock trees, routing, antennas, GDS, the tile's final views and
-whole sign-off of both levels; the project's own scripts for flat timing,
-scan shift, four-state reset, insertion and skew, and drop. Every open
-sign-off item will stand in `signoff/pending` once the whole run exists.
-RTL freeze is not declared.
+Open: the tile's routing-rule, DRC and port-buffer misses, the top's clock
+tree, routing and GDS, whole sign-off of the top, and the flat timing
+comparison, which needs both levels. The project's own checks
+(`make checks`: scan shift, four-state reset, targets, insertion and skew,
+flat timing, drop) exist and are each seen to fail on a bad input; scan
+shift, four-state reset and targets pass, the tile's clock and drop pass,
+and flat timing and the top's clock and drop wait for the top. Every open sign-off item stands in `signoff/pending`. RTL freeze
+is not declared: the combiner's backward column trees, which can never
+change an output, are to be removed first.
 
 Known weaknesses: the latency at the gap limit is 899 of 900 cycles; a
 buffer overflow (a sender that breaks the flush gap badly) drops the rest
 of a data set and is tested only for recovery; the tile and the top are
-both larger than the first plan.
+both larger than the first plan; the tile's port buffers and the top's
+clock tree are still being worked on.
 
 ## Use
 
