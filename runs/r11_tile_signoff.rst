@@ -32,3 +32,28 @@ routing markers come from writing the final database after
 database is now written before each extraction. The 12 unbuffered ports
 are ``fmem0_rdata`` bits that meet the read multiplexer directly, and the
 same 12 gates see 0.3252 ns of slew at FF against a 0.32 ns limit.
+
+The third run, on the database written before extraction and the
+patched GDS, passed routing, DRC, LVS, slack (setup +30.8 ps at SS, hold
++7.3 ps at FF), power (12.294 mW) and drop, and recorded its figures in
+``runs/signoff.csv``. Only the port buffers and the FF slew of those 12
+gates failed. The tile was then routed again with buffers inserted on 33
+ports at global routing, which removed the ``fmem0_rdata`` misses. Its
+fourth run left three electrical items, listed in ``signoff/pending``: 24
+loads of one internal net at 0.3298 ns of slew at FF, which repair at
+global routing had seen under the limit, and four ``scan_out`` ports that
+share a net with an inverter, which the buffer step took for a buffer.
+
+=============  =========  =========  =========  =========
+Check          Run 1      Run 2      Run 3      Run 4
+=============  =========  =========  =========  =========
+slack          pass       pass       pass       pass
+gatesim        fail       pass       pass       pass
+lvs            fail       pass       pass       pass
+routing        fail       fail       pass       pass
+drc            fail       fail       pass       pass
+electrical     fail       fail       fail       fail
+ir             pass       pass       pass       pass
+mutants        n/a        open       open       open
+=============  =========  =========  =========  =========
+

@@ -11,9 +11,10 @@ holds the feeders, 8 block LLR buffers and 16 forward-metric memories.
 ![Placed siso_tile](runs/siso_tile_placed.png)
 
 The design is **not signed off**. The tile is routed, streamed to GDS and
-has run the whole sign-off, which it passes in timing, equivalence,
-function, drop and LVS, and fails in routing rules, DRC and port
-buffering (listed in `signoff/pending`). The top is placed at the real
+has run the whole sign-off four times. Its last run passes timing in both
+modes at every corner, equivalence, gate-level simulation, routing rules,
+DRC, LVS and drop, and misses three electrical items and the tile-level
+mutant bar, all listed in `signoff/pending`. The top is placed at the real
 clock, and its clock tree is the next work.
 
 ## Targets and results
@@ -39,6 +40,7 @@ abstract, typical-only models and are estimates.
 | Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | 263.3 to 295.1 ps, mean 273.3 ps, skew 31.8 ps at SS, extracted | R09 |
 | Top insertion and skew | 595 ps, 100 ps | first tree 630.6 to 851.8 ps: over the limit, open | R12 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.24% (VDD), 0.24% (VSS); top open | R11 |
+| Tile sign-off | SIGNOFF PASS | 24 checks pass; electrical fails on 3 items, mutants open | R11 |
 | Tile Liberty at SS, TT, FF | within 10 ps of flat timing | views from the placed tile only; comparison open | |
 
 ## Status
@@ -49,9 +51,10 @@ passing, with coverage and mutants passing the bars), the constraints of
 both modes, and both levels through placement on their designed floorplans
 with scan stitched.
 
-Open: the tile's routing-rule, DRC and port-buffer misses, the top's clock
-tree, routing and GDS, whole sign-off of the top, and the flat timing
-comparison, which needs both levels. The project's own checks
+Open: the tile's three electrical misses (slew at FF on one net, four
+scan ports sharing a net with an inverter), the top's clock tree, routing
+and GDS, whole sign-off of the top, and the flat timing comparison, which
+needs both levels. The project's own checks
 (`make checks`: scan shift, four-state reset, targets, insertion and skew,
 flat timing, drop) exist and are each seen to fail on a bad input; scan
 shift, four-state reset and targets pass, the tile's clock and drop pass,
