@@ -37,8 +37,8 @@ abstract, typical-only models and are estimates.
 | Scan chains | 8 a tile, 4 at the top, within 10% | 8 of 701 to 702; 4 of 1,673 to 1,674 | R07, R08 |
 | Setup and hold uncertainty | 32 ps, 8 ps | in the SDC of both modes | |
 | Port delays | det 480 ps in, LDPC 530 ps out | in the SDC, judged at sign-off (open) | |
-| Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | 263.3 to 295.1 ps, mean 273.3 ps, skew 31.8 ps at SS, extracted | R09 |
-| Top insertion and skew | 595 ps, 100 ps | first tree 630.6 to 851.8 ps: over the limit, open | R12 |
+| Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | 261.3 to 293.2 ps, mean 273.2 ps, spread 32 ps at SS, extracted | R09, R11 |
+| Top insertion and skew | 595 ps, 100 ps | best tree 625.8 to 844.9 ps: over the limit, open | R12 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.24% (VDD), 0.24% (VSS); top open | R11 |
 | Tile sign-off | SIGNOFF PASS | 24 checks pass; electrical fails on 3 items, mutants open | R11 |
 | Tile Liberty at SS, TT, FF | within 10 ps of flat timing | views from the placed tile only; comparison open | |
@@ -52,9 +52,11 @@ both modes, and both levels through placement on their designed floorplans
 with scan stitched.
 
 Open: the tile's three electrical misses (slew at FF on one net, four
-scan ports sharing a net with an inverter), the top's clock tree, routing
-and GDS, whole sign-off of the top, and the flat timing comparison, which
-needs both levels. The project's own checks
+scan ports sharing a net with an inverter; the flow now has fixes for
+both, and the next build reroutes the tile from global routing with
+them), the top's clock tree (R12), routing and GDS, whole sign-off of the
+top, and the flat timing comparison, which needs both levels. The top's
+clock tree and global route of R12 were run by hand, not by make. The project's own checks
 (`make checks`: scan shift, four-state reset, targets, insertion and skew,
 flat timing, drop) exist and are each seen to fail on a bad input; scan
 shift, four-state reset and targets pass, the tile's clock and drop pass,
