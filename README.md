@@ -82,7 +82,8 @@ and which the project needs.
 | `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check |
 | `make place-tile place-top` | both levels through placement |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | every level from a clean checkout, then sign-off (later stages are not built yet and fail) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels, then `make checks` (hours; the top's clock tree does not meet its limits yet) |
+| `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, drop |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 | `python3 -m model.bounds` | the exhaustive proof of the metric bounds |
 
