@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Every port that switches needs a buffer next to it. The port's net may hold
-# a flip-flop, buffer or inverter as its driver, and flip-flops or buffers as
-# loads. Each entry is a port and the pins on its net that break the rule.
+# a buffer or inverter as its driver, and flip-flops or buffers as loads; a
+# flip-flop that drives an output port directly counts as logic at sign-off.
+# Each entry is a port and the pins on its net that break the rule.
 proc ports_meeting_logic {} {
     set found {}
     foreach term [[ord::get_db_block] getBTerms] {
@@ -16,7 +17,7 @@ proc ports_meeting_logic {} {
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
             if {[$iterm isOutputSignal]} {
-                set allowed {^(SDF|DFF|BUF|INV|HB)}
+                set allowed {^(BUF|INV|HB)}
             } else {
                 set allowed {^(SDF|DFF|BUF|HB)}
             }
