@@ -38,13 +38,13 @@ TOP_SDC     := $(CONSTRAINTS) flow/constraints/magnesite_siso.sdc
 # Stages after placement, alike at both levels
 # ============================================================================
 
-# $(call back_end,FOLDER,LEVEL,SDC FILES,EXTRA INPUTS)
+# $(call back_end,FOLDER,LEVEL,SDC FILES,EXTRA INPUTS,GDS,LEFS,EMPTY CELLS,CLOCK TREE SCRIPT)
 define back_end
 $(1)/cts.stamp: $(1)/stitch.odb FORCE
-	@$$(STAMP) $$@ $(1)/stitch.odb flow/cts.tcl $$(BACK_END) $(3) $(4)
+	@$$(STAMP) $$@ $(1)/stitch.odb $(8) $$(BACK_END) $(3) $(4)
 
 $(1)/cts.odb: $(1)/cts.stamp
-	LEVEL=$(2) CORNER="$$(REPAIR_CORNERS)" $$(OPENROAD) flow/cts.tcl > $(1)/cts.log 2>&1 || (tail -20 $(1)/cts.log; exit 1)
+	LEVEL=$(2) CORNER="$$(REPAIR_CORNERS)" $$(OPENROAD) $(8) > $(1)/cts.log 2>&1 || (tail -20 $(1)/cts.log; exit 1)
 	@cat $(1)/cts.rpt
 
 $(1)/route_global.stamp: $(1)/cts.odb FORCE
@@ -139,7 +139,7 @@ eco-tile: $(TILE)/final.odb
 gds-tile: $(TILE)/final.gds
 views: abstract-tile gds-tile
 
-$(eval $(call back_end,$(TILE),siso_tile,$(TILE_SDC)))
+$(eval $(call back_end,$(TILE),siso_tile,$(TILE_SDC),,,,,flow/cts.tcl))
 
 # Views for the top, from the routed tile, one corner a session
 $(TILE)/abstract.stamp: $(TILE)/final.odb FORCE
@@ -204,7 +204,9 @@ TILE_VIEWS := $(foreach corner,$(CORNERS),$(TILE)/siso_tile_$(corner).lib)
 SRAM_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # The memories have no layout, so their cells stay empty in the GDS.
-$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS),$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*))
+# The top's clock tree is its own script, which reads the routed tile's
+# insertion from the tile's final tree report.
+$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/final_tree.rpt,$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*,flow/top_cts.tcl))
 
 # ============================================================================
 # Checks
