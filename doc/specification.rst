@@ -683,3 +683,16 @@ The static drop limit of 3% per rail is shared between the levels, since
 their drops add: 0.5% to the tile and 2.5% to the top. The SRAM row alone
 draws about 2.4 W/mm2 at the limits' 6 mW per 64 x 256 and 2 mW per
 128 x 64, which is why the top takes the larger share.
+
+
+10 RTL freeze
+=============
+
+The RTL of both levels (``rtl/``) is frozen at commit ``30c559f``, the
+last commit that changed it. Coverage runs in the test command at both
+levels (lines and branches at 90% or more). A later RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded
+with that reason in the run records. The combiner's backward column trees
+stay in the frozen RTL: they cannot change an output, and the six
+tile-level mutants that survive there and in the memory addressing are
+listed as open rather than removed by a design change.

@@ -172,6 +172,7 @@ foreach entry $tile_clocks {
 }
 set trunk_y [lindex $tap_points 0 1]
 set trunk_cells 0
+set pair_nodes {}
 
 proc trunk_segment {name from_x from_y to_x to_y input} {
     set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
@@ -200,6 +201,11 @@ proc trunk_node {name x input points} {
         }
         set middle [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set net [trunk_segment ${name}_$side $x $::trunk_y $middle $::trunk_y $input]
+        if {[llength $part] == 2} {
+            # A node over a pair of taps stands under the channel between
+            # the pair's tiles; the memory branches start there.
+            lappend ::pair_nodes [list $net $middle]
+        }
         lappend taps {*}[trunk_node ${name}_$side $middle $net $part]
     }
     return $taps
@@ -290,6 +296,11 @@ clock_tree_synthesis \
 
 set ::clock_tree_built 1
 read_timing_constraints
+
+# The tree's buffers are legalised before any arrival is balanced, since
+# legalisation alone moved the latest registers by 16 ps.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
 report_registers "lane trees"
 report_tiles "trunk"
 if {[info exists ::env(CTS_STOP_AT)] && $::env(CTS_STOP_AT) eq "trees"} {
@@ -305,7 +316,7 @@ if {[info exists ::env(CTS_STOP_AT)] && $::env(CTS_STOP_AT) eq "trees"} {
 # whose mean lies more than balance_tolerance before the target gets a
 # delay buffer ahead of its driver, a round at a time; a delay buffer takes
 # the driver's place as the only load on its net, so no other group moves.
-set balance_tolerance 12.0
+set balance_tolerance 8.0
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set balance_index 0
 set group_insts [dict create]
@@ -396,12 +407,15 @@ group_spread "balanced"
 report_registers "balanced"
 
 # A chain ahead of every lane root, of equal length in every lane, puts the
-# top's latest registers on the tiles' latest registers. The last buffer of
-# each chain is sized to bring them nearest.
+# top's latest registers alignment_margin before the tiles' latest
+# registers, since the memory branches and legalisation later add about
+# 9 ps to the top's registers. The last buffer of each chain is sized to
+# bring them nearest.
+set alignment_margin 8.0
 proc alignment_error {} {
     lassign [report_registers "alignment"] low mean high
     lassign [summary [tile_pin_arrivals]] pin_low pin_mean pin_high
-    return [expr {$pin_mean + $::tile_high - $high}]
+    return [expr {$pin_mean + $::tile_high - $::alignment_margin - $high}]
 }
 
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -451,18 +465,26 @@ set register_target [expr {($register_low + $register_high) / 2}]
 # 4  Memory clocks
 # ----------------------------------------------------------------------------
 
-# Each memory is clocked about 80 ps at SS ahead of the registers, so that
-# its 50 ps hold need is met at FF without hold buffers. A memory branch
-# leaves each lane's tap: a chain of buffers, then for the block buffer's
-# register file one buffer beside its pins, and for the two forward-metric
-# SRAMs a driver whose wire crosses the tile on M7 to a buffer in their pin
-# channel. Hung on the lane trees instead, the long wires slowed the
-# registers by up to 130 ps. Both kinds of chain are as long in every lane,
-# and each is lengthened until its memories reach the target.
-set memory_lead   80.0
-set memory_target [expr {$register_target - $memory_lead}]
+# Each memory is clocked ahead of the registers, at least 45 ps at FF so
+# that its 50 ps hold need is met without hold buffers, and about 80 ps at
+# SS. The block buffer's register file takes a buffer beside its pins from
+# its lane's tap. The forward-metric SRAMs lie beyond the tile row, and a
+# clock wire over a tile found no vertical capacity in global routing, so
+# their branch rises through the channel between the two tiles of a pair:
+# an SLVT inverter under the channel, fed from the trunk node that drives
+# the pair's taps (an odd number of inversions from the port, which it
+# makes even), a driver at the channel's top, and one SLVT buffer in each
+# lane's SRAM pin channel. The wires' delay is the same at both corners
+# while the cells' shrink at FF, so the lead at FF binds: buffers go ahead
+# of each branch, as many in every lane or pair, while the lead stays at
+# least memory_lead_fast at FF and memory_lead at SS, and the last one is
+# then sized to bring the SS lead nearest memory_lead.
+set memory_lead      80.0
+set memory_lead_fast 50.0
 set chain_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set drive_master  [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set file_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set drive_master  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set pin_master    [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 
 # Memories of each lane by kind: file (the register file in the feeder
 # band) or north (the SRAM pair above the tile).
@@ -474,103 +496,194 @@ foreach memory $memory_clocks {
     }
     set kind [expr {[string match fakeregfile* [[$inst getMaster] getName]] ? "file" : "north"}]
     dict lappend memory_kinds $kind [list $lane $term]
-    unset lane
 }
 
-# Builds each lane's branch of one kind and returns the chain's first
-# cells' input terms, one a lane.
+# Latest rising arrival at a pin at one corner.
+proc corner_arrival {pin corner} {
+    sta::redirect_string_begin
+    report_checks -unconstrained -corner $corner -path_delay max -rise_to $pin -format full -digits 2
+    set text [sta::redirect_string_end]
+    if {![regexp {([-0-9.]+)\s+data arrival time} $text -> arrival]} {
+        error "top_cts: no arrival at [get_full_name $pin] at $corner"
+    }
+    return $arrival
+}
+
+# The registers' reference at a corner: the earliest of a sample of 64 top
+# registers, eight a lane. Top and tile registers are aligned, so this
+# stands for the memories' launching registers of both levels.
+set sample_pins {}
+set lane_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    if {[regexp {^g_lane\[(\d)\]\.u_buffer\.} $name -> lane]
+        && ![string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+        dict lappend lane_pins $lane $pin
+    }
+}
+dict for {lane pins} $lane_pins {
+    set step [expr {max(1, [llength $pins] / 8)}]
+    for {set k 0} {$k < 8 && $k * $step < [llength $pins]} {incr k} {
+        lappend sample_pins [lindex $pins [expr {$k * $step}]]
+    }
+}
+if {[llength $sample_pins] < 32} {
+    error "top_cts: only [llength $sample_pins] sample registers found"
+}
+proc register_reference {corner} {
+    set arrivals {}
+    foreach pin $::sample_pins {
+        lappend arrivals [corner_arrival $pin $corner]
+    }
+    return [lindex [lsort -real $arrivals] 0]
+}
+
+# Smallest lead of a kind's memories at a corner.
+proc memory_leads {kind} {
+    estimate_parasitics -placement
+    set leads {}
+    foreach corner {SS FF} {
+        set reference [register_reference $corner]
+        set lead 1e30
+        foreach entry [dict get $::memory_kinds $kind] {
+            set lead [expr {min($lead, $reference - [corner_arrival [get_pins [[lindex $entry 1] getName]] $corner])}]
+        }
+        lappend leads $lead
+    }
+    return $leads
+}
+
+# Each lane's or pair's branch of one kind; returns its first cells.
 proc memory_branch {kind} {
-    global block dbu taps tap_points chain_master drive_master memory_kinds
+    global block dbu taps tap_points memory_kinds file_master drive_master pin_master trunk_master pair_nodes
     set heads {}
-    foreach tap $taps point $tap_points index {0 1 2 3 4 5 6 7} {
-        lassign $point x y
-        set offset [expr {$kind eq "file" ? -8.0 : 8.0}]
-        set net [clock_cell $chain_master memory_${kind}_${index}_0 $tap [expr {$x + $offset}] [expr {$y - 4.0}]]
-        lappend heads [$block findInst memory_${kind}_${index}_0]
-        set terms {}
-        foreach entry [dict get $memory_kinds $kind] {
-            lassign $entry lane term
-            if {$lane == $index} {
-                lappend terms $term
+    if {$kind eq "file"} {
+        foreach tap $taps index {0 1 2 3 4 5 6 7} {
+            set terms {}
+            foreach entry [dict get $memory_kinds file] {
+                lassign $entry lane term
+                if {$lane == $index} {
+                    lappend terms $term
+                }
             }
-        }
-        if {$kind eq "file"} {
-            # One buffer beside the register file's clock pins.
             set pin [[lindex $terms 0] getBBox]
-            set net [clock_cell $chain_master memory_file_${index}_pin $net \
+            set net [clock_cell $file_master memory_file_${index}_pin $tap \
                 [expr {double([$pin xMin]) / $dbu - 4.0}] [expr {double([$pin yMin]) / $dbu}]]
-        } else {
-            # A driver at the tap, and a buffer between the two SRAM pins.
-            set net [clock_cell $drive_master memory_north_${index}_drive $net [expr {$x + $offset + 3.0}] [expr {$y - 4.0}]]
-            set ys {}
-            set xs {}
+            lappend heads [$block findInst memory_file_${index}_pin]
             foreach term $terms {
-                set pin [$term getBBox]
-                lappend xs [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
-                lappend ys [expr {double([$pin yMin]) / $dbu}]
+                $term connect $net
             }
-            set net [clock_cell $drive_master memory_north_${index}_pin $net \
-                [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[lindex [lsort -real $ys] 0] - 3.0}]]
         }
-        foreach term $terms {
-            $term connect $net
+        return $heads
+    }
+    # The channel's top: the tiles' north edge plus half the routing band.
+    set tile_box [[lindex $::tile_clocks 0 0] getBBox]
+    set top_y [expr {double([$tile_box yMax]) / $dbu + 4.0}]
+    foreach node $pair_nodes pair {0 1 2 3} {
+        lassign $node node_net x
+        set net [clock_cell $trunk_master memory_north_${pair}_rise $node_net $x [expr {$::trunk_y - 2.0}]]
+        lappend heads [$block findInst memory_north_${pair}_rise]
+        set net [clock_cell $drive_master memory_north_${pair}_top $net $x $top_y]
+        foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+            set terms {}
+            set xs {}
+            set ys {}
+            foreach entry [dict get $memory_kinds north] {
+                lassign $entry entry_lane term
+                if {$entry_lane == $lane} {
+                    lappend terms $term
+                    set pin [$term getBBox]
+                    lappend xs [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
+                    lappend ys [expr {double([$pin yMin]) / $dbu}]
+                }
+            }
+            set lane_net [clock_cell $pin_master memory_north_${lane}_pin $net \
+                [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[lindex [lsort -real $ys] 0] - 3.0}]]
+            foreach term $terms {
+                $term connect $lane_net
+            }
         }
     }
     return $heads
 }
 
-proc memory_arrivals {kind} {
-    set arrivals {}
-    foreach entry [dict get $::memory_kinds $kind] {
-        lappend arrivals [pin_arrival [lindex $entry 1]]
+# One buffer ahead of each head; returns the new heads.
+proc memory_delay {kind heads length} {
+    set new {}
+    set index 0
+    foreach head $heads {
+        incr index
+        set input [$head findITerm A]
+        set old [$input getNet]
+        lassign [inst_center $head] x y
+        $input disconnect
+        set net [clock_cell $::chain_master memory_${kind}_${index}_delay_$length $old [expr {$x - 2.0}] $y]
+        $input connect $net
+        lappend new [$::block findInst memory_${kind}_${index}_delay_$length]
     }
-    return $arrivals
+    return $new
+}
+
+# Takes out the heads added by memory_delay; returns the heads before them.
+proc memory_undo {heads} {
+    set old_heads {}
+    foreach head $heads {
+        set output [$head findITerm Y]
+        set net [$output getNet]
+        set input_net [[$head findITerm A] getNet]
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads $term
+            }
+        }
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $net
+        foreach term $loads {
+            $term connect $input_net
+            lappend old_heads [$term getInst]
+        }
+    }
+    return $old_heads
 }
 
 foreach kind {file north} {
     set heads [memory_branch $kind]
-    set length 1
-    estimate_parasitics -placement
-    lassign [summary [memory_arrivals $kind]] low mean high
-    set last $heads
-    while {$length < 12 && $mean < $memory_target - 15.0} {
-        # One more buffer ahead of each lane's chain.
-        set last {}
-        foreach head $heads index {0 1 2 3 4 5 6 7} {
-            set input [$head findITerm A]
-            set old [$input getNet]
-            lassign [inst_center $head] x y
-            $input disconnect
-            set net [clock_cell $chain_master memory_${kind}_${index}_$length $old [expr {$x - 2.0}] $y]
-            $input connect $net
-            lappend last [$block findInst memory_${kind}_${index}_$length]
+    set length 0
+    lassign [memory_leads $kind] lead_slow lead_fast
+    puts [format "top_cts: %s memories, no delay: lead %.1f ps at SS, %.1f ps at FF" $kind $lead_slow $lead_fast]
+    while {$length < 12 && $lead_fast >= $memory_lead_fast && $lead_slow > $memory_lead} {
+        set added [memory_delay $kind $heads $length]
+        lassign [memory_leads $kind] slow fast
+        if {$fast < $memory_lead_fast || $slow < $memory_lead - 10.0} {
+            memory_undo $added
+            break
         }
-        set heads $last
+        set heads $added
         incr length
-        estimate_parasitics -placement
-        lassign [summary [memory_arrivals $kind]] low mean high
+        set lead_slow $slow
+        set lead_fast $fast
     }
-    set best_master ""
-    set best_error 1e30
-    foreach size {2 3 4 5 6f 8 10 12} {
-        set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
-        foreach inst $last {
-            $inst swapMaster $master
+    if {$length > 0} {
+        set best_master [[lindex $heads 0] getMaster]
+        set best_error [expr {abs($lead_slow - $memory_lead)}]
+        foreach size {2 3 4 5 6f 8 10 12} {
+            set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+            foreach inst $heads {
+                $inst swapMaster $master
+            }
+            lassign [memory_leads $kind] slow fast
+            if {$fast >= $memory_lead_fast && abs($slow - $memory_lead) < $best_error} {
+                set best_master $master
+                set best_error [expr {abs($slow - $memory_lead)}]
+            }
         }
-        estimate_parasitics -placement
-        lassign [summary [memory_arrivals $kind]] low mean high
-        set error [expr {abs($mean - $memory_target)}]
-        if {$error < $best_error} {
-            set best_master $master
-            set best_error $error
+        foreach inst $heads {
+            $inst swapMaster $best_master
         }
     }
-    foreach inst $last {
-        $inst swapMaster $best_master
-    }
-    estimate_parasitics -placement
-    lassign [summary [memory_arrivals $kind]] low mean high
-    puts [format "top_cts: %s memories: chains of %d, %.1f to %.1f ps at SS (wanted %.1f)" $kind $length $low $high $memory_target]
+    lassign [memory_leads $kind] lead_slow lead_fast
+    puts [format "top_cts: %s memories: %d delay buffers, lead %.1f ps at SS, %.1f ps at FF" $kind $length $lead_slow $lead_fast]
 }
 report_registers "memories"
 set tree_seconds [expr {[clock seconds] - $stage_start}]
@@ -579,11 +692,38 @@ set tree_seconds [expr {[clock seconds] - $stage_start}]
 # Legal positions for the new cells
 # ----------------------------------------------------------------------------
 
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 report_registers "placed"
 report_tiles "placed"
 group_spread "placed"
+
+# Touch-up after legalisation: the lane chains' last buffers are sized
+# again, so that the top's latest registers stay alignment_margin before
+# the tiles' latest registers, or as near as the sizes allow.
+if {$chain_last ne ""} {
+    set best_master ""
+    set best_cost 1e30
+    foreach size {2 3 4 5 6f 8 10 12} {
+        set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+        foreach inst $chain_last {
+            $inst swapMaster $master
+        }
+        set error [alignment_error]
+        # Late top registers cost twice what early ones do.
+        set cost [expr {$error < 0 ? -2.0 * $error : $error}]
+        if {$cost < $best_cost} {
+            set best_master $master
+            set best_cost $cost
+        }
+    }
+    foreach inst $chain_last {
+        $inst swapMaster $best_master
+    }
+    detailed_placement
+    puts "top_cts: lane chains end in [$best_master getName] after legalisation"
+    report_registers "touched up"
+    report_tiles "touched up"
+}
 
 estimate_parasitics -placement
 report_tree $out_dir/cts_tree_before.rpt
