@@ -34,9 +34,9 @@ Memory branch wires over the tiles                  2,541 gcells of
                                                     8 nets
 Memory branch up the channels between tiles         10 gcells, on memory
                                                     data nets (5 rounds)
-Make run, current netlist (R14)                     registers 550.3 to
-                                                    581.0 ps, tile pins
-                                                    294.7 to 298.2 ps
+Make run, current netlist (R14), after repair       registers 548.5 to
+                                                    577.8 ps, tile pins
+                                                    293.8 to 296.8 ps
 ==================================================  =======================
 
 The design that stands:
@@ -68,3 +68,20 @@ budget's 240 ps: the farthest tile pin is 500 um from the port, and an
 SLVT inverter stage with its 86 um of wire takes 30 to 35 ps there. With
 the routed tile's 293 ps on top, the tiles' latest registers come at
 about 591 ps, under the 595 ps limit and over the 560 ps target.
+
+``make check-clock`` on the tree's database (placement parasitics at the
+top, the routed tile's SPEF) gave:
+
+=======================  ===================  ===================  =========
+Item                     SS                   FF                   Limit
+=======================  ===================  ===================  =========
+Block insertion          589.8 ps, mean       410.6 ps, mean       595 ps
+                         567.6 ps             395.8 ps
+Block skew               41.4 ps              25.3 ps              100 ps
+Tile clk pins            293.8 to 296.8 ps    233.8 to 235.8 ps    n/a
+Memory lead (least)      75.5 ps              55.8 ps              45 ps
+=======================  ===================  ===================  =========
+
+Repair after the tree: setup WNS +16.1 ps at SS and hold WNS +10.8 ps at
+FF, with 4,771 hold buffers, most on scan paths from QN to SI across
+lanes.

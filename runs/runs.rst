@@ -27,6 +27,12 @@ R05   tile, SM_WIDTH 8 and 7           synthesis    n/a       n/a      n/a     n
 R06   bench, flush gap 128             simulation   n/a       n/a      n/a     n/a       n/a     n/a
 R07   tile, B = 7 at 8 bits            placement    +94.1     0        n/a     n/a       n/a     5,025
 R08   top, B = 7 at 8 bits             placement    +181.6    0        n/a     n/a       n/a     5,005
+R09   tile, clock tree                 clock tree   +55.4     0        +9.7    n/a       n/a     n/a
+R10   tile, route                      extracted    +30.8     0        +6.7    0         0       n/a
+R11   tile, sign-off runs 1 to 4       sign-off     +30.8     0        +7.3    0         pass    n/a
+R12   top, tree builder alone          global rt.   -116.3    n/a      -179.6  0         n/a     n/a
+R13   tile, rerouted, sign-off run 5   sign-off     +31.4     0        +5.4    0         pass    5,349
+R14   top, own clock tree              clock tree   +16.1     0        +10.8   n/a       n/a     n/a
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records
