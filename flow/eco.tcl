@@ -5,6 +5,24 @@
 source flow/load.tcl
 source flow/timing.tcl
 read_db $build/fill.odb
+
+# Verilog keeps instances and nets in one name space, so a net named like an
+# instance stops a simulator on the final netlist. The top's clock tree
+# script names each new cell's output net after the cell; such nets get a
+# suffix here, which leaves the layout as it is.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        set new_name ${name}_net
+        while {[[ord::get_db_block] findNet $new_name] ne "NULL"} {
+            append new_name _
+        }
+        $net rename $new_name
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from their instances"
 set ::clock_tree_built 1
 read_timing_constraints
 source $platform_dir/setRC.tcl

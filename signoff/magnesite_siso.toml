@@ -5,6 +5,10 @@
 include = "signoff/magnesite_siso.limits.toml"
 design  = "designs/magnesite_siso.json"
 
+# The top holds 8 tiles and 32 memories on a 1 mm die; its tools get three
+# times their default time.
+patience = 3
+
 [files]
 synth = "build/magnesite_siso/synth.v"
 odb   = "build/magnesite_siso/final.odb"
