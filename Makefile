@@ -68,10 +68,10 @@ $(1)/fill.odb: $(1)/fill.stamp
 	LEVEL=$(2) $$(OPENROAD) flow/fill.tcl > $(1)/fill.log 2>&1 || (tail -20 $(1)/fill.log; exit 1)
 
 $(1)/eco.stamp: $(1)/fill.odb FORCE
-	@$$(STAMP) $$@ $(1)/fill.odb flow/eco.tcl flow/port_buffers.tcl $$(BACK_END) $(3)
+	@$$(STAMP) $$@ $(1)/fill.odb flow/eco.tcl flow/port_buffers.tcl $$(BACK_END) $(3) value:eco_rounds=$$(ECO_ROUNDS_$(2))
 
 $(1)/final.odb: $(1)/eco.stamp
-	LEVEL=$(2) CORNER="$$(CORNERS)" $$(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
+	LEVEL=$(2) CORNER="$$(CORNERS)" ECO_ROUNDS=$$(ECO_ROUNDS_$(2)) $$(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
 	@cat $(1)/final.rpt
 
 $(1)/final_patches.txt: $(1)/final.odb flow/wire_patches.py
@@ -84,6 +84,13 @@ $(1)/final.gds: $(1)/final.odb $(1)/final_patches.txt flow/stream.py $(5)
 	    -rd gds_files="$$(STREAM_GDS) $(5)" -rd allow_empty="$(7)" > $(1)/stream.log 2>&1 || (tail -20 $(1)/stream.log; exit 1)
 	@tail -1 $(1)/stream.log
 endef
+
+# Repair rounds on the extracted database. At the top, the round's detailed
+# route in a fresh session grew to 1.19 million markers within one pass
+# (R15), as on the tile in R10, so the top takes none and its last misses
+# are listed instead.
+ECO_ROUNDS_siso_tile      := 2
+ECO_ROUNDS_magnesite_siso := 0
 
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -85,7 +85,11 @@ puts "eco: [llength $unbuffered] ports meet logic without a buffer: $unbuffered"
 # wires first, so that the router does not stop on a pin without access.
 set stage_start [clock seconds]
 set rounds 0
-while {[violations] > 0 && $rounds < 2} {
+set max_rounds 2
+if {[info exists ::env(ECO_ROUNDS)]} {
+    set max_rounds $::env(ECO_ROUNDS)
+}
+while {[violations] > 0 && $rounds < $max_rounds} {
     incr rounds
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
