@@ -88,14 +88,18 @@ The findings of the first review of the plan are listed below.
      - One shared write bus, two read buses, 784 pins spread over the
        middle 80 um of the north edge, and a routing band under the SRAM
        row.
-     - tile pin placement; top global route open
+     - tile pin placement (R07); the top's global route of R15 has no
+       overflow on any layer
    * - B2
      - The tile may use 80 of the block's 100 ps of skew and 330 of its
        595 ps of insertion, which leaves nothing for the top.
      - serious
      - Tile targets of 290 ps within 15 ps and 50 ps of skew, top pin to
        tile pin about 240 ps, block target 560 ps and 80 ps.
-     - insertion and skew scripts, open
+     - ``make check-clock`` on both routed levels (R13, R15): tile
+       261.4 to 293.0 ps, 31.6 ps of skew; all registers up to 524.2 ps
+       with 58.0 ps of skew; top pin to tile pin 224.1 to 231.1 ps, all at
+       SS, extracted
    * - B3
      - A 60-cycle input gap before the last LLR of a window pushes its
        output past 900 cycles.
@@ -109,7 +113,10 @@ The findings of the first review of the plan are listed below.
      - moderate
      - SRAMs clocked at least 45 ps early at FF and about 80 ps at SS;
        address and write paths pay in setup.
-     - sign-off hold at FF, open
+     - ``make check-clock`` (R16): least memory lead 47.8 ps at FF and
+       63.6 ps at SS; top sign-off hold at FF (R15): every SRAM pin passes,
+       the least at +34.7 ps (a register file's ``wdata_in``); its six
+       hold misses are all scan SI inputs (open, in the pending list)
    * - B5
      - A 2% share of the static drop is too small for the SRAM row's
        current density.
@@ -155,7 +162,8 @@ The cases of a second review of the plan are listed below.
      - Port delays count from the mean clock arrival at the port
        registers, so insertion delay does not come out of the budget and
        only the spread of those registers does.
-     - sign-off port timing after the clock tree, open
+     - top sign-off (R15): port budgets from the mean arrival in both
+       modes, clocks check on the port registers
    * - R2
      - Markers that straddle the end of a reset make lanes count data sets
        differently, so windows use another data set's configuration.
