@@ -123,7 +123,9 @@ The findings of the first review of the plan are listed below.
      - moderate
      - 0.5% to the tile and 2.5% to the top, bumps at 50 um or less per
        rail, straps over the SRAMs.
-     - sign-off drop at both levels, open
+     - tile sign-off drop 0.248% (R13); the top's drop with the bump
+       sites as sources is in its first sign-off run, which had not
+       reached it (R15), open
    * - O1
      - From a codeword start, LLRs +31, -31 x4, +31 x7 spread one column
        over 150, beyond an 8-bit signed difference, so the output

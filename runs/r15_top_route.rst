@@ -31,11 +31,23 @@ edge, 440 um away; it passes once extracted. The chains are stitched in
 vertical stripes, so chains 0 and 3 end far from their ports; stitching
 that ends each chain near its port is left for a later run.
 
-The seven hold misses are scan paths from ``QN`` to ``SI`` (a
-``g_lane[4].u_feeder`` counter bit is the worst), timed at sign-off in the
-shift mode. Global routing estimated them 21 ps better than extraction
+The flow's timing found seven hold misses at FF, all scan paths from
+``QN`` to ``SI`` (a ``g_lane[4].u_feeder`` counter bit is the worst); the
+sign-off counts six, in both modes. Global routing estimated them 21 ps better than extraction
 did. The final stage's repair round fixed them with three hold buffers,
 but its detailed route in a fresh session grew to 1,194,525 markers within
 its first pass, as the tile's did in R10, and was stopped. The top's
 final stage therefore takes no repair round (``ECO_ROUNDS_magnesite_siso``
-in the Makefile), and the seven misses go to sign-off as they are.
+in the Makefile), and the misses go to sign-off as they are.
+
+The first whole run of ``signoff run signoff/magnesite_siso.toml`` (8
+jobs, patience 3) passed lock, design, bench, coverage, size, structure,
+equiv, gatesim, rtl, mutants, crossings, grid, electrical, parasitics,
+corners, placement, macros, LVS, power, exceptions, constrained, clocks
+and SDC, and failed slack on the six hold misses above (listed in
+``signoff/pending`` while it ran). After 100 minutes it was still in its
+DRC, which the sign-off cuts into several hundred windows of the 1 mm die
+and runs one window a job, with the drop, routing, levels and record
+checks behind it, so this run has no verdict. A second run with
+``--only`` on the remaining checks was started beside it and had not
+reported either.

@@ -33,6 +33,8 @@ R11   tile, sign-off runs 1 to 4       sign-off     +30.8     0        +7.3    0
 R12   top, tree builder alone          global rt.   -116.3    n/a      -179.6  0         n/a     n/a
 R13   tile, rerouted, sign-off run 5   sign-off     +31.4     0        +5.4    0         pass    5,349
 R14   top, own clock tree              clock tree   +16.1     0        +10.8   n/a       n/a     n/a
+R15   top, routed, first sign-off      extracted    +115.8    0        -13.2   0         0       n/a
+R16   both, project checks             checks       n/a       n/a      n/a     n/a       n/a     n/a
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records
