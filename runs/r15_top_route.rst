@@ -46,8 +46,10 @@ equiv, gatesim, rtl, mutants, crossings, grid, electrical, parasitics,
 corners, placement, macros, LVS, power, exceptions, constrained, clocks
 and SDC, and failed slack on the six hold misses above (listed in
 ``signoff/pending`` while it ran). After 100 minutes it was still in its
-DRC, which the sign-off cuts into several hundred windows of the 1 mm die
-and runs one window a job, with the drop, routing, levels and record
-checks behind it, so this run has no verdict. A second run with
-``--only`` on the remaining checks was started beside it and had not
-reported either.
+DRC, which the sign-off cut into 408 windows of the 1 mm die, of which 93
+were done, with the drop, routing, levels and record checks behind it.
+At that rate the DRC alone needed about three more hours, so the run was
+stopped and has no verdict. A second
+run with ``--only`` on the remaining checks, started beside it, was
+stopped too before it reported. The next top sign-off should run the DRC
+on its own, apart from the other checks.

@@ -15,15 +15,15 @@ north, the eight tiles, and the feeder band at the south, under the M7 to
 M9 grid.
 
 The design is **not signed off**. Both levels are routed and streamed to
-GDS by make. The tile has run the whole sign-off, which ends `SIGNOFF OPEN` with
-only the tile-level mutant bar open (equivalent mutants, listed in
-`signoff/pending`). The top's first whole run (R15) had, when this
-commit was made, passed 23 checks (among them equivalence, gate-level
-simulation, mutants, crossings, grid, electrical, LVS, clocks, SDC and
-power) and failed slack on six scan SI hold misses, now in
-`signoff/pending`; its DRC, cut into several hundred windows of the 1 mm
-die, and its drop, routing, levels and record checks had not finished, so
-the top has no verdict yet.
+GDS by make. The tile has run the whole sign-off, which ends `SIGNOFF
+OPEN` with only the tile-level mutant bar open (equivalent mutants, listed
+in `signoff/pending`). The top's first whole run (R15) passed 23 checks
+(among them equivalence, gate-level simulation, mutants, crossings, grid,
+electrical, LVS, clocks, SDC and power) and failed slack on six scan SI
+hold misses, now in `signoff/pending`; its DRC had done 93 of 408 windows
+of the 1 mm die after 100 minutes, with the drop, routing, levels and
+record checks behind it, and the run was stopped unfinished, so the top
+has no verdict yet.
 
 ## Targets and results
 
@@ -77,7 +77,7 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   round and the misses stand.
 - Top, project checks: flat timing against the tile model (R16), as
   above.
-- Top sign-off: the whole run did not finish in the session (DRC, drop,
+- Top sign-off: the whole run was stopped unfinished (DRC, drop,
   routing, levels, record), and the flat-timing hold misses on tile
   `scan_in` ports are not in `signoff/pending`, since the sign-off reads
   the tile model and does not see them.
@@ -112,7 +112,7 @@ and which the project needs.
 | `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check |
 | `make place-tile place-top` | both levels through placement |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels, then `make checks` (about four hours on 8 threads) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels, then `make checks` (hours; at the rate of R15 the top's DRC alone takes about four) |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, drop |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 | `python3 -m model.bounds` | the exhaustive proof of the metric bounds |
