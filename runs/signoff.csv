@@ -1,16 +1,31 @@
 name,figure,value
+magnesite_siso,bench_cycles,11049
+magnesite_siso,bench_latency_cycles,840
+magnesite_siso,bench_throughput_mbps,7500
+magnesite_siso,cell_area_um2,5338.29
+magnesite_siso,core_area_um2,192805
+magnesite_siso,die_area_um2,198027
+magnesite_siso,excepted_endpoints,0
+magnesite_siso,exceptions,2
+magnesite_siso,hold_slack_ns,-0.013182
+magnesite_siso,period_ns,1.06667
+magnesite_siso,power_mw,207.922
+magnesite_siso,setup_slack_ns,0.115823
+magnesite_siso,synth_cells,26721
+magnesite_siso,timed_endpoints,47356
+magnesite_siso,wire_length_um,523879
 siso_tile,bench_cycles,11049
 siso_tile,bench_latency_cycles,840
 siso_tile,bench_throughput_mbps,7500
-siso_tile,cell_area_um2,5348.34
+siso_tile,cell_area_um2,5349.4
 siso_tile,core_area_um2,9585.13
 siso_tile,die_area_um2,10021.5
 siso_tile,excepted_endpoints,0
 siso_tile,exceptions,2
-siso_tile,hold_slack_ns,0.004733
+siso_tile,hold_slack_ns,0.005441
 siso_tile,period_ns,1.06667
-siso_tile,power_mw,12.2977
-siso_tile,setup_slack_ns,0.029123
+siso_tile,power_mw,12.2984
+siso_tile,setup_slack_ns,0.031386
 siso_tile,synth_cells,35446
 siso_tile,timed_endpoints,23090
-siso_tile,wire_length_um,181976
+siso_tile,wire_length_um,182011
