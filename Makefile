@@ -38,7 +38,7 @@ TOP_SDC     := $(CONSTRAINTS) flow/constraints/magnesite_siso.sdc
 # Stages after placement, alike at both levels
 # ============================================================================
 
-# $(call back_end,FOLDER,LEVEL,SDC FILES,EXTRA INPUTS,GDS,LEFS,EMPTY CELLS,CLOCK TREE SCRIPT)
+# $(call back_end,FOLDER,LEVEL,SDC FILES,EXTRA INPUTS,GDS,LEFS,EMPTY CELLS,CLOCK TREE SCRIPT,FINAL STAGE SCRIPTS)
 define back_end
 $(1)/cts.stamp: $(1)/stitch.odb FORCE
 	@$$(STAMP) $$@ $(1)/stitch.odb $(8) $$(BACK_END) $(3) $(4)
@@ -68,10 +68,10 @@ $(1)/fill.odb: $(1)/fill.stamp
 	LEVEL=$(2) $$(OPENROAD) flow/fill.tcl > $(1)/fill.log 2>&1 || (tail -20 $(1)/fill.log; exit 1)
 
 $(1)/eco.stamp: $(1)/fill.odb FORCE
-	@$$(STAMP) $$@ $(1)/fill.odb flow/eco.tcl flow/port_buffers.tcl $$(BACK_END) $(3) value:eco_rounds=$$(ECO_ROUNDS_$(2))
+	@$$(STAMP) $$@ $(1)/fill.odb $(9) flow/port_buffers.tcl $$(BACK_END) $(3) value:eco_rounds=$$(ECO_ROUNDS_$(2))
 
 $(1)/final.odb: $(1)/eco.stamp
-	LEVEL=$(2) CORNER="$$(CORNERS)" ECO_ROUNDS=$$(ECO_ROUNDS_$(2)) $$(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
+	LEVEL=$(2) CORNER="$$(CORNERS)" ECO_ROUNDS=$$(ECO_ROUNDS_$(2)) $$(OPENROAD) $(lastword $(9)) > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
 	@cat $(1)/final.rpt
 
 $(1)/final_patches.txt: $(1)/final.odb flow/wire_patches.py
@@ -85,12 +85,13 @@ $(1)/final.gds: $(1)/final.odb $(1)/final_patches.txt flow/stream.py $(5)
 	@tail -1 $(1)/stream.log
 endef
 
-# Repair rounds on the extracted database. At the top, the round's detailed
-# route in a fresh session grew to 1.19 million markers within one pass
-# (R15), as on the tile in R10, so the top takes none and its last misses
-# are listed instead.
+# Repair rounds on the extracted database. In a fresh session the round's
+# detailed route lays new wires over the old ones (1.19 million markers at
+# the top in R15, as on the tile in R10); the top's final stage
+# (flow/top_eco.tcl) therefore routes the whole top again from its guides.
+# The tile's timing is met, so its round does not run.
 ECO_ROUNDS_siso_tile      := 2
-ECO_ROUNDS_magnesite_siso := 0
+ECO_ROUNDS_magnesite_siso := 1
 
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -146,17 +147,27 @@ eco-tile: $(TILE)/final.odb
 gds-tile: $(TILE)/final.gds
 views: abstract-tile gds-tile
 
-$(eval $(call back_end,$(TILE),siso_tile,$(TILE_SDC),,,,,flow/cts.tcl))
+$(eval $(call back_end,$(TILE),siso_tile,$(TILE_SDC),,,,,flow/cts.tcl,flow/eco.tcl))
 
 # Views for the top, from the routed tile, one corner a session
-$(TILE)/abstract.stamp: $(TILE)/final.odb FORCE
-	@$(STAMP) $@ $(TILE)/final.odb $(TILE)/final.spef flow/abstract.tcl $(LOADING) $(TILE_SDC)
+# The LEF keeps its own stamp, so that a change to the timing views leaves
+# the top's floorplan alone.
+$(TILE)/abstract_lef.stamp: $(TILE)/final.odb FORCE
+	@$(STAMP) $@ $(TILE)/final.odb flow/abstract.tcl $(LOADING)
 
-$(TILE)/siso_tile.lef: $(TILE)/abstract.stamp
+$(TILE)/siso_tile.lef: $(TILE)/abstract_lef.stamp
 	LEVEL=siso_tile CORNER=SS VIEW=lef $(OPENROAD) flow/abstract.tcl > $(TILE)/abstract_lef.log 2>&1 || (tail -20 $(TILE)/abstract_lef.log; exit 1)
 
+$(TILE)/abstract.stamp: $(TILE)/final.odb FORCE
+	@$(STAMP) $@ $(TILE)/final.odb $(TILE)/final.spef flow/abstract.tcl flow/merge_model.py \
+	    flow/constraints/model_ports.sdc $(LOADING) $(TILE_SDC)
+
+# Each corner's model: write_timing_model's arcs, then the check arcs found
+# with the derates in place, each in a session of its own.
 $(TILE)/siso_tile_%.lib: $(TILE)/abstract.stamp
 	LEVEL=siso_tile CORNER=$* VIEW=lib $(OPENROAD) flow/abstract.tcl > $(TILE)/abstract_$*.log 2>&1 || (tail -20 $(TILE)/abstract_$*.log; exit 1)
+	LEVEL=siso_tile CORNER=$* VIEW=checks $(OPENROAD) flow/abstract.tcl > $(TILE)/abstract_$*_checks.log 2>&1 || (tail -20 $(TILE)/abstract_$*_checks.log; exit 1)
+	python3 flow/merge_model.py $(TILE)/siso_tile_$*_writer.lib $(TILE)/siso_tile_$*_checks.txt $@
 
 # ============================================================================
 # magnesite_siso
@@ -213,7 +224,7 @@ SRAM_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakere
 # The memories have no layout, so their cells stay empty in the GDS.
 # The top's clock tree is its own script, which reads the routed tile's
 # insertion from the tile's final tree report.
-$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/final_tree.rpt,$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*,flow/top_cts.tcl))
+$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/final_tree.rpt,$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*,flow/top_cts.tcl,flow/eco.tcl flow/top_eco.tcl))
 
 # ============================================================================
 # Checks

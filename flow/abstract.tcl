@@ -39,6 +39,55 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # ----------------------------------------------------------------------------
+# Check arcs with the tile's on-chip variation
+# ----------------------------------------------------------------------------
+
+# write_timing_model sets the SDC's derates aside, so its setup and hold arcs
+# hold the tile's clock and data delays without variation, and the top does
+# not derate a check arc. Flat timing captures a tile register with the late
+# clock for hold and the early one for setup, so the model was up to 25 ps
+# optimistic at the tile's inputs (R17). This session finds each input's
+# margins with the derates in place: every data input starts at the clock's
+# ideal edge, without uncertainty, and
+#     hold margin  = -(hold slack),  setup margin = period - (setup slack),
+# for a rising and a falling input. flow/merge_model.py puts them into the
+# model in place of the writer's.
+if {$::env(VIEW) eq "checks"} {
+    set ::writing_views 1
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/func.sdc
+    source flow/constraints/model_ports.sdc
+    set clock  [get_clocks clk]
+    set inputs [all_inputs -no_clocks]
+    # A fast data slew makes the path into the tile short: the safe side
+    # for hold, which is where the model's margins are thinnest.
+    set_input_transition 10 $inputs
+    set_clock_uncertainty -setup 0 $clock
+    set_clock_uncertainty -hold  0 $clock
+    set_input_delay 0 -clock $clock $inputs
+    read_spef $build/final.spef
+
+    set period [get_property $clock period]
+    set stream [open $build/siso_tile_${corner}_checks.txt w]
+    foreach port $inputs {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+            set setup [get_property $port slack_max_$rf]
+            set hold  [get_property $port slack_min_$rf]
+            if {$setup ne "" && abs($setup) < 1e20} {
+                puts $stream [format "%s %s setup %.5f" $name $rf [expr {$period - $setup}]]
+            }
+            if {$hold ne "" && abs($hold) < 1e20} {
+                puts $stream [format "%s %s hold %.5f" $name $rf [expr {-$hold}]]
+            }
+        }
+    }
+    puts $stream end
+    close $stream
+    exit
+}
+
+# ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 
@@ -47,9 +96,9 @@ set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/siso_tile.sdc
-read_spef $build/final.spef
-write_timing_model -library_name siso_tile_$corner $build/siso_tile_$corner.lib
-
 if {$corner eq "SS"} {
     write_sdc -no_timestamp $build/siso_tile.sdc
 }
+source flow/constraints/model_ports.sdc
+read_spef $build/final.spef
+write_timing_model -library_name siso_tile_$corner $build/siso_tile_${corner}_writer.lib
