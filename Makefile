@@ -160,14 +160,21 @@ $(TILE)/siso_tile.lef: $(TILE)/abstract_lef.stamp
 
 $(TILE)/abstract.stamp: $(TILE)/final.odb FORCE
 	@$(STAMP) $@ $(TILE)/final.odb $(TILE)/final.spef flow/abstract.tcl flow/merge_model.py \
-	    flow/constraints/model_ports.sdc $(LOADING) $(TILE_SDC)
+	    flow/constraints/model_ports.sdc $(LOADING) $(TILE_SDC) \
+	    value:$(OUTPUT_ARRIVAL_SS),$(OUTPUT_ARRIVAL_TT),$(OUTPUT_ARRIVAL_FF)
 
 # Each corner's model: write_timing_model's arcs, then the check arcs found
-# with the derates in place, each in a session of its own.
+# with the derates in place and each output's earliest arrival, each in a
+# session of its own. The slow view keeps the latest clock-to-output arcs,
+# for setup; the typical and fast views take the earliest, for hold.
+OUTPUT_ARRIVAL_SS := latest
+OUTPUT_ARRIVAL_TT := earliest
+OUTPUT_ARRIVAL_FF := earliest
+
 $(TILE)/siso_tile_%.lib: $(TILE)/abstract.stamp
 	LEVEL=siso_tile CORNER=$* VIEW=lib $(OPENROAD) flow/abstract.tcl > $(TILE)/abstract_$*.log 2>&1 || (tail -20 $(TILE)/abstract_$*.log; exit 1)
 	LEVEL=siso_tile CORNER=$* VIEW=checks $(OPENROAD) flow/abstract.tcl > $(TILE)/abstract_$*_checks.log 2>&1 || (tail -20 $(TILE)/abstract_$*_checks.log; exit 1)
-	python3 flow/merge_model.py $(TILE)/siso_tile_$*_writer.lib $(TILE)/siso_tile_$*_checks.txt $@
+	python3 flow/merge_model.py $(TILE)/siso_tile_$*_writer.lib $(TILE)/siso_tile_$*_checks.txt $@ $(OUTPUT_ARRIVAL_$*)
 
 # ============================================================================
 # magnesite_siso

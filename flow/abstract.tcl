@@ -39,46 +39,77 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # ----------------------------------------------------------------------------
-# Check arcs with the tile's on-chip variation
+# Check arcs with the tile's on-chip variation, and the earliest outputs
 # ----------------------------------------------------------------------------
 
 # write_timing_model sets the SDC's derates aside, so its setup and hold arcs
 # hold the tile's clock and data delays without variation, and the top does
 # not derate a check arc. Flat timing captures a tile register with the late
 # clock for hold and the early one for setup, so the model was up to 25 ps
-# optimistic at the tile's inputs (R17). This session finds each input's
-# margins with the derates in place: every data input starts at the clock's
-# ideal edge, without uncertainty, and
+# optimistic at the tile's inputs (R17). Its check arcs are also scalars at
+# one input slew, where the top drives some inputs with 10 ps and others
+# with 100. This session finds each input's margins with the derates in
+# place, at input slews from 5 to 160 ps: every data input starts at the
+# clock's ideal edge, without uncertainty, and
 #     hold margin  = -(hold slack),  setup margin = period - (setup slack),
-# for a rising and a falling input. flow/merge_model.py puts them into the
-# model in place of the writer's.
+# for a rising and a falling input.
+#
+# The writer's clock-to-output arcs hold the latest path to each output,
+# which is the setup side. The session also finds, without derates as the
+# writer times them, each output's earliest and latest arrival, so that the
+# views that the top reads for hold can take the earliest.
+#
+# flow/merge_model.py puts both into the writer's view.
+set model_slews {5 10 20 40 80 160}
+
 if {$::env(VIEW) eq "checks"} {
     set ::writing_views 1
     set ::clock_tree_built 1
     read_sdc flow/constraints/func.sdc
     source flow/constraints/model_ports.sdc
-    set clock  [get_clocks clk]
-    set inputs [all_inputs -no_clocks]
-    # A fast data slew makes the path into the tile short: the safe side
-    # for hold, which is where the model's margins are thinnest.
-    set_input_transition 10 $inputs
+    set clock   [get_clocks clk]
+    set inputs  [all_inputs -no_clocks]
+    set outputs [all_outputs]
     set_clock_uncertainty -setup 0 $clock
     set_clock_uncertainty -hold  0 $clock
-    set_input_delay 0 -clock $clock $inputs
+    set_input_delay  0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
     read_spef $build/final.spef
 
     set period [get_property $clock period]
     set stream [open $build/siso_tile_${corner}_checks.txt w]
-    foreach port $inputs {
+    puts $stream "slews $model_slews"
+    foreach slew $model_slews {
+        set_input_transition $slew $inputs
+        foreach port $inputs {
+            set name [get_full_name $port]
+            foreach rf {rise fall} {
+                set setup [get_property $port slack_max_$rf]
+                set hold  [get_property $port slack_min_$rf]
+                if {$setup ne "" && abs($setup) < 1e20} {
+                    puts $stream [format "check %s %s setup %s %.5f" $name $rf $slew [expr {$period - $setup}]]
+                }
+                if {$hold ne "" && abs($hold) < 1e20} {
+                    puts $stream [format "check %s %s hold %s %.5f" $name $rf $slew [expr {-$hold}]]
+                }
+            }
+        }
+    }
+
+    # An output's hold slack against an output delay of 0 is its earliest
+    # arrival, and the period less its setup slack its latest.
+    foreach early {-early -late} {
+        foreach kind {-cell_delay -net_delay} {
+            set_timing_derate $early $kind 1.0
+        }
+    }
+    foreach port $outputs {
         set name [get_full_name $port]
         foreach rf {rise fall} {
             set setup [get_property $port slack_max_$rf]
             set hold  [get_property $port slack_min_$rf]
-            if {$setup ne "" && abs($setup) < 1e20} {
-                puts $stream [format "%s %s setup %.5f" $name $rf [expr {$period - $setup}]]
-            }
-            if {$hold ne "" && abs($hold) < 1e20} {
-                puts $stream [format "%s %s hold %.5f" $name $rf [expr {-$hold}]]
+            if {$setup ne "" && abs($setup) < 1e20 && $hold ne "" && abs($hold) < 1e20} {
+                puts $stream [format "output %s %s %.5f %.5f" $name $rf $hold [expr {$period - $setup}]]
             }
         }
     }

@@ -29,6 +29,13 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/magnesite_siso.sdc
 
+# With clock reconvergence pessimism removal on, the slack of a pin inside a
+# path (the flat view's loads) took more common clock path than the path's
+# own report: 745.4 ps against 721.3 at one tile input (R17). Without it,
+# the two agree. Both views lose the same credit, since the common clock
+# path of every path through a tile port ends in the top's tree.
+sta::set_crpr_enabled 0
+
 set tiles [get_cells -hierarchical * -filter "ref_name==siso_tile"]
 puts $result "tiles [llength $tiles]"
 if {$::env(TOP_SPEF) ne ""} {
