@@ -40,7 +40,7 @@ TOP_SDC     := $(CONSTRAINTS) flow/constraints/magnesite_siso.sdc
 
 # $(call back_end,FOLDER,LEVEL,SDC FILES,EXTRA INPUTS,GDS,LEFS,EMPTY CELLS,CLOCK TREE SCRIPT,FINAL STAGE SCRIPTS)
 define back_end
-$(1)/cts.stamp: $(1)/stitch.odb FORCE
+$(1)/cts.stamp: $(1)/stitch.odb $(4) FORCE
 	@$$(STAMP) $$@ $(1)/stitch.odb $(8) $$(BACK_END) $(3) $(4)
 
 $(1)/cts.odb: $(1)/cts.stamp
