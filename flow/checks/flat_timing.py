@@ -58,9 +58,14 @@ def read(view, corner, started):
     if process.returncode != 0 or not lines or lines[-1] != "end":
         table.row(False, f"{view} view", corner, "", "", f"the session stopped, see {work / (view + '_' + corner + '.log')}")
         return None
-    slacks, tiles, unannotated = {}, 0, None
+    slacks, tiles, unannotated, worst_read = {}, 0, None, False
     for line in lines[:-1]:
-        if match := re.fullmatch(r"tiles (\d+)", line):
+        if view == "flat" and (match := re.fullmatch(r"worst (none|-?\d+\.\d+)(?: (\S+))?", line)):
+            worst_read = True
+            worst = None if match[1] == "none" else float(match[1])
+            table.row(worst is not None and worst >= 0, f"{analysis} flat worst", corner, "",
+                      "no path" if worst is None else f"{worst:.1f} ps at {match[2]}", "the block's worst path, flat")
+        elif match := re.fullmatch(r"tiles (\d+)", line):
             tiles = int(match[1])
         elif match := re.fullmatch(r"unannotated (\d+|all)", line):
             unannotated = match[1]
@@ -69,6 +74,8 @@ def read(view, corner, started):
         else:
             table.row(False, f"{view} view", corner, "", "", f"unread line in {result}: {line[:50]}")
             return None
+    if view == "flat" and not worst_read:
+        table.row(False, f"{analysis} flat worst", corner, "", "", f"no worst path in {result}")
     table.row(tiles == 8 and unannotated == "0", f"{view} view", corner, len(slacks), "",
               f"{tiles} tiles, {unannotated} loaded nets without parasitics")
     return slacks

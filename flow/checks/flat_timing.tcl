@@ -29,6 +29,19 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/magnesite_siso.sdc
 
+# The worst path of the whole block, flat, with every credit: the tile
+# model's view cannot show a miss inside a tile or one that it hides.
+if {$view eq "flat"} {
+    set ends [find_timing_paths -path_delay [expr {$::env(ANALYSIS) eq "setup" ? "max" : "min"}] \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} {
+        set end [lindex $ends 0]
+        puts $result [format "worst %.3f %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+    } else {
+        puts $result "worst none"
+    }
+}
+
 # With clock reconvergence pessimism removal on, the slack of a pin inside a
 # path (the flat view's loads) took more common clock path than the path's
 # own report: 745.4 ps against 721.3 at one tile input (R17). Without it,

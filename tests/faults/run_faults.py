@@ -32,9 +32,10 @@ def expect(fault, check, command, row, folder):
     with open(log, "w") as stream:
         done = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=dict(os.environ, CHECK_WORK=str(folder / "work")))
     text = log.read_text()
-    seen = re.search(rf"^FAIL\s+{re.escape(row)}", text, re.M) is not None
+    rows = row if isinstance(row, list) else [row]
+    seen = all(re.search(rf"^FAIL\s+{re.escape(name)}", text, re.M) is not None for name in rows)
     verdict = re.search(rf"^{check}\S*.*: FAIL", text, re.M) is not None
-    table.row(done.returncode == 1 and seen and verdict, fault, check, done.returncode, row,
+    table.row(done.returncode == 1 and seen and verdict, fault, check, done.returncode, ", ".join(rows),
               "yes" if seen else f"no, see {log}")
 
 
@@ -120,7 +121,7 @@ if not wanted or "flat" in wanted:
         expect("tile netlist without tree", "check-flat-timing",
                ["python3", "flow/checks/flat_timing.py", "--corners", "SS:setup", "--tile-netlist", str(folder / "siso_tile.v"),
                 "--top-netlist", str(folder / "magnesite_siso.v"), "--tile-spef", "none", "--top-spef", "none"],
-               "setup slack", folder)
+               ["setup slack", "setup flat worst"], folder)
     else:
         table.fail("tile netlist without tree", f"no netlists, see {folder / 'build.log'}")
 
