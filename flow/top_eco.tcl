@@ -31,4 +31,17 @@ proc detailed_route {args} {
     detailed_route_on_guides {*}$args
 }
 
+# That full route moves every wire a little: on the R15 top the one round
+# fixed its worst hold path with 4 ps of margin and the route left it at
+# -5.9 ps (R18). The top's round keeps 12 ps of hold margin.
+rename repair_timing repair_timing_with_margins
+
+proc repair_timing {args} {
+    set index [lsearch -exact $args -hold_margin]
+    if {$index >= 0} {
+        lset args [expr {$index + 1}] 12
+    }
+    repair_timing_with_margins {*}$args
+}
+
 source flow/eco.tcl
