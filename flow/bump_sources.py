@@ -39,7 +39,10 @@ for net_name in ("VDD", "VSS"):
         if x >= start and (not columns or x - columns[-1] >= PITCH - 0.01):
             columns.append(x)
     start = columns[0] + PITCH / 4
+    # A bump lands on 16 um of its strap. The sign-off feeds each point over
+    # a square of the strap's width, so seven points 2 um apart cover it.
     print(f"sources.{net_name} = [")
     for x in columns:
-        print("    " + " ".join(f'["M9", {x:8.3f}, {y:7.3f}],' for y in heights))
+        for y in heights:
+            print("    " + " ".join(f'["M9", {x:8.3f}, {y + step:7.3f}],' for step in (-6, -4, -2, 0, 2, 4, 6)))
     print("]")
