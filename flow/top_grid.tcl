@@ -24,17 +24,18 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # M8 and M9 carry the supplies from the bump sites, 50 um apart on each rail,
-# which sit on every other M9 strap of their net. Only the grid uses them,
-# so their straps are 4 um wide: at 1.6 um the spread from each bump along
-# M9 and M8 alone cost about 1.5% of drop (R18).
+# which sit on M9 straps of their net. Only the grid uses these layers, so
+# each rail has a strap of the widest allowed (2 um) every 12.5 um: with one
+# of 1.6 um every 25 um, the spread from each bump along M9 and M8 cost
+# about 1.3% of drop (R18).
 define_pdn_grid -name core -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe  -grid core -layer M8 -width 4.0   -spacing 1.6   -pitch 25.0 -offset 5.0
-add_pdn_stripe  -grid core -layer M9 -width 4.0   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_stripe  -grid core -layer M8 -width 2.0   -spacing 1.6   -pitch 12.5 -offset 5.0
+add_pdn_stripe  -grid core -layer M9 -width 2.0   -spacing 1.6   -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
