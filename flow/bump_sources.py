@@ -40,9 +40,9 @@ for net_name in ("VDD", "VSS"):
             columns.append(x)
     start = columns[0] + PITCH / 4
     # A bump lands on 16 um of its strap. The sign-off feeds each point over
-    # a square of the strap's width, so seven points 2 um apart cover it.
+    # a square of the strap's width (2 um), so eight points cover it.
     print(f"sources.{net_name} = [")
     for x in columns:
         for y in heights:
-            print("    " + " ".join(f'["M9", {x:8.3f}, {y + step:7.3f}],' for step in (-6, -4, -2, 0, 2, 4, 6)))
+            print("    " + " ".join(f'["M9", {x:8.3f}, {y + step:7.3f}],' for step in (-7, -5, -3, -1, 1, 3, 5, 7)))
     print("]")
