@@ -672,9 +672,11 @@ Memory pin channel             33.0 um
 =============================  ==============
 
 The die is wider than the first plan's 870 um because the tile is
-35,400 cells instead of 24,000. The top routes to M7. M8 and M9 carry the
-grid, with straps over the SRAMs down to their M4 supply pins, fed from
-bump sites on M9 at a pitch of 50 um or less per rail.
+35,400 cells instead of 24,000. The top routes to M7. M8 and M9 carry
+only the grid, with a 2 um strap (the layers' widest) every 12.5 um per
+rail on each, and straps over the SRAMs reach down to their M4 supply
+pins. Bumps sit on M9 at a pitch of 50 um per rail, each landing on 16 um
+of a strap of its rail, which is how the drop analysis feeds them.
 
 9.3 Static drop
 ---------------
