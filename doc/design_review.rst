@@ -123,9 +123,11 @@ The findings of the first review of the plan are listed below.
      - moderate
      - 0.5% to the tile and 2.5% to the top, bumps at 50 um or less per
        rail, straps over the SRAMs.
-     - tile sign-off drop 0.248% (R13); the top's drop with the bump
-       sites as sources is in its first sign-off run, which had not
-       reached it (R15), open
+     - tile sign-off drop 0.235% and 0.248% (R13, R19); the top's drop
+       with the bump sites as sources failed at 4.27% and 5.03% (R19),
+       and passes at 1.66% and 1.59% with 2 um M8 and M9 straps every
+       12.5 um and each bump fed over 16 um (R18), 1.90% and 1.84% in
+       all against 3%, closed
    * - O1
      - From a codeword start, LLRs +31, -31 x4, +31 x7 spread one column
        over 150, beyond an 8-bit signed difference, so the output

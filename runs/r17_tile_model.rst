@@ -75,10 +75,10 @@ these paths both ends are views, and the slew that one view's output
 table hands the other's check table differs from the wire's; this is
 open.
 
-Flat, with every credit, the block's worst hold path at FF is
--23.4 ps at ``ldpc_llr[11]$_DFF_P_/SI`` (a top register) and its worst
-setup path at SS +178.2 ps. The R15 top was repaired against the old
-views, whose FF view held the latest clock-to-output arcs; the top is
+The check now also reports the block's worst path between registers,
+flat, with every credit; its first version read that path before the
+parasitics and is corrected in R18. The R15 top was repaired against the
+old views, whose FF view held the latest clock-to-output arcs; the top is
 rebuilt on the new views in R18.
 
 The final stage's repair round (R15: 1.19 million markers) was also run

@@ -2,8 +2,8 @@
 .. r19_top_signoff.rst    the top's first whole sign-off run to its verdict
 .. ============================================================================
 
-R19 Top sign-off, whole run
-===========================
+R19 Whole sign-off runs of both levels
+======================================
 
 ``signoff run signoff/magnesite_siso.toml -j 11 --record`` ran whole on
 the top of R15 (commit ``96c0f4a``, tile views of R13) and ended after
@@ -47,7 +47,20 @@ Causes of the two new misses:
   3.43% on VDD, and 4 um M8 and M9 straps on top of that 2.11%.
 - **levels.** The tile was signed off in R13 on the GDS before the final
   stage began to rename nets that share an instance's name (commit
-  ``d3321f2``); that change rebuilt the tile's final database and GDS. The
-  tile is signed off again on its current GDS in R18.
+  ``d3321f2``); that change rebuilt the tile's final database and GDS.
 
-The run wrote its figures to ``runs/signoff.csv``.
+``make check-ir`` on the two reports adds the levels' drops: VDD 0.235%
+and 4.266% (4.50% against 3%), VSS 0.248% and 5.029% (5.28%), fail.
+
+The tile was then signed off again, whole, on its current GDS
+(``signoff run signoff/siso_tile.toml -j 4 --record``, 35 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN siso_tile (not signed off): 25 passed; open: mutants;
+   not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+   faults, record
+
+Its figures equal those of R13 (setup +31.4 ps at SS, hold +5.4 ps at FF,
+12.30 mW, drop 0.235% and 0.248%). Both runs wrote their figures to
+``runs/signoff.csv``.

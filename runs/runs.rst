@@ -35,6 +35,9 @@ R13   tile, rerouted, sign-off run 5   sign-off     +31.4     0        +5.4    0
 R14   top, own clock tree              clock tree   +16.1     0        +10.8   n/a       n/a     n/a
 R15   top, routed, first sign-off      extracted    +115.8    0        -13.2   0         0       n/a
 R16   both, project checks             checks       n/a       n/a      n/a     n/a       n/a     n/a
+R17   tile views against flat timing   views        n/a       n/a      n/a     n/a       n/a     n/a
+R18   top rebuilt: views, grid, ECO    extracted    +69.6     0        -3.4    0         0       n/a
+R19   both, whole sign-off runs        sign-off     +115.8    0        -13.2   0         pass    n/a
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records

@@ -29,26 +29,6 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/magnesite_siso.sdc
 
-# The worst path of the whole block, flat, with every credit: the tile
-# model's view cannot show a miss inside a tile or one that it hides.
-if {$view eq "flat"} {
-    set ends [find_timing_paths -path_delay [expr {$::env(ANALYSIS) eq "setup" ? "max" : "min"}] \
-        -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends]} {
-        set end [lindex $ends 0]
-        puts $result [format "worst %.3f %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]]
-    } else {
-        puts $result "worst none"
-    }
-}
-
-# With clock reconvergence pessimism removal on, the slack of a pin inside a
-# path (the flat view's loads) took more common clock path than the path's
-# own report: 745.4 ps against 721.3 at one tile input (R17). Without it,
-# the two agree. Both views lose the same credit, since the common clock
-# path of every path through a tile port ends in the top's tree.
-sta::set_crpr_enabled 0
-
 set tiles [get_cells -hierarchical * -filter "ref_name==siso_tile"]
 puts $result "tiles [llength $tiles]"
 if {$::env(TOP_SPEF) ne ""} {
@@ -64,6 +44,30 @@ if {$::env(TOP_SPEF) ne ""} {
 } else {
     puts $result "unannotated all"
 }
+
+# The worst path between registers of the whole block, flat, with every
+# credit: the tile model's view cannot show a miss inside a tile or one that
+# it hides. Paths from and to the top's ports are left out, since their
+# budgets count from the registers' mean arrival, which here takes in the
+# tiles' registers too.
+if {$view eq "flat"} {
+    set ends [find_timing_paths -path_delay [expr {$::env(ANALYSIS) eq "setup" ? "max" : "min"}] \
+        -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} {
+        set end [lindex $ends 0]
+        puts $result [format "worst %.3f %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+    } else {
+        puts $result "worst none"
+    }
+}
+
+# With clock reconvergence pessimism removal on, the slack of a pin inside a
+# path (the flat view's loads) took more common clock path than the path's
+# own report: 745.4 ps against 721.3 at one tile input (R17). Without it,
+# the two agree. Both views lose the same credit, since the common clock
+# path of every path through a tile port ends in the top's tree.
+sta::set_crpr_enabled 0
 
 # ----------------------------------------------------------------------------
 # Worst slack through every tile port
