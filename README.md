@@ -104,9 +104,14 @@ the top's repair round routes the whole top again (about half an hour),
 and the tile's round, which is not needed while its timing is met, would
 still lay new wires over old ones; the tile views' check arcs on paths
 from one tile to the next (configuration and scan chains) are up to
-35 ps off flat timing (R17); the top's clock tree reads the tile's
-insertion from the routed tile's report, so a new tile means a new top
-tree.
+35 ps off flat timing (R17); the GDS stages are ordered by file dates
+and KLayout writes the time into each GDS, so a checkout with newer
+script dates streams the tile again with other bytes and its sign-off run
+must be repeated before the top's levels check (R18); the top's clock
+tree reads the tile's insertion from the routed tile's report, so a new
+tile means a new top tree. The clock figures of the top (insertion, skew,
+SRAM lead) and the scan shift come from R16 on the R15 top and were not
+measured again on R18.
 
 ## Use
 
