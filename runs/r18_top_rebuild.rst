@@ -85,8 +85,9 @@ Sign-off checks
 
 The rebuilt top was judged by three ``signoff run --only`` runs side by
 side (timing with 5 jobs, power and drop with 4, layout with 4), and by
-the project's flat timing and drop checks. DRC, LVS, equivalence,
-gate-level simulation and the rest of a whole run were not run on it.
+the project's flat timing, drop, clock and target checks. DRC, LVS,
+equivalence, gate-level simulation and the rest of a whole run were not
+run on it, nor were the scan shift and four-state reset checks finished.
 
 =====================================  ======  ==================================
 Check                                  Result  Figures
@@ -108,6 +109,13 @@ placement, grid, routing               pass    no router marker, open or short
 levels                                 open    the tile's own run is OPEN
 check-ir                               pass    VDD 1.90%, VSS 1.84% in all,
                                                limit 3%
+check-targets                          pass    SLVT 1.0% of the top's cells
+check-clock                            fail    SRAM lead at FF 41.9 ps at
+                                               ``g_lane[3].u_buffer`` (45 ps,
+                                               1 of 24 short), 59.0 ps at SS;
+                                               registers up to 538.3 ps, skew
+                                               67.8 ps, tile pins 229.0 to
+                                               245.2 ps at SS
 check-flat-timing                      fail    block's worst path, flat: hold
                                                -3.4 ps at the same SI pin, setup
                                                +31.4 ps inside a tile; views

@@ -50,8 +50,8 @@ models and are estimates.
 | SLVT share | at most 28% | tile 0.1%, top 1.0% | R13, R18 |
 | Scan chains | 8 a tile, 4 at the top, within 10% | 8 of 701 to 702; 4 of 1,673 to 1,674; shift simulation through all 68 chains passes | R07, R08, R16 |
 | Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | 261.4 to 293.0 ps, mean 273.3 ps, skew 31.6 ps at SS, extracted | R13 |
-| Top insertion and skew | 595 ps, 100 ps (target 560, 80) | all registers up to 524.2 ps (mean 499.5 ps), skew 58.0 ps at SS; top pin to tile pin 224.1 to 231.1 ps (budget 240 ps), extracted | R16 |
-| SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 47.8 ps at FF and 63.6 ps at SS, least of 24 | R16 |
+| Top insertion and skew | 595 ps, 100 ps (target 560, 80) | all registers up to 538.3 ps (mean 505.9 ps), skew 67.8 ps at SS; top pin to tile pin 229.0 to 245.2 ps (budget 240 ps), extracted | R18 (check-clock) |
+| SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 41.9 ps at FF (`g_lane[3].u_buffer`, 1 of 24 short, open) and 59.0 ps at SS; every SRAM pin meets hold in sign-off | R18 (check-clock) |
 | Top global route | no overflow | 0 on every layer | R15, R18 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.235% (VDD), 0.248% (VSS); top R19 4.27%, 5.03% (fail); top R18 1.66%, 1.59% at 306.3 mW; 1.90% and 1.84% summed with the tile's (check-ir) | R19, R18 |
 | Tile sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 25 checks pass, mutants open (equivalent mutants) | R19 |
@@ -86,7 +86,9 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   function checks were not run on the rebuilt top, so the last whole run
   (R19) is on the R15 layout, whose drop fails.
 - Project checks: flat timing fails on the tile views' check arcs on paths
-  from one tile to the next (R17, R18).
+  from one tile to the next (R17, R18). On the R18 top the clock check
+  fails on the SRAM clock lead at FF (41.9 ps at one block LLR buffer
+  against 45 ps), while check-targets passes.
 
 Checks run and their result: `make checks` on the R15 top (R16) passes
 scan shift (all 4 top and 64 tile chains, and the tile's 8 alone), the
@@ -109,9 +111,9 @@ and KLayout writes the time into each GDS, so a checkout with newer
 script dates streams the tile again with other bytes and its sign-off run
 must be repeated before the top's levels check (R18); the top's clock
 tree reads the tile's insertion from the routed tile's report, so a new
-tile means a new top tree. The clock figures of the top (insertion, skew,
-SRAM lead) and the scan shift come from R16 on the R15 top and were not
-measured again on R18.
+tile means a new top tree. The scan shift and four-state reset checks
+come from R16 on the R15 top; on R18 they were started at the end of the
+session and their result is not recorded.
 
 ## Use
 
