@@ -85,9 +85,9 @@ Sign-off checks
 
 The rebuilt top was judged by three ``signoff run --only`` runs side by
 side (timing with 5 jobs, power and drop with 4, layout with 4), and by
-the project's flat timing, drop, clock and target checks. DRC, LVS,
-equivalence, gate-level simulation and the rest of a whole run were not
-run on it, nor were the scan shift and four-state reset checks finished.
+the project's flat timing, drop, clock, target, scan shift and reset
+checks. DRC, LVS, equivalence, gate-level simulation and the rest of a
+whole run were not run on it.
 
 =====================================  ======  ==================================
 Check                                  Result  Figures
@@ -110,6 +110,7 @@ levels                                 open    the tile's own run is OPEN
 check-ir                               pass    VDD 1.90%, VSS 1.84% in all,
                                                limit 3%
 check-targets                          pass    SLVT 1.0% of the top's cells
+check-scan-shift, check-reset-x        pass    all 4 top and 64 tile chains
 check-clock                            fail    SRAM lead at FF 41.9 ps at
                                                ``g_lane[3].u_buffer`` (45 ps,
                                                1 of 24 short), 59.0 ps at SS;

@@ -48,7 +48,7 @@ models and are estimates.
 | Tile outline | 3:2, wide side north, 52% | 119.9 x 79.9 um core, 52.4% placed | R07 |
 | Channels between tiles | at most 10 um | 5.35 um | R08 |
 | SLVT share | at most 28% | tile 0.1%, top 1.0% | R13, R18 |
-| Scan chains | 8 a tile, 4 at the top, within 10% | 8 of 701 to 702; 4 of 1,673 to 1,674; shift simulation through all 68 chains passes | R07, R08, R16 |
+| Scan chains | 8 a tile, 4 at the top, within 10% | 8 of 701 to 702; 4 of 1,673 to 1,674; shift simulation through all 68 chains passes | R07, R08, R18 |
 | Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | 261.4 to 293.0 ps, mean 273.3 ps, skew 31.6 ps at SS, extracted | R13 |
 | Top insertion and skew | 595 ps, 100 ps (target 560, 80) | all registers up to 538.3 ps (mean 505.9 ps), skew 67.8 ps at SS; top pin to tile pin 229.0 to 245.2 ps (budget 240 ps), extracted | R18 (check-clock) |
 | SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 41.9 ps at FF (`g_lane[3].u_buffer`, 1 of 24 short, open) and 59.0 ps at SS; every SRAM pin meets hold in sign-off | R18 (check-clock) |
@@ -88,7 +88,8 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
 - Project checks: flat timing fails on the tile views' check arcs on paths
   from one tile to the next (R17, R18). On the R18 top the clock check
   fails on the SRAM clock lead at FF (41.9 ps at one block LLR buffer
-  against 45 ps), while check-targets passes.
+  against 45 ps), while check-targets, scan shift (all 68 chains) and the
+  four-state reset pass.
 
 Checks run and their result: `make checks` on the R15 top (R16) passes
 scan shift (all 4 top and 64 tile chains, and the tile's 8 alone), the
@@ -111,9 +112,7 @@ and KLayout writes the time into each GDS, so a checkout with newer
 script dates streams the tile again with other bytes and its sign-off run
 must be repeated before the top's levels check (R18); the top's clock
 tree reads the tile's insertion from the routed tile's report, so a new
-tile means a new top tree. The scan shift and four-state reset checks
-come from R16 on the R15 top; on R18 they were started at the end of the
-session and their result is not recorded.
+tile means a new top tree.
 
 ## Use
 
