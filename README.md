@@ -91,11 +91,13 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   against 45 ps), while check-targets, scan shift (all 68 chains) and the
   four-state reset pass.
 
-Checks run and their result: `make checks` on the R15 top (R16) passes
-scan shift (all 4 top and 64 tile chains, and the tile's 8 alone), the
-four-state reset, the targets and the clock check. Flat timing and the
-summed drop are given above; the summed drop of R19 fails (VDD 4.50%,
-VSS 5.28% against 3%).
+Checks run and their result: every check of `make checks` ran on the
+R18 top. Scan shift (all 4 top and 64 tile chains, and the tile's 8
+alone), the four-state reset, the targets and the summed drop (VDD 1.90%,
+VSS 1.84% against 3%) pass; the clock check fails on the SRAM lead and
+flat timing on the tile-to-tile chain ports and the one hold miss, as
+above. On the R15 top (R16, R19) the clock check passed and the summed
+drop failed (4.50% and 5.28%).
 
 Known weaknesses: the latency at the gap limit is 899 of 900 cycles; a
 buffer overflow (a sender that breaks the flush gap badly) drops the rest
