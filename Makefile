@@ -38,7 +38,9 @@ TOP_SDC     := $(CONSTRAINTS) flow/constraints/magnesite_siso.sdc
 # Stages after placement, alike at both levels
 # ============================================================================
 
-# $(call back_end,FOLDER,LEVEL,SDC FILES,EXTRA INPUTS,GDS,LEFS,EMPTY CELLS,CLOCK TREE SCRIPT,FINAL STAGE SCRIPTS)
+# $(call back_end,FOLDER,LEVEL,SDC FILES,EXTRA INPUTS,GDS,LEFS,EMPTY CELLS,CLOCK TREE SCRIPT,FINAL STAGE SCRIPTS,PATCH SCRIPT)
+# The patch script, if any, runs in a session of its own after the final
+# stage and rewrites its database, netlist and parasitics.
 define back_end
 $(1)/cts.stamp: $(1)/stitch.odb $(4) FORCE
 	@$$(STAMP) $$@ $(1)/stitch.odb $(8) $$(BACK_END) $(3) $(4)
@@ -68,10 +70,11 @@ $(1)/fill.odb: $(1)/fill.stamp
 	LEVEL=$(2) $$(OPENROAD) flow/fill.tcl > $(1)/fill.log 2>&1 || (tail -20 $(1)/fill.log; exit 1)
 
 $(1)/eco.stamp: $(1)/fill.odb FORCE
-	@$$(STAMP) $$@ $(1)/fill.odb $(9) flow/port_buffers.tcl $$(BACK_END) $(3) value:eco_rounds=$$(ECO_ROUNDS_$(2))
+	@$$(STAMP) $$@ $(1)/fill.odb $(9) flow/port_buffers.tcl $$(BACK_END) $(3) value:eco_rounds=$$(ECO_ROUNDS_$(2)) $(10)
 
 $(1)/final.odb: $(1)/eco.stamp
 	LEVEL=$(2) CORNER="$$(CORNERS)" ECO_ROUNDS=$$(ECO_ROUNDS_$(2)) $$(OPENROAD) $(lastword $(9)) > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
+	$(if $(10),LEVEL=$(2) CORNER="$$(CORNERS)" $$(OPENROAD) $(10) > $(1)/patch.log 2>&1 || (tail -20 $(1)/patch.log; exit 1))
 	@cat $(1)/final.rpt
 
 $(1)/final_patches.txt: $(1)/final.odb flow/wire_patches.py
@@ -231,7 +234,7 @@ SRAM_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakere
 # The memories have no layout, so their cells stay empty in the GDS.
 # The top's clock tree is its own script, which reads the routed tile's
 # insertion from the tile's final tree report.
-$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/final_tree.rpt,$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*,flow/top_cts.tcl,flow/eco.tcl flow/top_eco.tcl))
+$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/final_tree.rpt,$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*,flow/top_cts.tcl,flow/eco.tcl flow/top_eco.tcl,flow/top_patch.tcl))
 
 # ============================================================================
 # Checks

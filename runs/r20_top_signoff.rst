@@ -40,9 +40,8 @@ levels             open    the tile's own run (R19) is ``SIGNOFF OPEN`` on
                            its mutant row; the tile GDS matches that run
 =================  ======  ===================================================
 
-The figures went to ``runs/signoff.csv``. The whole run took less time
-than R19 (8,133 s), since LVS took 52 minutes and DRC 78; R19 was
-partly run beside other jobs.
+The figures went to ``runs/signoff.csv``. LVS ended 3,144 s and DRC
+4,694 s into the run, the drop analysis 6,315 s.
 
 This is the first whole run on the rebuilt top and the one that the
 status in the README reports until a later whole run replaces it.
