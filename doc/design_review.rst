@@ -99,7 +99,9 @@ The findings of the first review of the plan are listed below.
      - ``make check-clock`` on both routed levels (R13, R15): tile
        261.4 to 293.0 ps, 31.6 ps of skew; all registers up to 524.2 ps
        with 58.0 ps of skew; top pin to tile pin 224.1 to 231.1 ps, all at
-       SS, extracted
+       SS, extracted. Rebuilt top (R21): all registers up to 538.3 ps
+       (mean 505.9 ps) with 67.7 ps of skew, top pin to tile pin 229.0 to
+       245.2 ps at SS
    * - B3
      - A 60-cycle input gap before the last LLR of a window pushes its
        output past 900 cycles.
@@ -115,8 +117,11 @@ The findings of the first review of the plan are listed below.
        address and write paths pay in setup.
      - ``make check-clock`` (R16): least memory lead 47.8 ps at FF and
        63.6 ps at SS; top sign-off hold at FF (R15): every SRAM pin passes,
-       the least at +34.7 ps (a register file's ``wdata_in``); its six
-       hold misses are all scan SI inputs (open, in the pending list)
+       the least at +34.7 ps (a register file's ``wdata_in``). On the
+       rebuilt top the lead fell to 41.9 ps at FF at lane 3's register
+       file (R18); the patch stage took one delay buffer out of its clock
+       branch, and ``make check-clock`` then gave 50.1 ps at FF and
+       72.4 ps at SS at worst, none of 24 short (R21)
    * - B5
      - A 2% share of the static drop is too small for the SRAM row's
        current density.
