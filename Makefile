@@ -80,7 +80,12 @@ $(1)/final.odb: $(1)/eco.stamp
 $(1)/final_patches.txt: $(1)/final.odb flow/wire_patches.py
 	$$(OPENDB) flow/wire_patches.py $(1)/final.odb $$@ > $(1)/wire_patches.log 2>&1 || (tail -20 $(1)/wire_patches.log; exit 1)
 
-$(1)/final.gds: $(1)/final.odb $(1)/final_patches.txt flow/stream.py $(5)
+# The stream is ordered by content, like the stages before it, and writes
+# no time into the GDS, so that a later checkout streams the same bytes.
+$(1)/gds.stamp: $(1)/final_patches.txt $(5) FORCE
+	@$$(STAMP) $$@ $(1)/final.def $(1)/final_patches.txt flow/stream.py $(5)
+
+$(1)/final.gds: $(1)/gds.stamp
 	klayout -b -r flow/stream.py -rd design=$(2) -rd in_def=$(1)/final.def -rd out_file=$$@ \
 	    -rd patch_file=$(1)/final_patches.txt \
 	    -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$$(STREAM_LEFS) $(6)" \

@@ -63,6 +63,11 @@ for cell in merged.each_cell():
         print(f"stream.py: orphan cell {cell.name}")
         errors += 1
 
-merged.write(out_file)
+# No time stamps in the library and structure headers, so that the same
+# layout always gives the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"stream.py: {out_file} written with {merged.cells()} cells, {patches} patches, {errors} errors")
 sys.exit(1 if errors else 0)
