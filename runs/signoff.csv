@@ -2,18 +2,18 @@ name,figure,value
 magnesite_siso,bench_cycles,11049
 magnesite_siso,bench_latency_cycles,840
 magnesite_siso,bench_throughput_mbps,7500
-magnesite_siso,cell_area_um2,5352.27
+magnesite_siso,cell_area_um2,5352.68
 magnesite_siso,core_area_um2,192805
 magnesite_siso,die_area_um2,198027
 magnesite_siso,excepted_endpoints,0
 magnesite_siso,exceptions,2
-magnesite_siso,hold_slack_ns,-0.003373
+magnesite_siso,hold_slack_ns,0.009288
 magnesite_siso,period_ns,1.06667
-magnesite_siso,power_mw,306.349
+magnesite_siso,power_mw,306.348
 magnesite_siso,setup_slack_ns,0.076191
 magnesite_siso,synth_cells,26721
 magnesite_siso,timed_endpoints,47356
-magnesite_siso,wire_length_um,523139
+magnesite_siso,wire_length_um,523141
 siso_tile,bench_cycles,11049
 siso_tile,bench_latency_cycles,840
 siso_tile,bench_throughput_mbps,7500
