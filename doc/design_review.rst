@@ -88,8 +88,8 @@ The findings of the first review of the plan are listed below.
      - One shared write bus, two read buses, 784 pins spread over the
        middle 80 um of the north edge, and a routing band under the SRAM
        row.
-     - tile pin placement (R07); the top's global route of R15 has no
-       overflow on any layer
+     - tile pin placement (R07); the top's global route of R15, R18 and
+       R22 has no overflow on any layer
    * - B2
      - The tile may use 80 of the block's 100 ps of skew and 330 of its
        595 ps of insertion, which leaves nothing for the top.
@@ -99,9 +99,9 @@ The findings of the first review of the plan are listed below.
      - ``make check-clock`` on both routed levels (R13, R15): tile
        261.4 to 293.0 ps, 31.6 ps of skew; all registers up to 524.2 ps
        with 58.0 ps of skew; top pin to tile pin 224.1 to 231.1 ps, all at
-       SS, extracted. Rebuilt top (R21): all registers up to 538.3 ps
-       (mean 505.9 ps) with 67.7 ps of skew, top pin to tile pin 229.0 to
-       245.2 ps at SS
+       SS, extracted. Rebuilt top (R21, and again from an empty build
+       folder in R22): all registers up to 538.3 ps (mean 505.9 ps) with
+       67.7 ps of skew, top pin to tile pin 229.0 to 245.2 ps at SS
    * - B3
      - A 60-cycle input gap before the last LLR of a window pushes its
        output past 900 cycles.
@@ -121,7 +121,9 @@ The findings of the first review of the plan are listed below.
        rebuilt top the lead fell to 41.9 ps at FF at lane 3's register
        file (R18); the patch stage took one delay buffer out of its clock
        branch, and ``make check-clock`` then gave 50.1 ps at FF and
-       72.4 ps at SS at worst, none of 24 short (R21)
+       72.4 ps at SS at worst, none of 24 short (R21, R22); the top's
+       whole sign-off run of R22 meets hold at every corner (+9.3 ps at
+       FF), closed
    * - B5
      - A 2% share of the static drop is too small for the SRAM row's
        current density.
@@ -131,8 +133,8 @@ The findings of the first review of the plan are listed below.
      - tile sign-off drop 0.235% and 0.248% (R13, R19); the top's drop
        with the bump sites as sources failed at 4.27% and 5.03% (R19),
        and passes at 1.66% and 1.59% with 2 um M8 and M9 straps every
-       12.5 um and each bump fed over 16 um (R18), 1.90% and 1.84% in
-       all against 3%, closed
+       12.5 um and each bump fed over 16 um (R18; R22 in the top's whole
+       run, 1.662% and 1.591%), 1.90% and 1.84% in all against 3%, closed
    * - O1
      - From a codeword start, LLRs +31, -31 x4, +31 x7 spread one column
        over 150, beyond an 8-bit signed difference, so the output
