@@ -18,8 +18,9 @@ The design is **not signed off**: both levels end `SIGNOFF OPEN`, with
 one open item between them. Both levels are built by make from an empty
 build folder to GDS (R22, repeating every earlier stage's figures). The
 tile's whole sign-off run passes 25 checks and leaves only the tile-level
-mutant bar open (24 of 30 caught against 26; the six survivors are
-equivalent mutants, listed in `signoff/pending`). The top's whole run
+mutant bar open (24 of 30 caught against 26: four survivors are taken
+for equivalent mutants and two owe better tests, listed in
+`signoff/pending`). The top's whole run
 passes 28 checks, DRC, LVS, routing, drop and every slack item among them
 (setup +76.2 ps at SS, hold +9.3 ps at FF), and leaves only levels open,
 which reads the tile's `OPEN` verdict. Of the project's own checks, all
@@ -53,7 +54,7 @@ models and are estimates.
 | SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 50.1 ps at FF and 72.4 ps at SS at worst (`g_lane[1].u_buffer`), none of 24 short; the patch stage took one delay buffer out of lane 3's branch (41.9 ps at FF before, R18) | R21, R22 (check-clock) |
 | Top global route | no overflow | 0 on every layer | R15, R18, R22 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.235% (VDD), 0.248% (VSS); top 1.662%, 1.591% at 306.3 mW (R19 on the R15 layout: 4.27%, 5.03%, fail); 1.897% and 1.839% summed with the tile's (check-ir) | R22 |
-| Tile sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 25 checks pass, mutants open (equivalent mutants) | R19, R22 |
+| Tile sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 25 checks pass, mutants open (24 of 30; four equivalent survivors, two owing better tests) | R19, R22 |
 | Top sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 28 checks pass, levels open (the tile's mutant row); R20 on the R18 layout had slack open on one hold miss (-3.4 ps at FF) | R22 |
 | Tile Liberty against flat timing | within 10 ps on every tile port path | all 7,063 port paths within 4 ps at FF and 5.4 ps at SS, except 14 at FF (12.0 ps worst) and 132 at SS (22.1 ps worst), all on the tile-to-tile configuration and scan chains (open); the block's worst paths, flat: setup +31.4 ps at SS, hold +5.4 ps at FF, both inside a tile (before R17: 43.0 ps worst) | R17, R22 |
 
@@ -71,11 +72,16 @@ project's own checks (`make checks`), each seen to fail on a bad input.
 
 Open (the sign-off misses stand in `signoff/pending` with their figures):
 
-- Tile: the tile-level mutant draw catches 24 of 30 against a bar of 26.
-  The six survivors are equivalent mutants (four in the combiner's
-  backward column trees, which can never change an output, and two that
-  invert a memory bank or address bit on both write and read); the
-  top-level draw catches 29 of 30.
+- Tile: the tile-level mutant draw catches 24 of 30 against a bar of 26;
+  the top-level draw catches 29 of 30. Four survivors sit in the
+  combiner's backward column trees, which cannot change an output, and
+  are taken for equivalent mutants. The other two are not shown
+  equivalent and owe better tests: bit 0 of the track under which a slot
+  saves its track state (the next load reads the uninverted track, and
+  no bench run shows the difference), and bit 5 of `fmem0_addr` on both
+  write and read, whose address order (address t for step t, the
+  specification's section 5.2) the bench does not check. Catching both
+  would give 26 of 30.
 - Top, levels: the tile's own run is `SIGNOFF OPEN` (its mutant row), so
   the top's levels check cannot pass.
 - Project checks: flat timing fails on the tile views' check arcs on paths
