@@ -337,3 +337,90 @@ signoff: views gds-top
 	signoff run signoff/magnesite_siso.toml -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# ============================================================================
+# Hand-off views of both levels
+# ============================================================================
+
+# Built from the routed databases as they stand: no prerequisite here names
+# a file of the flow, which would let make rebuild the routed levels. Each
+# stamp hashes the inputs that its sessions read instead, and a missing one
+# stops the stamp.
+HANDOFF       ?= build/handoff
+HANDOFF_RUN   := HANDOFF=$(HANDOFF) CORNERS="$(CORNERS)" $(OPENROAD) flow/handoff.tcl
+HANDOFF_MODES := func shift
+PYTHON_EXE    ?= python3
+
+.PHONY: handoff handoff-views
+
+# $(call handoff_level,LEVEL,EXTRA INPUTS,SDC FILES)
+define handoff_level
+$(HANDOFF)/$(1)/netlist.stamp: FORCE
+	@$$(STAMP) $$@ build/$(1)/final.odb flow/handoff.tcl $$(LOADING) $(2) value:$$(CORNERS)
+
+# The netlist session also writes $(1).pg.v and the parasitics of every corner.
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/netlist.stamp
+	LEVEL=$(1) VIEW=netlist $$(HANDOFF_RUN) > $(HANDOFF)/$(1)/netlist.log 2>&1 || (tail -20 $(HANDOFF)/$(1)/netlist.log; exit 1)
+
+$(HANDOFF)/$(1)/sdc.stamp: FORCE
+	@$$(STAMP) $$@ build/$(1)/final.odb build/$(1)/final.spef flow/handoff.tcl $$(LOADING) $(2) $(3)
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/sdc.stamp
+	LEVEL=$(1) VIEW=sdc MODE=$$* $$(HANDOFF_RUN) > $(HANDOFF)/$(1)/sdc_$$*.log 2>&1 || (tail -20 $(HANDOFF)/$(1)/sdc_$$*.log; exit 1)
+
+$(HANDOFF)/$(1)/copy.stamp: FORCE
+	@$$(STAMP) $$@ build/$(1)/final.gds
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/copy.stamp
+	cp build/$(1)/final.gds $$@
+
+handoff-views: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+endef
+
+$(eval $(call handoff_level,siso_tile,,$(TILE_SDC)))
+$(eval $(call handoff_level,magnesite_siso,$(TILE)/siso_tile.lef $(TILE_VIEWS),$(TOP_SDC)))
+
+# The tile's own abstract and timing views, as the top was built with them
+$(HANDOFF)/siso_tile/views.stamp: FORCE
+	@$(STAMP) $@ $(TILE)/siso_tile.lef $(TILE_VIEWS)
+
+$(HANDOFF)/siso_tile/siso_tile.lef $(foreach corner,$(CORNERS),$(HANDOFF)/siso_tile/siso_tile_$(corner).lib) &: $(HANDOFF)/siso_tile/views.stamp
+	cp $(TILE)/siso_tile.lef $(TILE_VIEWS) $(HANDOFF)/siso_tile/
+
+# The top's abstract: M1 to M7 closed over the core, M8 and M9 supply pins
+$(HANDOFF)/magnesite_siso/lef.stamp: FORCE
+	@$(STAMP) $@ $(TOP)/final.odb flow/handoff.tcl $(LOADING) $(TILE)/siso_tile.lef
+
+$(HANDOFF)/magnesite_siso/magnesite_siso.lef: $(HANDOFF)/magnesite_siso/lef.stamp
+	LEVEL=magnesite_siso VIEW=lef $(HANDOFF_RUN) > $(HANDOFF)/magnesite_siso/lef.log 2>&1 || (tail -20 $(HANDOFF)/magnesite_siso/lef.log; exit 1)
+
+# The top's timing model, one corner a session, as the tile's: the writer's
+# arcs, then the check margins with the derates in place and each output's
+# earliest arrival. Each session reads the tile's view of its corner and
+# the memories' typical views as their timing.
+$(HANDOFF)/magnesite_siso/lib.stamp: FORCE
+	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/final.spef flow/handoff.tcl flow/merge_model.py \
+	    flow/constraints/func.sdc $(LOADING) $(TILE)/siso_tile.lef $(TILE_VIEWS) \
+	    value:$(OUTPUT_ARRIVAL_SS),$(OUTPUT_ARRIVAL_TT),$(OUTPUT_ARRIVAL_FF)
+
+$(HANDOFF)/magnesite_siso/magnesite_siso_%.lib: $(HANDOFF)/magnesite_siso/lib.stamp
+	LEVEL=magnesite_siso CORNER=$* VIEW=lib $(HANDOFF_RUN) > $(HANDOFF)/magnesite_siso/lib_$*.log 2>&1 || (tail -20 $(HANDOFF)/magnesite_siso/lib_$*.log; exit 1)
+	LEVEL=magnesite_siso CORNER=$* VIEW=checks $(HANDOFF_RUN) > $(HANDOFF)/magnesite_siso/lib_$*_checks.log 2>&1 || (tail -20 $(HANDOFF)/magnesite_siso/lib_$*_checks.log; exit 1)
+	python3 flow/merge_model.py $(HANDOFF)/magnesite_siso/magnesite_siso_$*_writer.lib \
+	    $(HANDOFF)/magnesite_siso/magnesite_siso_$*_checks.txt $@ $(OUTPUT_ARRIVAL_$*)
+
+handoff-views: $(HANDOFF)/siso_tile/siso_tile.lef $(HANDOFF)/magnesite_siso/magnesite_siso.lef \
+               $(foreach corner,$(CORNERS),$(HANDOFF)/siso_tile/siso_tile_$(corner).lib $(HANDOFF)/magnesite_siso/magnesite_siso_$(corner).lib)
+
+# Both checks run, whatever the first found, and keep their reports.
+handoff: handoff-views
+	@status=0; \
+	python3 flow/checks/handoff_liberty.py --work $(HANDOFF)/checks/liberty \
+	    --netlist $(HANDOFF)/magnesite_siso/magnesite_siso.v \
+	    --spef $(HANDOFF)/magnesite_siso/magnesite_siso_CORNER.spef \
+	    --model $(HANDOFF)/magnesite_siso/magnesite_siso_CORNER.lib > $(HANDOFF)/handoff_liberty.rpt 2>&1 || status=1; \
+	cat $(HANDOFF)/handoff_liberty.rpt; \
+	$(PYTHON_EXE) flow/checks/lef_gds.py --lef $(HANDOFF)/magnesite_siso/magnesite_siso.lef \
+	    --gds $(HANDOFF)/magnesite_siso/magnesite_siso.gds > $(HANDOFF)/lef_gds.rpt 2>&1 || status=1; \
+	cat $(HANDOFF)/lef_gds.rpt; \
+	exit $$status

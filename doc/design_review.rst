@@ -80,7 +80,9 @@ The findings of the first review of the plan are listed below.
        bit, so ``ldpc_valid`` pulses after reset.
      - moderate
      - Every clock-gate enable includes the local reset (section 8).
-     - bench ``reset_mid``; four-state reset simulation open
+     - bench ``reset_mid``; four-state reset simulation
+       (``make check-reset-x``, R22): no control output unknown after
+       reset
    * - B1
      - 1,040 memory nets do not fit a 33 um stretch of the tile's north
        edge or the SRAM channel.
@@ -242,4 +244,52 @@ number formats, so it was checked in the same way as the plan's findings.
        would keep only two magnitude bits of each LLR.
      - ``python3 -m model.bounds``; model test
        ``test_column_tree_counterexample``; bench ``witness``
+
+5 Findings on the routed design
+===============================
+
+The routed and signed-off design of R22 was reviewed against the
+requirements once more. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - D1
+     - The tile's memory port order (address t for step t, section 5.2)
+       was not checked, so a mutant that inverts one address bit on
+       every access survived.
+     - moderate
+     - The memory model checks the order of every write and read run.
+     - tile mutants, 26 of 30 (R23)
+   * - D2
+     - Tile port paths from one tile to the next differ from flat timing
+       by up to 22.1 ps, and the model is optimistic for hold at FF.
+     - moderate
+     - The flat reference dropped the port node's load and counted the
+       budgets from another register; the check now times a stitched
+       network from one reference. The tile's ``scan_out`` nets and the
+       single clock-to-output arc of each view remain.
+     - ``make check-flat-timing`` (R24), open
+   * - D3
+     - Hold buffers are a tenth of the cells, mostly on scan paths
+       between clock leaves, and cost area and power in functional mode.
+     - moderate
+     - Chains restitched by clock leaf after the tree, and the kit's
+       delay cells for hold.
+     - trial rebuilds (R25): 810 in the tile, 868 in the top at global
+       route; open until make's flow has them
+   * - D4
+     - ``scan_en`` is held constant in both sign-off modes, so its tree
+       to every SE and clock-gate test pin is never timed.
+     - moderate
+     - Timed in shift mode from its port budget, with a buffer at its
+       port and hold repair on its paths in the flow.
+     - trial tile (R25): shift slack passes; open until make's flow has
+       it
 

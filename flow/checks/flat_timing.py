@@ -3,9 +3,11 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
+import sys
 from pathlib import Path
 
 from table import Table
@@ -15,8 +17,9 @@ parser.add_argument("--tile-netlist", default="build/signoff/siso_tile/layout/fi
 parser.add_argument("--top-netlist", default="build/signoff/magnesite_siso/layout/final.v")
 parser.add_argument("--tile-spef", default="build/signoff/siso_tile/parasitics/CORNER.spef")
 parser.add_argument("--top-spef", default="build/signoff/magnesite_siso/parasitics/CORNER.spef")
-parser.add_argument("--tile-liberty", default="build/siso_tile/siso_tile_CORNER.lib")
-parser.add_argument("--corners", default="SS:setup,FF:hold")
+parser.add_argument("--tile-liberty",
+                    default=os.path.join(os.environ.get("TILE_VIEW_FOLDER", "build/siso_tile"), "siso_tile_CORNER.lib"))
+parser.add_argument("--corners", default="SS:setup,SS:hold,TT:setup,TT:hold,FF:setup,FF:hold")
 parser.add_argument("--work", default=os.environ.get("CHECK_WORK", "build/checks/flat"))
 arguments = parser.parse_args()
 
@@ -27,38 +30,82 @@ script = Path(__file__).with_name("flat_timing.tcl")
 LIMIT = 10.0
 
 
-def start(view, corner, analysis):
+def corner_files(corner):
     files = {"TOP_NETLIST": arguments.top_netlist, "TILE_NETLIST": arguments.tile_netlist,
              "TOP_SPEF": arguments.top_spef, "TILE_SPEF": arguments.tile_spef, "TILE_LIBERTY": arguments.tile_liberty}
     # "none" leaves a level without parasitics, which only a trial should do.
-    files = {key: "" if value == "none" else value.replace("CORNER", corner) for key, value in files.items()}
+    return {key: "" if value == "none" else value.replace("CORNER", corner) for key, value in files.items()}
+
+
+stitched = {}
+
+
+def stitch(corner):
+    """The stitched SPEF of a corner, shared by corners whose SPEFs are alike."""
+    files = corner_files(corner)
+    if not files["TOP_SPEF"] or not files["TILE_SPEF"]:
+        return files["TOP_SPEF"]
+    inputs = [files[key] for key in ("TOP_SPEF", "TILE_SPEF", "TOP_NETLIST", "TILE_NETLIST")]
+    missing = [path for path in inputs if not Path(path).is_file()]
+    if missing:
+        table.row(False, "stitched SPEF", corner, "", "", f"{' '.join(missing)} missing")
+        return None
+    key = tuple(hashlib.sha1(Path(path).read_bytes()).hexdigest() for path in inputs)
+    if key not in stitched:
+        output = work / f"flat_{corner}.spef"
+        with open(work / f"flat_{corner}_spef.log", "w") as log:
+            process = subprocess.run([sys.executable, str(Path(__file__).with_name("flat_spef.py")),
+                                      "--top-spef", inputs[0], "--tile-spef", inputs[1],
+                                      "--top-netlist", inputs[2], "--tile-netlist", inputs[3],
+                                      "--output", str(output)], stdout=log, stderr=subprocess.STDOUT)
+        words = (work / f"flat_{corner}_spef.log").read_text().strip().splitlines()
+        table.row(process.returncode == 0, "stitched SPEF", corner, "", "",
+                  words[-1].removeprefix("flat_spef: ") if words else "no output")
+        stitched[key] = str(output) if process.returncode == 0 else None
+    return stitched[key]
+
+
+def start(view, corner, analysis, flat_spef):
+    files = corner_files(corner)
     needed = ["TOP_NETLIST", "TOP_SPEF"] + (["TILE_NETLIST", "TILE_SPEF"] if view == "flat" else ["TILE_LIBERTY"])
     needed = [key for key in needed if files[key]]
     missing = [files[key] for key in needed if not Path(files[key]).is_file()]
     if missing:
         table.row(False, f"{view} view", corner, "", "", f"{' '.join(missing)} missing")
         return None
-    result = work / f"{view}_{corner}.txt"
+    if view == "flat" and flat_spef is None:
+        table.row(False, f"{view} view", corner, "", "", "no stitched SPEF")
+        return None
+    result = work / f"{view}_{corner}_{analysis}.txt"
     result.unlink(missing_ok=True)
-    environment = dict(os.environ, VIEW=view, CORNER=corner, ANALYSIS=analysis, RESULT=str(result), **files)
-    log = open(work / f"{view}_{corner}.log", "w")
+    reference = work / f"reference_{corner}_{analysis}.txt"
+    if view == "model":
+        reference.unlink(missing_ok=True)
+    environment = dict(os.environ, VIEW=view, CORNER=corner, ANALYSIS=analysis, RESULT=str(result),
+                       FLAT_SPEF=flat_spef or "", REFERENCE=str(reference), **files)
+    log = open(work / f"{view}_{corner}_{analysis}.log", "w")
     threads = os.environ.get("THREADS", "8")
     process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", threads, "-exit", str(script)],
                                env=environment, stdout=log, stderr=subprocess.STDOUT)
     return process, result
 
 
-def read(view, corner, started):
+def read(view, corner, analysis, started):
     """Slack by (tile, port), or None where the session failed."""
+    if started is not None:
+        started[0].wait()
+    # A flat session waits for the model session's clock reference.
+    reference = work / f"reference_{corner}_{analysis}.txt"
+    if view == "model" and not reference.is_file():
+        reference.write_text("none\n")
     if started is None:
         return None
     process, result = started
-    process.wait()
     lines = result.read_text().splitlines() if result.is_file() else []
     if process.returncode != 0 or not lines or lines[-1] != "end":
-        table.row(False, f"{view} view", corner, "", "", f"the session stopped, see {work / (view + '_' + corner + '.log')}")
+        table.row(False, f"{view} view", corner, "", "", f"the session stopped, see {work / f'{view}_{corner}_{analysis}.log'}")
         return None
-    slacks, tiles, unannotated, worst_read = {}, 0, None, False
+    slacks, tiles, unannotated, worst_read, reference = {}, 0, None, False, None
     for line in lines[:-1]:
         if view == "flat" and (match := re.fullmatch(r"worst (none|-?\d+\.\d+)(?: (\S+))?", line)):
             worst_read = True
@@ -69,6 +116,8 @@ def read(view, corner, started):
             tiles = int(match[1])
         elif match := re.fullmatch(r"unannotated (\d+|all)", line):
             unannotated = match[1]
+        elif match := re.fullmatch(r"reference (\S+)", line):
+            reference = match[1]
         elif match := re.fullmatch(r"port (\S+) (\S+) (input|output) (\d+) (\S+)", line):
             slacks[(match[1], match[2])] = None if match[5] == "none" else float(match[5])
         else:
@@ -78,29 +127,38 @@ def read(view, corner, started):
         table.row(False, f"{analysis} flat worst", corner, "", "", f"no worst path in {result}")
     table.row(tiles == 8 and unannotated == "0", f"{view} view", corner, len(slacks), "",
               f"{tiles} tiles, {unannotated} loaded nets without parasitics")
-    return slacks
+    return slacks, reference
 
 
 # ----------------------------------------------------------------------------
-# Sessions, one corner each, both views of a corner at once
+# Sessions, one corner and analysis each, both views at once
 # ----------------------------------------------------------------------------
 
 for entry in arguments.corners.split(","):
     corner, analysis = entry.split(":")
-    started = {view: start(view, corner, analysis) for view in ("flat", "model")}
-    flat, model = (read(view, corner, started[view]) for view in ("flat", "model"))
+    if corner not in ("SS", "TT", "FF") or analysis not in ("setup", "hold"):
+        table.fail(f"{entry} comparison", "not a corner (SS, TT, FF) and analysis (setup, hold)")
+        continue
+    flat_spef = stitch(corner)
+    started = {view: start(view, corner, analysis, flat_spef) for view in ("model", "flat")}
+    model, flat = (read(view, corner, analysis, started[view]) for view in ("model", "flat"))
     if flat is None or model is None:
         continue
+    (flat, flat_reference), (model, model_reference) = flat, model
+    table.row(flat_reference is not None and flat_reference == model_reference, f"{analysis} reference", corner,
+              "", "", f"port budgets from {flat_reference} flat, {model_reference} with the model")
 
     # ------------------------------------------------------------------------
     # Port by port
     # ------------------------------------------------------------------------
 
-    if set(flat) != set(model):
-        table.row(False, f"{analysis} ports", corner, "", "", "the views list other tile ports")
-        continue
-    compared = {key: abs(flat[key] - model[key]) for key in flat if flat[key] is not None and model[key] is not None}
-    lonely = sorted(key for key in flat if (flat[key] is None) != (model[key] is None))
+    # A port listed or timed in one view only fails the paths row below.
+    ports = set(flat) | set(model)
+    table.row(set(flat) == set(model), f"{analysis} ports", corner, len(ports), "",
+              f"{len(ports - set(model))} only flat, {len(ports - set(flat))} only with the model")
+    compared = {key: abs(flat[key] - model[key]) for key in ports
+                if flat.get(key) is not None and model.get(key) is not None}
+    lonely = sorted(key for key in ports if (flat.get(key) is None) != (model.get(key) is None))
     over = sorted(key for key, difference in compared.items() if difference > LIMIT)
     if compared:
         worst = max(compared, key=compared.get)

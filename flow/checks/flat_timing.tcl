@@ -25,31 +25,65 @@ if {$view eq "flat"} {
 }
 link_design magnesite_siso
 
-set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
-read_sdc flow/constraints/magnesite_siso.sdc
-
 set tiles [get_cells -hierarchical * -filter "ref_name==siso_tile"]
 puts $result "tiles [llength $tiles]"
-if {$::env(TOP_SPEF) ne ""} {
-    read_spef $::env(TOP_SPEF)
-}
-if {$view eq "flat" && $::env(TILE_SPEF) ne ""} {
-    foreach tile $tiles {
-        read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
-    }
-}
-if {$::env(TOP_SPEF) ne ""} {
+
+# Flat, the stitched SPEF holds the top and every tile as one set of nets.
+set parasitics [expr {$view eq "flat" ? $::env(FLAT_SPEF) : $::env(TOP_SPEF)}]
+if {$parasitics ne ""} {
+    read_spef $parasitics
     puts $result "unannotated [loaded_unannotated $::env(RESULT).annotation]"
 } else {
     puts $result "unannotated all"
 }
 
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The top's port budgets count from the register nearest the mean clock
+# arrival. Flat, that mean takes in the tiles' registers and lands 22 ps
+# later than the top's own, while the top is signed off with its tiles as
+# macros. The flat session therefore takes the register that the model
+# session chose, set through a trace on the SDC's clock_reference, because
+# the SDC measures it while it is read and no input delay with a reference
+# pin can be replaced afterwards.
+set reference $::env(REFERENCE)
+if {$view eq "flat"} {
+    for {set waited 0} {![file exists $reference] && $waited < 3600} {incr waited 5} {
+        after 5000
+    }
+    if {![file exists $reference]} {
+        error "no clock reference from the model session in $reference"
+    }
+    set stream [open $reference]
+    set ::reference_pin [string trim [read $stream]]
+    close $stream
+    if {$::reference_pin eq "none"} {
+        error "the model session gave no clock reference"
+    }
+    trace add variable ::clock_reference write {apply {{name index operation} {
+        set ::clock_reference [list -clock clk -reference_pin [get_pins $::reference_pin]]
+    }}}
+}
+
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/magnesite_siso.sdc
+
+set chosen [get_full_name [dict get $::clock_reference -reference_pin]]
+puts $result "reference $chosen"
+if {$view eq "model"} {
+    set stream [open $reference.part w]
+    puts $stream $chosen
+    close $stream
+    file rename -force $reference.part $reference
+}
+
 # The worst path between registers of the whole block, flat, with every
 # credit: the tile model's view cannot show a miss inside a tile or one that
-# it hides. Paths from and to the top's ports are left out, since their
-# budgets count from the registers' mean arrival, which here takes in the
-# tiles' registers too.
+# it hides. Paths from and to the top's ports are left out, since the port
+# comparison below covers them.
 if {$view eq "flat"} {
     set ends [find_timing_paths -path_delay [expr {$::env(ANALYSIS) eq "setup" ? "max" : "min"}] \
         -from [all_registers -clock_pins] -to [all_registers -data_pins] \

@@ -14,27 +14,25 @@ The picture shows the routed top (R22) from M3 up: the SRAM row at the
 north, the eight tiles, and the feeder band at the south, under the M7 to
 M9 grid, whose M8 and M9 straps stand every 12.5 um per rail.
 
-The design is **not signed off**: both levels end `SIGNOFF OPEN`, with
-one open item between them. Both levels are built by make from an empty
-build folder to GDS (R22, repeating every earlier stage's figures). The
-tile's whole sign-off run passes 25 checks and leaves only the tile-level
-mutant bar open (24 of 30 caught against 26: four survivors are taken
-for equivalent mutants and two owe better tests, listed in
-`signoff/pending`). The top's whole run
-passes 28 checks, DRC, LVS, routing, drop and every slack item among them
-(setup +76.2 ps at SS, hold +9.3 ps at FF), and leaves only levels open,
-which reads the tile's `OPEN` verdict. Of the project's own checks, all
-pass but flat timing, which fails on the tile views' arcs along the
-tile-to-tile chains (open).
+Both levels are signed off by the sign-off command: the whole runs of
+R23 end `SIGNOFF PASS` at `siso_tile` (27 checks) and at `magnesite_siso`
+(29 checks, levels included), on the layouts that make built from an empty
+build folder in R22, at commit `bb7d119`. The block is **not yet signed
+off as a whole**: the project's flat timing check still fails (R24, listed
+in `signoff/pending`), and the passing runs were not made by one
+`make signoff` from a clean checkout. The flow changes that come next
+(chains restitched by clock leaf, delay cells for hold, `scan_en` timed
+in shift mode) are not in this commit.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column (records in
 `runs/`) on the RTL frozen at `30c559f`: the tile of R13 (commit
 `1b33838`, signed off again unchanged in R19), the top of R15
-and R19 (commit `96c0f4a`), the top of R18 (commit `f290dd7`), and both
+and R19 (commit `96c0f4a`), the top of R18 (commit `f290dd7`), both
 levels rebuilt from an empty build folder with the patch stage and signed
-off whole in R22 (commit `1ef700a`; the tile's figures equal R13's).
+off whole in R22 (commit `1ef700a`; the tile's figures equal R13's), and
+signed off again on the same layouts in R23 (commit `bb7d119`).
 Figures that depend on the SRAMs rest on their abstract, typical-only
 models and are estimates.
 
@@ -54,48 +52,49 @@ models and are estimates.
 | SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 50.1 ps at FF and 72.4 ps at SS at worst (`g_lane[1].u_buffer`), none of 24 short; the patch stage took one delay buffer out of lane 3's branch (41.9 ps at FF before, R18) | R21, R22 (check-clock) |
 | Top global route | no overflow | 0 on every layer | R15, R18, R22 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.235% (VDD), 0.248% (VSS); top 1.662%, 1.591% at 306.3 mW (R19 on the R15 layout: 4.27%, 5.03%, fail); 1.897% and 1.839% summed with the tile's (check-ir) | R22 |
-| Tile sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 25 checks pass, mutants open (24 of 30; four equivalent survivors, two owing better tests) | R19, R22 |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 28 checks pass, levels open (the tile's mutant row); R20 on the R18 layout had slack open on one hold miss (-3.4 ps at FF) | R22 |
-| Tile Liberty against flat timing | within 10 ps on every tile port path | all 7,063 port paths within 4 ps at FF and 5.4 ps at SS, except 14 at FF (12.0 ps worst) and 132 at SS (22.1 ps worst), all on the tile-to-tile configuration and scan chains (open); the block's worst paths, flat: setup +31.4 ps at SS, hold +5.4 ps at FF, both inside a tile (before R17: 43.0 ps worst) | R17, R22 |
+| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks; the tile-level mutant draw catches 26 of 30 (24 in R22, before the bench checked the memory access order) | R23 |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks, levels included | R23 |
+| Tile Liberty against flat timing | within 10 ps on every tile port path | with a stitched flat network: FF hold within 9.7 ps; over 10 ps on 25 paths at SS setup (19.6 ps) and 16 at TT hold (12.0 ps) on the tile's `scan_out` ports, and on the sides that one view per corner cannot carry (SS hold 15.6 ps, TT setup 31.8 ps, FF setup 26.4 ps); open | R24 |
 
 ## Status
 
 Closed: the specification, the reference model with its proven metric
 bounds, the RTL of both levels (frozen at `30c559f`, see the
 specification's section 10), the self-checking testbench (12 runs, all
-passing, with coverage and mutants in the test command), the constraints
-of both modes, both levels through placement, scan, clock trees, global
-and detailed routing and GDS by make, the tile's views at SS, TT and FF,
-the top's hold and SRAM clock lead (the patch stage, R21), whole sign-off
-runs at both levels with every miss in `signoff/pending` (R22), and the
-project's own checks (`make checks`), each seen to fail on a bad input.
+passing, with coverage and mutants in the test command, and the memory
+model checking the access order of section 5.2), the constraints of both
+modes, both levels through placement, scan, clock trees, global and
+detailed routing and GDS by make, the tile's views at SS, TT and FF, the
+top's hold and SRAM clock lead (the patch stage, R21), whole sign-off runs
+that pass at both levels (R23), and the project's own checks
+(`make checks`), each seen to fail on a bad input.
 
-Open (the sign-off misses stand in `signoff/pending` with their figures):
+Open (listed in `signoff/pending` with their figures):
 
-- Tile: the tile-level mutant draw catches 24 of 30 against a bar of 26;
-  the top-level draw catches 29 of 30. Four survivors sit in the
-  combiner's backward column trees, which cannot change an output, and
-  are taken for equivalent mutants. The other two are not shown
-  equivalent and owe better tests: bit 0 of the track under which a slot
-  saves its track state (the next load reads the uninverted track, and
-  no bench run shows the difference), and bit 5 of `fmem0_addr` on both
-  write and read, whose address order (address t for step t, the
-  specification's section 5.2) the bench does not check. Catching both
-  would give 26 of 30.
-- Top, levels: the tile's own run is `SIGNOFF OPEN` (its mutant row), so
-  the top's levels check cannot pass.
-- Project checks: flat timing fails on the tile views' check arcs on paths
-  from one tile to the next (configuration and scan chains: 14 port paths
-  over 10 ps at FF, 132 at SS, up to 22.1 ps), R17 to R22. The slew that
-  one view's output table hands the next view's check table differs from
-  the wire's; the cause is not mended.
+- Flat timing (R24). The check now times a stitched flat network and
+  counts the port budgets from one reference in both sessions. The chain
+  paths agree within 10 ps on the sides that the views are built for,
+  except at the tile's `scan_out` ports, whose long output nets the view
+  lumps into the pin (up to 19.6 ps at SS). One view per corner holds one
+  clock-to-output arc, so SS hold, TT setup and FF setup differ by up to
+  32 ps, with the model optimistic.
+- Hold buffers: 3,862 in each tile and 5,016 in the top, most of them on
+  scan paths between clock leaves. Chains restitched by clock leaf after
+  the tree, with the kit's delay cells for hold, gave 810 in a trial
+  rebuild of the tile and 868 in a trial of the top to global routing
+  (R25); those changes are not yet in make's flow.
+- `scan_en` is held constant in both sign-off modes, so its tree is not
+  timed. Freed in shift mode, the R22 tile showed the port without a
+  buffer and up to 32 ps of hold missing at the SE pins next to it (R25).
+- Hand-off views (`make handoff`): all are written, and the top's LEF
+  matches its GDS, but the top's Liberty is up to 20.5 ps optimistic on
+  its `scan_out` ports, whose long wires its arcs leave out.
 
 Checks run and their result (R22, on the layouts that were signed off):
 scan shift (all 4 top and 64 tile chains, and the tile's 8 alone), the
 four-state reset, the targets, the clock check (block insertion, skew,
 tile pins and the SRAM lead at both corners) and the summed drop (VDD
-1.897%, VSS 1.839% against 3%) pass; flat timing fails on the
-tile-to-tile chain ports, as above.
+1.897%, VSS 1.839% against 3%) pass; flat timing fails, as above (R24).
 
 Known weaknesses: the latency at the gap limit is 899 of 900 cycles; a
 buffer overflow (a sender that breaks the flush gap badly) drops the rest
@@ -109,11 +108,11 @@ and the patch stage after it, which routes only 14 nets, still takes about
 die; a trial of the patch stage with `repair_timing -hold` moved loads off
 drivers and left three endpoints at -8.5 ps (R21), so the stage inserts
 buffers itself; the tile's round, which is not needed while its timing is
-met, would still lay new wires over old ones; the tile views' check arcs
-on paths from one tile to the next (configuration and scan chains) are up
-to 35 ps off flat timing (R17), 22.1 ps in R22; the top's clock tree reads
+met, would still lay new wires over old ones; the top's clock tree reads
 the tile's insertion from the routed tile's report, so a new tile means a
-new top tree.
+new top tree; the sign-off verdict on one tile mutant (bit 0 of the
+forward track register, proved equivalent in R23) was a survivor in R22,
+for a reason that the kept logs do not show.
 
 ## Use
 
@@ -129,6 +128,7 @@ and which the project needs.
 | `make early` | `signoff run --early` on both levels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels, then `make checks` (hours: in R22 the tile took 43 minutes to its views and 26 to sign off on 4 jobs, the top 105 minutes to GDS on 11 threads and 101 to sign off on 11 jobs) |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, drop |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of both modes) into `build/handoff`, and two checks of them: the top's Liberty against its routed timing, and its LEF against its GDS |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 | `python3 -m model.bounds` | the exhaustive proof of the metric bounds |
 
@@ -138,7 +138,7 @@ and which the project needs.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, verification, design review, integration datasheet |
 | `model/` | bit-exact reference model and bound search |
 | `rtl/` | SystemVerilog of the tile, the top, the clock-gate wrapper and the SRAM models |
 | `tb/`, `tests/` | testbench, case generator, generated cases, model tests |
