@@ -155,7 +155,7 @@ eco-tile: $(TILE)/final.odb
 gds-tile: $(TILE)/final.gds
 views: abstract-tile gds-tile
 
-$(eval $(call back_end,$(TILE),siso_tile,$(TILE_SDC),,,,,flow/cts.tcl,flow/eco.tcl))
+$(eval $(call back_end,$(TILE),siso_tile,$(TILE_SDC),flow/scan_restitch.tcl,,,,flow/cts.tcl,flow/eco.tcl))
 
 # Views for the top, from the routed tile, one corner a session
 # The LEF keeps its own stamp, so that a change to the timing views leaves
@@ -239,7 +239,7 @@ SRAM_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakere
 # The memories have no layout, so their cells stay empty in the GDS.
 # The top's clock tree is its own script, which reads the routed tile's
 # insertion from the tile's final tree report.
-$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/final_tree.rpt,$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*,flow/top_cts.tcl,flow/eco.tcl flow/top_eco.tcl,flow/top_patch.tcl))
+$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/final_tree.rpt flow/top_scan_restitch.tcl,$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*,flow/top_cts.tcl,flow/eco.tcl flow/top_eco.tcl,flow/top_patch.tcl))
 
 # ============================================================================
 # Checks

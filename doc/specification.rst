@@ -552,12 +552,16 @@ are ignored. ``slot_start`` is high at most once in 64 cycles.
 
 There is one clock, ``clk``. The modes are listed below.
 
-========  ============  ===============
-Mode      Period        Case analysis
-========  ============  ===============
-func      1066.67 ps    ``scan_en = 0``
-shift     10 ns         ``scan_en = 1``
-========  ============  ===============
+========  ============  ====================================================
+Mode      Period        ``scan_en``
+========  ============  ====================================================
+func      1066.67 ps    held at 0 by case analysis
+shift     10 ns         timed as an input, from its port budget, to every
+                        scan register and clock-gate test pin
+========  ============  ====================================================
+
+In shift mode the functional paths are timed at 10 ns as well, so shift
+mode also covers the enable's edges into and out of a shift sequence.
 
 Every register is a scan register without asynchronous reset. Clock gates
 are ASAP7 ICG cells behind a wrapper whose test enable is ``scan_en``, and

@@ -66,6 +66,7 @@ if {$::env(VIEW) eq "checks"} {
     set ::writing_views 1
     set ::clock_tree_built 1
     read_sdc flow/constraints/func.sdc
+    unset_case_analysis [get_ports scan_en]
     source flow/constraints/model_ports.sdc
     set clock   [get_clocks clk]
     set inputs  [all_inputs -no_clocks]
@@ -123,6 +124,7 @@ if {$::env(VIEW) eq "checks"} {
 # ----------------------------------------------------------------------------
 
 # Without a driving cell on clk the model's arcs start at the clock pin.
+# scan_en is left free, so that the top's shift mode times it into the tile.
 set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
@@ -130,6 +132,7 @@ read_sdc flow/constraints/siso_tile.sdc
 if {$corner eq "SS"} {
     write_sdc -no_timestamp $build/siso_tile.sdc
 }
+unset_case_analysis [get_ports scan_en]
 source flow/constraints/model_ports.sdc
 read_spef $build/final.spef
 write_timing_model -library_name siso_tile_$corner $build/siso_tile_${corner}_writer.lib

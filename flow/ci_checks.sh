@@ -34,8 +34,10 @@ step() {
 # Design and bench checks, beside the flow
 # ----------------------------------------------------------------------------
 
-# Both levels run the same bench, so the two checks share the cores with
-# the placement below.
+# Both levels run the same bench, and the two checks share the cores with
+# the model steps only. The prover of one tile mutant needs about 18 of its
+# 20 CPU seconds, and on a loaded machine it runs out, so the placement
+# waits for both checks.
 step_background() {
     local name=$1
     shift
@@ -55,6 +57,7 @@ step_background checks_magnesite_siso signoff run signoff/magnesite_siso.toml -j
 step model_tests python3 -m pytest -q tests/model
 step model_bounds python3 -m model.bounds
 step cases_current python3 tests/gen_cases.py --check
+wait
 
 # ----------------------------------------------------------------------------
 # Tile through placement, top netlist

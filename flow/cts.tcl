@@ -182,6 +182,13 @@ estimate_parasitics -placement
 report_tree $build/cts_tree_before.rpt
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing repair, slow corner setup and fast corner hold
 # ----------------------------------------------------------------------------
 
@@ -191,7 +198,9 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 # The hold repair stops at its buffer cap where the tree leaves too much
 # skew. The layout then goes on with the buffers placed so far, so that the
 # routed slack shows what is left.
+unset_dont_use [get_lib_cells $hold_cells]
 set hold_repair [catch {repair_timing -hold -hold_margin 12 -allow_setup_violations -max_buffer_percent 20} message]
+set_dont_use $dont_use_cells
 if {$hold_repair} {
     puts "cts: hold repair stopped: $message"
 }

@@ -99,7 +99,9 @@ while {[violations] > 0 && $rounds < $max_rounds} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin 2 -skip_pin_swap
+    unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin 4 -allow_setup_violations
+    set_dont_use $dont_use_cells
     detailed_placement
 
     set touched {}

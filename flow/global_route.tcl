@@ -47,16 +47,19 @@ estimate_parasitics -global_routing
 report_stage $build/route_global_before.rpt [list global_route $global_seconds]
 
 # The fast corner's slew limit is the one met with the least room, so the
-# repair keeps a margin.
+# repair keeps a margin. A 72-load net met 10% here and missed the limit by
+# 6% once routed (R25), so the margin is 20%.
 set stage_start [clock seconds]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap
+unset_dont_use [get_lib_cells $hold_cells]
 set hold_repair [catch {repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 20} message]
+set_dont_use $dont_use_cells
 if {$hold_repair} {
     puts "global_route: hold repair stopped: $message"
 }

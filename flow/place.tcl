@@ -8,10 +8,12 @@ read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/$level.sdc
 
 # The flow leaves scan_en free, so that repair buffers its fanout to every SE
-# pin and hold repair later sees the shift paths. Its own paths stay untimed,
-# because the sign-off modes hold it constant.
+# pin and hold repair later sees the shift paths and the enable's own. Its
+# setup is false here, because the flow times the functional period, at
+# which scan_en does not switch. Sign-off's shift mode times it against
+# 10 ns.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -51,6 +51,10 @@ foreach master $sram_masters {
 # synthesis must map to DFFHQN, which the scan swap turns into SDFH.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
 
+# The kit's delay cells match the *xp* pattern but keep their pins at the
+# cell edges, as BUFx2 does, so hold repair alone may use them.
+set hold_cells {HB*xp67_ASAP7_75t_L}
+
 set site_name     asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_L
 set tie_high      {TIEHIx1_ASAP7_75t_L H}

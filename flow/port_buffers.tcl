@@ -21,7 +21,9 @@ proc ports_meeting_logic {} {
             } else {
                 set allowed {^(SDF|DFF|BUF|HB)}
             }
-            if {![regexp $allowed $master]} {
+            # A scan flop's SE pin selects its data mux, so it is logic.
+            set select [expr {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SE"}]
+            if {![regexp $allowed $master] || $select} {
                 lappend pins [$iterm getName]
             }
         }

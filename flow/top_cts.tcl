@@ -733,13 +733,22 @@ if {[info exists ::env(CTS_STOP_AT)] && $::env(CTS_STOP_AT) eq "tree"} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by lane and clock leaf
+# ----------------------------------------------------------------------------
+
+source flow/top_scan_restitch.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing repair, slow corner setup and fast corner hold
 # ----------------------------------------------------------------------------
 
 set stage_start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
+unset_dont_use [get_lib_cells $hold_cells]
 set hold_repair [catch {repair_timing -hold -hold_margin 12 -allow_setup_violations -max_buffer_percent 20} message]
+set_dont_use $dont_use_cells
 if {$hold_repair} {
     puts "top_cts: hold repair stopped: $message"
 }

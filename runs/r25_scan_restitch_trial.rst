@@ -11,9 +11,10 @@ the clock tree, so that scan neighbours often sit under different clock
 leaves, and hold repair strings BUFx2 cells on those QN-to-SI paths. Of
 the tile's 3,862, 2,140 sat on the 2,686 neighbour pairs that cross
 leaves, 38 at ``scan_in`` ports, none between flops on one leaf, and 1,684
-on functional paths. These trials ran outside make's flow, on copies of
-the R22 databases and in a second build folder, and nothing of them is in
-make's flow yet.
+on functional paths. The changes below are in make's flow from the commit
+that follows R23. The tile's figures come from a build of that flow by
+make in a second build folder, and the top's from its clock tree and
+global routing run on copies of the R22 databases.
 
 Changes tried
 -------------
@@ -35,33 +36,39 @@ Tile
 ----
 
 The tile was rebuilt with all three changes from synthesis to views by
-make in a second build folder (6 threads). Its figures are below, against
-R22.
+make in a second build folder. Its figures are below, against R22.
 
 =====================================  ====================  ====================
 Figure                                 R22                   Trial
 =====================================  ====================  ====================
 Hold cells (final)                     3,862 BUFx2           810 (HB4xp67)
-Cells (final)                          38,665                35,843
+Cells (final)                          38,665                35,845
 Neighbours on one clock leaf           2,920 of 5,607        5,373 of 5,607
 Chain lengths                          701 to 702            692 to 720
 Last flop to ``scan_out`` pin          84 to 140 um          3 to 65 um
-Setup WNS, SS / TT / FF (final)        +31.4 / +220.9 /      +31.0 / +168.5 /
-                                       +262.4 ps             +228.2 ps
-Hold WNS, SS / TT / FF (final)         +23.6 / +11.0 /       +27.4 / +15.8 /
-                                       +5.4 ps               +4.9 ps
+Setup WNS, SS / TT / FF (final)        +31.4 / +220.9 /      +28.7 / +169.8 /
+                                       +262.4 ps             +229.0 ps
+Hold WNS, SS / TT / FF (final)         +23.6 / +11.0 /       +26.9 / +15.9 /
+                                       +5.4 ps               +4.5 ps
 Power at TT, sign-off activity         12.295 mW             12.054 mW (estimate)
 =====================================  ====================  ====================
 
-The power of the trial was read with the sign-off's activity file on the
-trial's own parasitics, and the new cells' pins took propagated activity,
-so it is an estimate. The lower TT and FF setup slack comes from the
-delay cells on memory read paths (97 ps each at TT), and SS is unchanged.
-A sign-off run of the trial's tile passed every slack item, shift mode
-with ``scan_en`` free included, but failed the slew limit on 10 pins at
-SS and 29 at FF (338.5 ps against 320 ps at FF), on the 72 loads of one
-placement buffer. The final stage starts a repair round only on negative
-slack, so a round on slew violations was added and the stage run again.
+The power was read on the first build of the trial with the sign-off's
+activity file and the trial's own parasitics, and the new cells' pins took
+propagated activity, so it is an estimate. The lower TT and FF setup slack
+comes from the delay cells on memory read paths (97 ps each at TT), and SS
+is nearly unchanged.
+
+A sign-off run of the first build passed every slack item, shift mode
+with ``scan_en`` free included, but failed the slew limit on 10 pins at SS
+and 29 at FF (338.5 ps against 320 ps at FF), on the 72 loads of one
+placement buffer. Global routing's repair had met the limit with its 10%
+margin on estimated parasitics. A repair round in the final stage on slew
+violations was tried first: its incremental detailed route stopped with
+``checkConnectivity break, net fmem0_rdata[187]`` and a segmentation
+fault. The margin of global routing's repair was then raised to 20%, and
+the tile was built again from global routing (the figures above, 8
+threads).
 
 Top
 ---
@@ -112,4 +119,5 @@ trial's tile the port has its buffer and every shift-mode slack item
 passes.
 
 Not run: the top's detailed route and final stage with the restitched
-chains, sign-off of either trial level, and the top with ``scan_en`` free.
+chains, a sign-off run of the second tile build, and the top with
+``scan_en`` free.

@@ -43,7 +43,7 @@ R21   top, patch stage on R18          extracted    +69.6     0        +9.3    0
 R22   both rebuilt, whole sign-off     sign-off     +76.2     0        +9.3    0         pass    n/a
 R23   both (R22), whole sign-off       sign-off     +76.2     0        +9.3    0         pass    n/a
 R24   tile views against flat timing   checks       n/a       n/a      n/a     n/a       n/a     n/a
-R25   scan restitch, delay cells       final        +31.0     0        +4.9    0         0       n/a
+R25   tile: restitch, delay cells      final        +28.7     0        +4.5    0         0       n/a
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records

@@ -27,5 +27,6 @@ set_timing_derate -late  -net_delay  1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan flops take SI and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to every SE and clock-gate test pin
+# is timed from its port budget against the shift clock. Functional paths
+# are then timed at 10 ns as well, which their own mode covers at speed.

@@ -20,9 +20,13 @@ R23 end `SIGNOFF PASS` at `siso_tile` (27 checks) and at `magnesite_siso`
 build folder in R22, at commit `bb7d119`. The block is **not yet signed
 off as a whole**: the project's flat timing check still fails (R24, listed
 in `signoff/pending`), and the passing runs were not made by one
-`make signoff` from a clean checkout. The flow changes that come next
-(chains restitched by clock leaf, delay cells for hold, `scan_en` timed
-in shift mode) are not in this commit.
+`make signoff` from a clean checkout. Since R23 the flow restitches the
+scan chains by clock leaf after the tree, lets hold repair use the kit's
+delay cells, times `scan_en` in shift mode with a buffer at its port, and
+keeps a 20% slew margin at global routing (R25). The tile has been built
+with it (810 hold cells instead of 3,862), the top not yet, so
+`make signoff` from this commit rebuilds both levels, and the figures
+below remain those of R23.
 
 ## Targets and results
 
@@ -78,14 +82,18 @@ Open (listed in `signoff/pending` with their figures):
   lumps into the pin (up to 19.6 ps at SS). One view per corner holds one
   clock-to-output arc, so SS hold, TT setup and FF setup differ by up to
   32 ps, with the model optimistic.
-- Hold buffers: 3,862 in each tile and 5,016 in the top, most of them on
-  scan paths between clock leaves. Chains restitched by clock leaf after
-  the tree, with the kit's delay cells for hold, gave 810 in a trial
-  rebuild of the tile and 868 in a trial of the top to global routing
-  (R25); those changes are not yet in make's flow.
-- `scan_en` is held constant in both sign-off modes, so its tree is not
+- Hold buffers: 3,862 in each tile and 5,016 in the top of R22, most of
+  them on scan paths between clock leaves. The flow now restitches the
+  chains by clock leaf and repairs hold with the kit's delay cells: 810 in
+  the tile built by make (R25) and 868 in a trial of the top to global
+  routing. The top has not been built to GDS with it, and neither level
+  has been signed off with it.
+- `scan_en` was held constant in both sign-off modes, so its tree was not
   timed. Freed in shift mode, the R22 tile showed the port without a
-  buffer and up to 32 ps of hold missing at the SE pins next to it (R25).
+  buffer and up to 32 ps of hold missing at the SE pins next to it. Shift
+  mode now times it, the flow buffers the port and repairs its hold, and
+  the first build of the R25 tile passed every shift-mode slack item; the
+  R22 layouts that R23 signed off do not have these changes.
 - Hand-off views (`make handoff`): all are written, and the top's LEF
   matches its GDS, but the top's Liberty is up to 20.5 ps optimistic on
   its `scan_out` ports, whose long wires its arcs leave out.
