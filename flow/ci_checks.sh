@@ -34,10 +34,10 @@ step() {
 # Design and bench checks, beside the flow
 # ----------------------------------------------------------------------------
 
-# Both levels run the same bench, and the two checks share the cores with
-# the model steps only. The prover of one tile mutant needs about 18 of its
-# 20 CPU seconds, and on a loaded machine it runs out, so the placement
-# waits for both checks.
+# The prover of one tile mutant needs 18 to 22 of the 20 CPU seconds that
+# sign-off gives it, and on a busy machine it runs out, which leaves the
+# mutant a survivor. The tile's check therefore shares the cores with the
+# model steps only, and the top's runs beside the flow afterwards.
 step_background() {
     local name=$1
     shift
@@ -47,8 +47,6 @@ step_background() {
 start=$SECONDS
 step_background checks_siso_tile signoff run signoff/siso_tile.toml -j 3 \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_siso_tile
-step_background checks_magnesite_siso signoff run signoff/magnesite_siso.toml -j 3 \
-    --only lock,design,bench,coverage,mutants --out build/signoff/ci_magnesite_siso
 
 # ----------------------------------------------------------------------------
 # Model, its bounds and the generated cases
@@ -58,6 +56,9 @@ step model_tests python3 -m pytest -q tests/model
 step model_bounds python3 -m model.bounds
 step cases_current python3 tests/gen_cases.py --check
 wait
+
+step_background checks_magnesite_siso signoff run signoff/magnesite_siso.toml -j 3 \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_magnesite_siso
 
 # ----------------------------------------------------------------------------
 # Tile through placement, top netlist

@@ -29,10 +29,14 @@ part of the design, and the RTL is unchanged.
 Mutant 14 inverts the Q pin of a flip-flop with a hold multiplexer, so the
 bit toggles in every cycle after a load. Its readers sample it only at step
 63, 64 edges after the load, and see the true value. In this run
-sign-off's own proof found it equivalent (1.9 s of the 20 s CPU limit)
-and drew another mutant in its place, which the bench catches. In R22 it
-was listed as a survivor. The proof log of R22 was not kept, so the reason
-for the earlier verdict is not known.
+sign-off's own proof found it equivalent and drew another mutant in its
+place, which the bench catches. In R22 it was listed as a survivor. The
+prover runs under a fixed limit of 20 CPU seconds, and this proof took
+17.7, 20.1 and 22.2 CPU seconds in three runs by hand on the same model
+at different loads, so on a busy machine it runs out and the mutant
+survives. That is the likely cause of the R22 verdict, and two CI trial
+runs beside other work gave 25 of 30 for the same reason. The
+specification of the check speaks of about a minute.
 
 Runs
 ----

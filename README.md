@@ -94,6 +94,14 @@ Open (listed in `signoff/pending` with their figures):
   mode now times it, the flow buffers the port and repairs its hold, and
   the first build of the R25 tile passed every shift-mode slack item; the
   R22 layouts that R23 signed off do not have these changes.
+- tool: sign-off proves one tile mutant (bit 0 of the forward track
+  register) equivalent only when the prover finishes within its fixed
+  limit of 20 CPU seconds; by hand the proof took 17.7 to 22.2 CPU
+  seconds, depending on the machine's load, while the check's description
+  speaks of about a minute. On a busy machine the mutant survives and the
+  tile's draw reads 25 of 30 (fail) instead of 26 (R22, and two CI trials
+  beside other work). CI runs the tile's check alone for that reason. A
+  pending row cannot cover it, since the check passes in the other runs.
 - Hand-off views (`make handoff`): all are written, and the top's LEF
   matches its GDS, but the top's Liberty is up to 20.5 ps optimistic on
   its `scan_out` ports, whose long wires its arcs leave out.
