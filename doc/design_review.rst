@@ -282,14 +282,14 @@ requirements once more. The findings are listed below.
      - moderate
      - Chains restitched by clock leaf after the tree, and the kit's
        delay cells for hold.
-     - trial rebuilds (R25): 810 in the tile, 868 in the top at global
-       route; open until make's flow has them
+     - R25: 810 in the tile built by make, 868 in a trial of the top to
+       global route; open until both levels are built and signed off
    * - D4
      - ``scan_en`` is held constant in both sign-off modes, so its tree
        to every SE and clock-gate test pin is never timed.
      - moderate
      - Timed in shift mode from its port budget, with a buffer at its
        port and hold repair on its paths in the flow.
-     - trial tile (R25): shift slack passes; open until make's flow has
-       it
+     - R25: every shift-mode slack item of the tile built by make
+       passes; open until both levels are built and signed off
 

@@ -34,10 +34,10 @@ step() {
 # Design and bench checks, beside the flow
 # ----------------------------------------------------------------------------
 
-# The prover of one tile mutant needs 18 to 22 of the 20 CPU seconds that
-# sign-off gives it, and on a busy machine it runs out, which leaves the
-# mutant a survivor. The tile's check therefore shares the cores with the
-# model steps only, and the top's runs beside the flow afterwards.
+# The prover of one tile mutant needs 15 to 22 of the 20 CPU seconds that
+# sign-off gives it, and beside other jobs it runs out, which leaves the
+# mutant a survivor. The tile's check therefore runs one job at a time
+# beside the model steps only, and the top's runs beside the flow after it.
 step_background() {
     local name=$1
     shift
@@ -45,7 +45,7 @@ step_background() {
 }
 
 start=$SECONDS
-step_background checks_siso_tile signoff run signoff/siso_tile.toml -j 3 \
+step_background checks_siso_tile signoff run signoff/siso_tile.toml -j 1 \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_siso_tile
 
 # ----------------------------------------------------------------------------

@@ -96,11 +96,12 @@ Open (listed in `signoff/pending` with their figures):
   R22 layouts that R23 signed off do not have these changes.
 - tool: sign-off proves one tile mutant (bit 0 of the forward track
   register) equivalent only when the prover finishes within its fixed
-  limit of 20 CPU seconds; by hand the proof took 17.7 to 22.2 CPU
+  limit of 20 CPU seconds; by hand the proof took 15.3 to 22.2 CPU
   seconds, depending on the machine's load, while the check's description
   speaks of about a minute. On a busy machine the mutant survives and the
   tile's draw reads 25 of 30 (fail) instead of 26 (R22, and two CI trials
-  beside other work). CI runs the tile's check alone for that reason. A
+  beside other work). CI runs the tile's check alone, one job at a time,
+  for that reason (it passed so in 830 s, R23). A
   pending row cannot cover it, since the check passes in the other runs.
 - Hand-off views (`make handoff`): all are written, and the top's LEF
   matches its GDS, but the top's Liberty is up to 20.5 ps optimistic on
