@@ -35,9 +35,10 @@ step() {
 # ----------------------------------------------------------------------------
 
 # The prover of one tile mutant needs 15 to 22 of the 20 CPU seconds that
-# sign-off gives it, and beside other jobs it runs out, which leaves the
-# mutant a survivor. The tile's check therefore runs one job at a time
-# beside the model steps only, and the top's runs beside the flow after it.
+# sign-off gives it. It ran out in every run that held the tile's mutants
+# together with its bench and coverage, and finished in every run of the
+# mutants alone, so the tile's mutants run by themselves after the model
+# steps, and the top's checks beside the flow after that.
 step_background() {
     local name=$1
     shift
@@ -45,8 +46,8 @@ step_background() {
 }
 
 start=$SECONDS
-step_background checks_siso_tile signoff run signoff/siso_tile.toml -j 1 \
-    --only lock,design,bench,coverage,mutants --out build/signoff/ci_siso_tile
+step_background checks_siso_tile signoff run signoff/siso_tile.toml -j 3 \
+    --only lock,design,bench,coverage --out build/signoff/ci_siso_tile
 
 # ----------------------------------------------------------------------------
 # Model, its bounds and the generated cases
@@ -56,6 +57,8 @@ step model_tests python3 -m pytest -q tests/model
 step model_bounds python3 -m model.bounds
 step cases_current python3 tests/gen_cases.py --check
 wait
+step mutants_siso_tile signoff run signoff/siso_tile.toml -j 3 --only mutants \
+    --out build/signoff/ci_siso_tile_mutants
 
 step_background checks_magnesite_siso signoff run signoff/magnesite_siso.toml -j 3 \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_magnesite_siso

@@ -34,9 +34,13 @@ place, which the bench catches. In R22 it was listed as a survivor. The
 prover runs under a fixed limit of 20 CPU seconds, and this proof took
 17.7, 20.1 and 22.2 CPU seconds in three runs by hand on the same model
 at different loads, so on a busy machine it runs out and the mutant
-survives. That is the likely cause of the R22 verdict, and two CI trial
-runs beside other work gave 25 of 30 for the same reason. The
-specification of the check speaks of about a minute.
+survives. That is the likely cause of the R22 verdict. Four trial runs
+of the CI steps and one run by hand that held the tile's bench, coverage
+and mutants together gave 25 of 30 for this reason, even on an otherwise
+quiet machine, while every run of the mutants alone (``signoff run
+signoff/siso_tile.toml -j 1 --only mutants``, 26 of 30 in 830 s) or
+beside the gate-level runs proved it. CI now runs the tile's mutants by
+themselves. The description of the check speaks of about a minute.
 
 Runs
 ----

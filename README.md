@@ -95,14 +95,16 @@ Open (listed in `signoff/pending` with their figures):
   the first build of the R25 tile passed every shift-mode slack item; the
   R22 layouts that R23 signed off do not have these changes.
 - tool: sign-off proves one tile mutant (bit 0 of the forward track
-  register) equivalent only when the prover finishes within its fixed
-  limit of 20 CPU seconds; by hand the proof took 15.3 to 22.2 CPU
-  seconds, depending on the machine's load, while the check's description
-  speaks of about a minute. On a busy machine the mutant survives and the
-  tile's draw reads 25 of 30 (fail) instead of 26 (R22, and two CI trials
-  beside other work). CI runs the tile's check alone, one job at a time,
-  for that reason (it passed so in 830 s, R23). A
-  pending row cannot cover it, since the check passes in the other runs.
+  register) equivalent only when its prover finishes within a fixed limit
+  of 20 CPU seconds, while the check's description speaks of about a
+  minute. By hand the proof took 14.3 to 22.2 CPU seconds, depending on the
+  machine's load. It ran out, and the mutant survived, in every run that
+  held the tile's mutants together with its bench and coverage (R22's
+  whole run, four CI trials, one run by hand), so that the tile's draw
+  read 25 of 30 (fail) instead of 26; it finished in every run of the
+  mutants alone or beside the gate-level runs, and in R23's whole run. CI
+  therefore runs the tile's mutants by themselves. A pending row cannot
+  cover it, since the check passes in the other runs.
 - Hand-off views (`make handoff`): all are written, and the top's LEF
   matches its GDS, but the top's Liberty is up to 20.5 ps optimistic on
   its `scan_out` ports, whose long wires its arcs leave out.
