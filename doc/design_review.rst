@@ -282,8 +282,8 @@ requirements once more. The findings are listed below.
      - moderate
      - Chains restitched by clock leaf after the tree, and the kit's
        delay cells for hold.
-     - R25: 810 in the tile built by make, 868 in a trial of the top to
-       global route; open until both levels are built and signed off
+     - R25, R26: 810 in the tile built by make, 821 in the top built by
+       make to global route; open until both levels are built and signed off
    * - D4
      - ``scan_en`` is held constant in both sign-off modes, so its tree
        to every SE and clock-gate test pin is never timed.

@@ -44,6 +44,7 @@ R22   both rebuilt, whole sign-off     sign-off     +76.2     0        +9.3    0
 R23   both (R22), whole sign-off       sign-off     +76.2     0        +9.3    0         pass    n/a
 R24   tile views against flat timing   checks       n/a       n/a      n/a     n/a       n/a     n/a
 R25   tile: restitch, delay cells      final        +28.7     0        +4.5    0         0       n/a
+R26   top: restitch, delay cells       global rt.   +13.4     0        +8.4    0         n/a     n/a
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records

@@ -24,8 +24,10 @@ in `signoff/pending`), and the passing runs were not made by one
 scan chains by clock leaf after the tree, lets hold repair use the kit's
 delay cells, times `scan_en` in shift mode with a buffer at its port, and
 keeps a 20% slew margin at global routing (R25). The tile has been built
-with it (810 hold cells instead of 3,862), the top not yet, so
-`make signoff` from this commit rebuilds both levels, and the figures
+with it to its views (810 hold cells instead of 3,862), and the top to
+global routing (R26: 821 hold cells instead of 4,827, setup +13.4 ps
+instead of -38.6 ps, no overflow), but neither has been signed off with
+it. `make signoff` from this commit rebuilds both levels, and the figures
 below remain those of R23.
 
 ## Targets and results
@@ -85,8 +87,8 @@ Open (listed in `signoff/pending` with their figures):
 - Hold buffers: 3,862 in each tile and 5,016 in the top of R22, most of
   them on scan paths between clock leaves. The flow now restitches the
   chains by clock leaf and repairs hold with the kit's delay cells: 810 in
-  the tile built by make (R25) and 868 in a trial of the top to global
-  routing. The top has not been built to GDS with it, and neither level
+  the tile built by make (R25) and 821 in the top built by make to global
+  routing (R26). The top has not been built to GDS with it, and neither level
   has been signed off with it.
 - `scan_en` was held constant in both sign-off modes, so its tree was not
   timed. Freed in shift mode, the R22 tile showed the port without a
