@@ -270,13 +270,14 @@ runs/%_routed.png: build/%/final.gds flow/routed_picture.py
 # ============================================================================
 
 # Each check reads the latest database of a level, and fails when an input is
-# missing. The clock check needs a built tree, and flat timing and IR need the
-# sign-off runs of both levels.
+# missing. The clock check needs a built tree, flat timing and IR need the
+# sign-off runs of both levels, and the mutant proof the tile's run.
 TILE_LATEST  = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb $(TILE)/cts.odb) $(TILE)/stitch.odb)
 TOP_LATEST   = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb $(TOP)/cts.odb) $(TOP)/stitch.odb)
 TILE_TREE    = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb) $(TILE)/cts.odb)
 TOP_TREE     = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb) $(TOP)/cts.odb)
-CHECKS       := check-scan-shift check-reset-x check-targets check-clock check-flat-timing check-ir
+CHECKS       := check-scan-shift check-reset-x check-targets check-clock check-flat-timing check-ir \
+                check-mutant-proof
 
 .PHONY: checks check-faults $(CHECKS)
 
@@ -308,6 +309,9 @@ check-clock:
 
 check-flat-timing:
 	python3 flow/checks/flat_timing.py
+
+check-mutant-proof:
+	python3 flow/checks/mutant_proof.py siso_tile
 
 check-ir:
 	python3 flow/checks/ir.py build/signoff/siso_tile/report.json build/signoff/magnesite_siso/report.json

@@ -34,11 +34,10 @@ step() {
 # Design and bench checks, beside the flow
 # ----------------------------------------------------------------------------
 
-# The prover of one tile mutant needs 15 to 22 of the 20 CPU seconds that
-# sign-off gives it. It ran out in every run that held the tile's mutants
-# together with its bench and coverage, and finished in every run of the
-# mutants alone, so the tile's mutants run by themselves after the model
-# steps, and the top's checks beside the flow after that.
+# Sign-off's prover needs 14 to 26 of its 20 CPU seconds for one tile
+# mutant (signoff/pending, a tool row). The tile's mutants run by
+# themselves after the model steps, which gives the prover its best chance,
+# and the project's longer proof of that mutant follows them.
 step_background() {
     local name=$1
     shift
@@ -59,6 +58,8 @@ step cases_current python3 tests/gen_cases.py --check
 wait
 step mutants_siso_tile signoff run signoff/siso_tile.toml -j 3 --only mutants \
     --out build/signoff/ci_siso_tile_mutants
+step mutant_proof env SIGNOFF_FOLDER=build/signoff/ci_siso_tile_mutants \
+    python3 flow/checks/mutant_proof.py siso_tile
 
 step_background checks_magnesite_siso signoff run signoff/magnesite_siso.toml -j 3 \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_magnesite_siso

@@ -126,6 +126,26 @@ if not wanted or "flat" in wanted:
         table.fail("tile netlist without tree", f"no netlists, see {folder / 'build.log'}")
 
 # ----------------------------------------------------------------------------
+# Mutant proof: a mutant that a test catches
+# ----------------------------------------------------------------------------
+
+# The first mutant that the tile's last sign-off run caught changes an
+# output, so the prover must not find it equivalent.
+if not wanted or "mutant" in wanted:
+    folder = folder_for("mutant_caught")
+    caught = []
+    try:
+        with open("build/signoff/siso_tile/mutants/mutants.csv") as stream:
+            caught = [line.split(",")[0] for line in stream if ",caught," in line]
+    except OSError:
+        pass
+    if caught:
+        expect("caught mutant", "check-mutant-proof",
+               ["python3", "flow/checks/mutant_proof.py", "siso_tile", caught[0]], f"{caught[0]} ", folder)
+    else:
+        table.fail("caught mutant", "no caught mutant in build/signoff/siso_tile/mutants/mutants.csv")
+
+# ----------------------------------------------------------------------------
 # IR: two levels that each look fair and add up to too much
 # ----------------------------------------------------------------------------
 

@@ -99,14 +99,13 @@ Open (listed in `signoff/pending` with their figures):
 - tool: sign-off proves one tile mutant (bit 0 of the forward track
   register) equivalent only when its prover finishes within a fixed limit
   of 20 CPU seconds, while the check's description speaks of about a
-  minute. By hand the proof took 14.3 to 22.2 CPU seconds, depending on the
-  machine's load. It ran out, and the mutant survived, in every run that
-  held the tile's mutants together with its bench and coverage (R22's
-  whole run, four CI trials, one run by hand), so that the tile's draw
-  read 25 of 30 (fail) instead of 26; it finished in every run of the
-  mutants alone or beside the gate-level runs, and in R23's whole run. CI
-  therefore runs the tile's mutants by themselves. A pending row cannot
-  cover it, since the check passes in the other runs.
+  minute. The proof takes 18 to 26 CPU seconds on this machine, so the
+  mutant survives in most runs and the tile's draw reads 25 of 30
+  against 26. `signoff/pending` lists it as a tool row, and
+  `make check-mutant-proof` stands in: it repeats the same proof on
+  sign-off's own proof model with 300 CPU seconds and finds the mutant
+  equivalent. A tile run that hits the limit is `SIGNOFF OPEN`, and the
+  top's levels check, which reads it, is open with it.
 - Hand-off views (`make handoff`): all are written, and the top's LEF
   matches its GDS, but the top's Liberty is up to 20.5 ps optimistic on
   its `scan_out` ports, whose long wires its arcs leave out.
@@ -148,7 +147,7 @@ and which the project needs.
 | `make place-tile place-top` | both levels through placement |
 | `make early` | `signoff run --early` on both levels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels, then `make checks` (hours: in R22 the tile took 43 minutes to its views and 26 to sign off on 4 jobs, the top 105 minutes to GDS on 11 threads and 101 to sign off on 11 jobs) |
-| `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, drop |
+| `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, drop, and the longer proof of the tile mutant that sign-off's prover leaves undecided |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of both modes) into `build/handoff`, and two checks of them: the top's Liberty against its routed timing, and its LEF against its GDS |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 | `python3 -m model.bounds` | the exhaustive proof of the metric bounds |
