@@ -354,13 +354,16 @@ HANDOFF       ?= build/handoff
 HANDOFF_RUN   := HANDOFF=$(HANDOFF) CORNERS="$(CORNERS)" $(OPENROAD) flow/handoff.tcl
 HANDOFF_MODES := func shift
 PYTHON_EXE    ?= python3
+empty         :=
+space         := $(empty) $(empty)
+comma         := ,
 
 .PHONY: handoff handoff-views
 
 # $(call handoff_level,LEVEL,EXTRA INPUTS,SDC FILES)
 define handoff_level
 $(HANDOFF)/$(1)/netlist.stamp: FORCE
-	@$$(STAMP) $$@ build/$(1)/final.odb flow/handoff.tcl $$(LOADING) $(2) value:$$(CORNERS)
+	@$$(STAMP) $$@ build/$(1)/final.odb flow/handoff.tcl $$(LOADING) $(2) value:$$(subst $$(space),$$(comma),$$(CORNERS))
 
 # The netlist session also writes $(1).pg.v and the parasitics of every corner.
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/netlist.stamp
