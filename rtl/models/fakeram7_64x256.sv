@@ -53,12 +53,14 @@ module fakeram7_64x256 (
         if (order_armed) begin
             if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in})))
                 $error("%m: unknown memory control ce %b we %b address %b", ce_in, we_in, addr_in);
-            if (write && addr_in != (last_write ? last_address + 6'd1 : 6'd0))
-                $error("%m: write to address %0d after %s", addr_in,
-                       last_write ? $sformatf("a write to %0d", last_address) : "no write");
-            if (read && addr_in != (last_read ? last_address - 6'd1 : 6'd63))
-                $error("%m: read of address %0d after %s", addr_in,
-                       last_read ? $sformatf("a read of %0d", last_address) : "no read");
+            if (write && last_write && addr_in != last_address + 6'd1)
+                $error("%m: write to address %0d after a write to %0d", addr_in, last_address);
+            if (write && !last_write && addr_in != 6'd0)
+                $error("%m: write to address %0d after no write", addr_in);
+            if (read && last_read && addr_in != last_address - 6'd1)
+                $error("%m: read of address %0d after a read of %0d", addr_in, last_address);
+            if (read && !last_read && addr_in != 6'd63)
+                $error("%m: read of address %0d after no read", addr_in);
         end
 
         idle_cycles  = (ce_in === 1'b0) ? idle_cycles + 1 : 0;
