@@ -266,30 +266,40 @@ requirements once more. The findings are listed below.
        every access survived.
      - moderate
      - The memory model checks the order of every write and read run.
-     - tile mutants, 26 of 30 (R23)
+     - tile mutants, 26 of 30 (R23, R27)
    * - D2
      - Tile port paths from one tile to the next differ from flat timing
        by up to 22.1 ps, and the model is optimistic for hold at FF.
      - moderate
      - The flat reference dropped the port node's load and counted the
        budgets from another register; the check now times a stitched
-       network from one reference. The tile's ``scan_out`` nets and the
-       single clock-to-output arc of each view remain.
-     - ``make check-flat-timing`` (R24), open
+       network from one reference. The restitched tile ends its chains
+       near ``scan_out``, which now agrees within 4.4 ps. The
+       configuration chain between tiles (up to 16.6 ps) and the sides
+       that one view per corner cannot carry (up to 34.5 ps) remain.
+     - ``make check-flat-timing`` (R24, R28), open after three attempts
    * - D3
      - Hold buffers are a tenth of the cells, mostly on scan paths
        between clock leaves, and cost area and power in functional mode.
      - moderate
      - Chains restitched by clock leaf after the tree, and the kit's
        delay cells for hold.
-     - R25, R26: 810 in the tile built by make, 821 in the top built by
-       make to global route; open until both levels are built and signed off
+     - R27: 810 hold cells in the tile (3,862 before) and 867 in the top
+       (5,016), both levels signed off
    * - D4
      - ``scan_en`` is held constant in both sign-off modes, so its tree
        to every SE and clock-gate test pin is never timed.
      - moderate
      - Timed in shift mode from its port budget, with a buffer at its
        port and hold repair on its paths in the flow.
-     - R25: every shift-mode slack item of the tile built by make
-       passes; open until both levels are built and signed off
-
+     - R27: every shift-mode slack and electrical item passes at both
+       levels
+   * - D5
+     - The top's hand-off Liberty is optimistic on ``scan_out`` at SS
+       setup, since the view lumps the chains' last wires into the pins.
+     - minor
+     - The restitched top ends its chains 59 to 193 um from their
+       ``scan_out`` pins (R22: up to 500 um), which took the error from
+       20.5 to 10.3 ps. Moving the top's scan ports is a floorplan change
+       and was not made.
+     - ``make handoff`` (R28), open at 10.3 ps against 10 ps

@@ -20,12 +20,18 @@ cycle behaviour are defined in the specification and the interface
 document. This datasheet gives what the chip needs to place, supply,
 clock, time and test the block.
 
-Figures name the run that produced them, as (R22). R22 built both levels
-by make from an empty build folder at commit ``1ef700a``, with the top's
-patch stage of R21, and R23 signed the same layouts off at commit
-``bb7d119``. Figures marked "derived"
-were computed for this datasheet from the R22 databases and reports, in
-the way that section 11 states.
+Figures name the run that produced them, as (R27). R27 built both levels
+by make from an empty build folder at commit ``e13045e``. Its flow
+restitches the scan chains by clock leaf after the clock tree, repairs
+hold with the kit's HB delay cells and times ``scan_en`` in shift mode
+behind a buffer at its port. The earlier layouts were built by R22 at
+commit ``1ef700a``, with the top's patch stage of R21, and R23 signed
+them off at commit ``bb7d119``. R27 signed the new layouts off, and R28
+ran the release runs, the hand-off views and the flat timing check on
+them. Figures that were not measured again keep the run that made them.
+Figures marked
+"derived" were computed for this datasheet from the databases and reports
+of the run they name, in the way that section 11 states.
 
 The 24 memories are abstract models. They have a typical-only timing view,
 which sign-off derates by 10% at every corner, their power is what their
@@ -36,36 +42,36 @@ are empty in the GDS. Every figure that depends on them is an estimate.
 2 Status
 ========
 
-Both levels are signed off by the sign-off command on the layouts of R22:
-the whole runs of R23 end ``SIGNOFF PASS`` at the tile (27 checks) and at
-the top (29 checks, including the check that the tile passed on the same
-GDS and RTL). The block is not yet signed off as a whole, because one of
-the project's own checks fails and two findings of the review of the
-routed design are open. They are listed below.
+Both levels are signed off by the sign-off command on the layouts of R27,
+which make built from a clean checkout at commit ``e13045e``: the whole
+runs end ``SIGNOFF PASS`` at the tile (28 checks) and at the top (29 checks, including the check that the tile passed on the
+same GDS and RTL), and
+the release runs of R28 end ``SIGNOFF PASS`` at the tile and
+at the top. The block is not signed off as a whole, because two of
+the project's own checks fail. They are listed below.
 
-==========================  ==============  ==============================================
-Item                        Result          Cause
-==========================  ==============  ==============================================
-Project check, flat timing  fail (R24)      With a stitched flat network, the tile views
-                                            agree within 10 ps at FF hold. They differ by
-                                            up to 19.6 ps at SS setup and 12.0 ps at TT
-                                            hold on the tile's ``scan_out`` ports, whose
-                                            long output nets the views lump into the pin.
-                                            One view per corner carries one
-                                            clock-to-output arc, so SS hold, TT setup and
-                                            FF setup differ by up to 31.8 ps, with the
-                                            model optimistic.
-Scan enable timing          not timed       ``scan_en`` is held constant in both sign-off
-                                            modes, so its distribution is not timed
-                                            (section 7).
-Hold buffers                open            3,862 in each tile and 5,016 in the top,
-                                            mostly on scan paths between clock leaves
-                                            (section 8.2).
-==========================  ==============  ==============================================
+===============================  ==============  ==============================================
+Item                             Result          Cause
+===============================  ==============  ==============================================
+Project check, flat timing       fail (R28)      On the side each tile view is built for, every
+                                                 tile port group agrees within 10 ps except the
+                                                 configuration chain between tiles (16.6 ps at
+                                                 SS setup, model optimistic, and 15.1 ps at TT
+                                                 hold, model pessimistic). One view per corner
+                                                 carries one clock-to-output arc, so SS hold, TT
+                                                 setup and FF setup differ by up to 34.5 ps,
+                                                 with the model optimistic.
+Hand-off Liberty of the top      fail (R28)      10.3 ps optimistic on ``scan_out`` at SS setup
+                                                 (limit 10 ps), since the view lumps the chains'
+                                                 last wires into the pins (section 9).
+===============================  ==============  ==============================================
 
-Every other project check passes in R22 (clock, targets, scan shift,
-reset, summed drop). Timed flat, the block's worst paths are inside a
-tile (setup +31.4 ps at SS, hold +5.4 ps at FF, R24).
+Every other project check passes on R27 (clock, targets, scan shift,
+reset, summed drop, mutant proof). Timed flat, the block's worst paths are
+inside a tile (setup +28.7 ps at SS, hold +7.4 ps at FF, R28). The scan
+enable tree is timed in shift mode from R27 on (section 7), and hold
+repair uses the kit's delay cells, which leaves 810 hold cells in each
+tile and 867 in the top (section 8.2).
 
 
 3 Physical data
@@ -81,13 +87,13 @@ Its sizes are listed below.
 =============================  ==========================  =====
 Quantity                       Value                       Run
 =============================  ==========================  =====
-Die                            1018.656 x 194.400 um       R22
-Die area                       198,026.7 um2               R22
-Core (inset 2.16 um)           1014.336 x 190.080 um       R22
-Tile die                       122.094 x 82.080 um         R22
-Tile pitch, channel            127.4 um, 5.35 um           R22
-Placed standard cells, top     35,997                      R22
-Macros                         8 tiles, 24 memories        R22
+Die                            1018.656 x 194.400 um       R27
+Die area                       198,026.7 um2               R27
+Core (inset 2.16 um)           1014.336 x 190.080 um       R27
+Tile die                       122.094 x 82.080 um         R27
+Tile pitch, channel            127.4 um, 5.35 um           R27
+Placed standard cells, top     31,831                      R27
+Macros                         8 tiles, 24 memories        R27
 =============================  ==========================  =====
 
 3.2 Pins
@@ -98,7 +104,7 @@ Every signal pin of the top is on the south edge, at the die boundary
 (0.024 x 0.24 um) tracks. The ports of lane ``j`` lie under tile ``j`` in
 a span of 18.8 um that starts at x = 53.83 + 127.44 j um. The clock,
 reset and top scan ports form one group at the middle of the edge. The
-pins are summarised by group below (R22, derived).
+pins are summarised by group below (R27, derived).
 
 =====================  =====  =====  ==============  =================  =============================
 Port                   Dir    Pins   Edge            Layers             Position
@@ -129,7 +135,7 @@ edges. Its supply pins are its M6 straps (15 for each rail).
 3.3 Routing layers
 ------------------
 
-The routing layers of both levels are listed below (R22).
+The routing layers of both levels are listed below (R27, derived).
 
 =========  =======================================  ===================================
 Layer      Top                                      Tile
@@ -139,7 +145,7 @@ M3, M4     signal wires                             signal wires
 M5         signal wires, grid straps                signal wires, grid straps
 M6         signal wires, grid straps                signal wires, grid straps and supply
                                                     pins, one track in three left free
-M7         signal wires (7,089 um), grid straps     not used
+M7         signal wires (5,313 um), grid straps     not used
 M8         grid straps only                         not used
 M9         grid straps, supply pins, bump sites     not used
 =========  =======================================  ===================================
@@ -152,7 +158,7 @@ edge pins and at the bump sites.
 3.4 Power grid and bump sites
 -----------------------------
 
-The top's grid is listed below (R18, built unchanged in R22). Over the
+The top's grid is listed below (R18, built unchanged in R27). Over the
 tiles, M7 straps reach down to the tiles' M6 straps. Over the memories,
 M5 to M7 straps at a finer pitch (M5 2.7 um, M7 5.4 um) reach down to
 their M4 supply pins.
@@ -174,7 +180,7 @@ and the VSS straps at x = 7.16 + 12.5 k um (k = 0 to 80). The bump sites
 are 50 um apart in x and y on each rail, and the VSS columns sit between
 the VDD columns. Each bump lands on 16 um of an M9 strap of its own rail,
 and sign-off feeds each site over that length (8 points of 2 um). The sites
-are listed below (R22).
+are listed below (R27, derived).
 
 ======  =====  =============================  ===============================
 Rail    Sites  Columns, x (um)                Rows, bump centre y (um)
@@ -196,21 +202,21 @@ each tile has its own tree from its pin. The memories are clocked ahead of
 the registers that drive them, by at least 45 ps at FF, so that their hold
 need is met without hold buffers. Insertion is measured from the ``clk``
 pin of the top on the extracted layout. The figures are listed below (SS
-and FF from the clock check of R22, TT derived from R22).
+and FF from the clock check of R27, TT derived from R27).
 
 ===================================  ===========================  ===========================  ===========================
 Segment                              SS                           TT                           FF
 ===================================  ===========================  ===========================  ===========================
-Top pin to tile ``clk`` pins         229.0 to 245.2 ps            198.3 to 212.9 ps            186.7 to 199.9 ps
-Tile pin to tile registers           261.4 to 293.0 ps,           191.2 to 215.1 ps,           151.6 to 174.8 ps,
-                                     mean 273.3 ps                mean 201.8 ps                mean 161.4 ps
-Tile skew                            31.6 ps                      24.0 ps                      23.2 ps
-Top pin to every register            470.6 to 538.3 ps,           377.3 to 428.0 ps,           329.9 to 374.8 ps,
-                                     mean 505.9 ps                mean 403.5 ps                mean 351.2 ps
-Block skew                           67.7 ps                      50.7 ps                      44.9 ps
-Forward-metric memory clock pins     325.9 to 342.0 ps            275.4 to 289.4 ps            253.2 to 265.7 ps
-Block buffer clock pins              386.3 to 425.6 ps            310.5 to 341.9 ps            273.3 to 299.8 ps
-Memory clock lead, least of 24       72.4 ps                      58.4 ps                      50.1 ps
+Top pin to tile ``clk`` pins         223.2 to 238.7 ps            192.8 to 207.4 ps            181.4 to 195.4 ps
+Tile pin to tile registers           259.7 to 291.9 ps,           189.9 to 214.3 ps,           150.5 to 174.4 ps,
+                                     mean 273.1 ps                mean 201.7 ps                mean 161.3 ps
+Tile skew                            32.2 ps                      24.4 ps                      23.9 ps
+Top pin to every register            475.0 to 530.6 ps,           381.1 to 421.7 ps,           331.9 to 369.8 ps,
+                                     mean 501.4 ps                mean 399.7 ps                mean 348.0 ps
+Block skew                           55.6 ps                      40.6 ps                      37.9 ps
+Forward-metric memory clock pins     323.4 to 337.6 ps            273.0 to 286.1 ps            250.8 to 263.3 ps
+Block buffer clock pins              393.4 to 420.9 ps            316.5 to 337.5 ps            278.7 to 295.9 ps
+Memory clock lead, least of 24       73.4 ps                      59.2 ps                      50.7 ps
                                      (``g_lane[1].u_buffer``)     (``g_lane[1].u_buffer``)     (``g_lane[1].u_buffer``)
 ===================================  ===========================  ===========================  ===========================
 
@@ -218,43 +224,44 @@ The limits are 595 ps of insertion and 100 ps of skew over every register
 of the block, and 45 ps of memory clock lead at FF (the specification,
 section 8.1). The arrival at each tile's ``clk`` pin and at each memory's
 clock pin is listed below, with the later of a block buffer's two clock
-pins (SS and FF from R22, TT derived).
+pins (SS and FF from R27, TT derived).
 
 =====  =====================  =====================  =====================  =====================
 Lane   Tile ``clk`` pin       ``u_fmem0``            ``u_fmem1``            ``u_buffer``
        SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)
 =====  =====================  =====================  =====================  =====================
-0      229.0 / 198.3 / 186.7  327.5 / 276.9 / 254.7  326.5 / 275.8 / 253.6  408.9 / 326.8 / 286.1
-1      230.5 / 199.5 / 187.7  326.5 / 276.1 / 253.9  325.9 / 275.4 / 253.2  409.4 / 327.4 / 286.5
-2      232.0 / 200.9 / 189.0  332.2 / 280.9 / 258.1  331.4 / 280.0 / 257.3  412.9 / 330.3 / 289.2
-3      231.9 / 200.7 / 188.8  332.3 / 280.9 / 258.1  331.2 / 279.8 / 257.0  386.3 / 310.5 / 273.3
-4      241.5 / 208.9 / 196.0  342.0 / 289.4 / 265.7  340.9 / 288.3 / 264.6  422.1 / 338.0 / 295.8
-5      245.2 / 212.9 / 199.9  341.7 / 289.2 / 265.5  340.7 / 288.1 / 264.4  425.6 / 341.9 / 299.8
-6      231.1 / 199.8 / 187.8  331.6 / 280.4 / 257.7  330.9 / 279.7 / 256.9  410.3 / 328.0 / 286.8
-7      230.6 / 199.5 / 187.6  331.6 / 280.5 / 257.7  330.8 / 279.6 / 256.8  409.2 / 327.1 / 286.1
+0      230.0 / 199.3 / 187.9  327.7 / 277.4 / 255.4  327.0 / 276.6 / 254.6  410.9 / 328.5 / 287.6
+1      230.6 / 199.7 / 188.2  327.7 / 277.3 / 255.3  326.9 / 276.5 / 254.5  411.9 / 329.1 / 288.0
+2      238.7 / 207.4 / 195.4  337.6 / 286.1 / 263.3  336.6 / 285.0 / 262.2  420.9 / 337.5 / 295.9
+3      236.2 / 204.9 / 192.9  336.7 / 285.2 / 262.5  335.9 / 284.4 / 261.7  393.4 / 316.5 / 278.7
+4      227.8 / 196.7 / 184.9  327.8 / 276.9 / 254.4  326.7 / 275.8 / 253.3  410.5 / 327.3 / 285.8
+5      227.9 / 197.4 / 185.8  327.6 / 276.7 / 254.2  326.5 / 275.6 / 253.1  408.9 / 326.7 / 285.7
+6      223.3 / 192.9 / 181.4  324.3 / 273.9 / 251.7  323.4 / 273.1 / 250.8  404.4 / 322.3 / 281.3
+7      223.2 / 192.8 / 181.4  324.5 / 274.1 / 251.9  323.5 / 273.0 / 250.8  404.0 / 322.0 / 281.0
 =====  =====================  =====================  =====================  =====================
 
 4.2 Reference of the port budgets
 ---------------------------------
 
 The port budgets of section 5 count from the mean clock arrival at the
-block's 195 port registers, and not from the ``clk`` pin. The chip must
+top's 6,693 registers, and not from the ``clk`` pin. The chip must
 therefore know that arrival at each corner. If the chip's own interface
 registers are clocked at that arrival, the budgets of section 5 hold as
 stated. Any difference between the two arrivals comes out of them. The
-arrival is listed below (R22).
+arrival, and the largest distance from it of the 199 registers at the
+ports, are listed below (R27, derived).
 
 ================================  ==========  ==========  ==========
 Figure                            SS          TT          FF
 ================================  ==========  ==========  ==========
-Mean arrival at port registers    450.2 ps    360.2 ps    314.1 ps
-Largest distance from the mean    21.5 ps     16.2 ps     13.4 ps
+Mean arrival, top registers       445.8 ps    356.5 ps    310.9 ps
+Largest distance, port registers  20.9 ps     17.0 ps     14.4 ps
 ================================  ==========  ==========  ==========
 
 The sign-off limit on that distance is 53.3 ps (5% of the period) in func
 mode. The tile's own port budgets count from its own mean in the same way
-(254.5 ps at SS, 188.2 ps at TT and 150.8 ps at FF from its ``clk`` pin,
-R22).
+(254.3 ps at SS, 188.2 ps at TT and 150.8 ps at FF from its ``clk`` pin,
+R27).
 
 
 5 Port timing
@@ -281,33 +288,36 @@ Ports                                   Dir       Max (ps)     Min (ps)
 ``scan_out``, ``scan_tile_out``         out       530          0
 ======================================  ========  ===========  ===========
 
-The SDC gives ``scan_en`` its budget, but both modes hold it constant, so
-it is not timed (section 7). Sign-off times both modes at SS, TT and FF,
-with 5% variation on cells and nets, 32 ps of setup and 8 ps of hold
-uncertainty (the specification, section 8.3).
+The SDC gives ``scan_en`` its budget. Func mode holds it constant, and
+shift mode times it from R27 on (section 7). Sign-off times both modes at
+SS, TT and FF, with 5% variation on cells and nets, 32 ps of setup and
+8 ps of hold uncertainty (the specification, section 8.3).
 
 5.2 Slack at the ports
 ----------------------
 
 The worst slack of each port group against these budgets is listed below
-(R22, derived by grouping sign-off's path slacks by port). Hold slack in
-shift mode equals that of func mode, since the tree and the minimum
-budgets are the same.
+(R27, derived by grouping sign-off's path slacks by port). Hold slack in
+shift mode equals that of func mode for every group that func mode times,
+since the tree and the minimum budgets are the same. ``scan_en`` is timed
+in shift mode only, with +25.7 ps of hold at FF.
 
 =================================  ===============  ==============  ===============
 Ports                              Setup, func SS   Hold, func FF   Setup, shift SS
 =================================  ===============  ==============  ===============
-``det_valid``, ``det_llr``         +200.4 ps        +17.6 ps        +9133.7 ps
-``rst_n``                          +183.3 ps        +42.7 ps        +9116.6 ps
-``scan_in``                        +189.1 ps        +18.9 ps        +9122.4 ps
-``scan_tile_in``                   +203.6 ps        +16.2 ps        +9136.9 ps
-``ldpc_*``                         +282.8 ps        +30.5 ps        +9216.2 ps
-``scan_out``                       +76.2 ps         +107.2 ps       +9009.5 ps
-``scan_tile_out``                  +248.5 ps        +84.5 ps        +9181.8 ps
+``det_valid``, ``det_llr``         +119.0 ps        +13.7 ps        +9052.3 ps
+``rst_n``                          +118.9 ps        +52.9 ps        +9052.2 ps
+``scan_en``                        not timed        not timed       +5609.5 ps
+``scan_in``                        +166.7 ps        +28.5 ps        +9100.1 ps
+``scan_tile_in``                   +105.6 ps        +12.9 ps        +9038.9 ps
+``ldpc_*``                         +313.3 ps        +30.9 ps        +9246.6 ps
+``scan_out``                       +294.3 ps        +39.7 ps        +9227.6 ps
+``scan_tile_out``                  +317.6 ps        +56.3 ps        +9250.9 ps
 =================================  ===============  ==============  ===============
 
-The block's worst setup slack is on ``scan_out[3]`` (+76.2 ps). Its worst
-hold slack inside the top is +9.3 ps at FF (R22).
+The worst setup slack at a port is on ``scan_tile_in[63]`` (+105.6 ps).
+Inside the top the worst setup slack is +97.1 ps at SS and the worst hold
+slack +11.4 ps at FF, in both modes (R27).
 
 
 6 Operation
@@ -389,30 +399,43 @@ Markers straddling the end of reset    All are ignored, and the next marker grou
 Every register is a scan register. The top's own registers form 4 chains
 and each tile's registers 8, each chain with its own ports, so the chip
 sees 68 chains. Clock gates are held open in shift by their test enable,
-which is ``scan_en``. Shift runs at 100 MHz (10 ns). The chains are listed
-below (R22). A chain marked inverted returns the complement of the shifted
-data.
+which is ``scan_en``. Shift runs at 100 MHz (10 ns). The chains are
+stitched by clock leaf after the clock tree, and their lengths differ by
+up to 4% within each set. They are listed below (R27). A chain marked
+inverted returns the complement of the shifted data.
 
 ================================  ======  ===================  ===========================
 Chains                            Count   Flops each           Inverted
 ================================  ======  ===================  ===========================
-``scan_in[c]`` to                 4       1,673 (c = 0 to 2),  c = 0, 1, 2
-``scan_out[c]``                           1,674 (c = 3)
-``scan_tile_in[8t+c]`` to         64      701 (c = 0),         c = 0 of every tile
-``scan_tile_out[8t+c]``                   702 (c = 1 to 7)
+``scan_in[c]`` to                 4       1,690 (c = 0),       c = 2
+``scan_out[c]``                           1,664 (c = 1, 3),
+                                          1,675 (c = 2)
+``scan_tile_in[8t+c]`` to         64      707 (c = 0, 1),      c = 0, 1, 3 of every tile
+``scan_tile_out[8t+c]``                   692 (c = 2),
+                                          697 (c = 3),
+                                          700 (c = 4),
+                                          720 (c = 5),
+                                          696 (c = 6, 7)
 ================================  ======  ===================  ===========================
 
 The block holds 51,613 scan flops (6,693 in the top, 5,615 in each tile).
-The scan shift check of R22 shifts through all 68 chains on the final
+The scan shift check of R27 shifts through all 68 chains on the final
 netlists and passes. Shift timing is in section 5.2.
 
 ``scan_en`` drives the SE pin of every scan flop (5,615 in each tile and
-6,693 in the top) and the test enable of every clock gate, through a tree
-that the flow buffers (R02, R22). In R22 both sign-off modes hold it constant by case
-analysis (0 in func, 1 in shift), and the flow declares its paths false.
-The delay and slew of its tree, and its change between capture and shift,
-are therefore not timed. This is an open item. The equivalence proofs of
-R22 compare the layout with the RTL for ``scan_en = 0`` only.
+6,693 in the top), the test enable of every clock gate (9 in each tile
+and 152 in the top) and, at the top, the ``scan_en`` pin of each tile. Its
+tree has 351 cells in each tile and 440 in the top, and starts at the port
+with delay cells and a ``BUFx2_ASAP7_75t_L`` (R27, derived). Func mode
+holds ``scan_en`` at 0 by case analysis. From R27 on, shift mode leaves it
+free and times it from its port budget to every SE and clock-gate test
+pin against the 10 ns clock (the specification, section 8). The flow
+repairs its hold and leaves its setup to sign-off. In R27 its worst shift
+setup slack is +5,609.5 ps at SS from the top's port and +2,381.4 ps at
+SS inside a tile, its hold slack +25.7 ps at FF, and its trees meet the
+slew and capacitance limits. In R22 both sign-off modes held it constant
+and its tree was not timed. The equivalence proofs compare the layout
+with the RTL for ``scan_en = 0`` only.
 
 
 8 Power
@@ -431,13 +454,13 @@ at the bump sites. The results are listed below.
 ===========  ==================  ==================  =======  =====
 Level        VDD                 VSS                 Limit    Run
 ===========  ==================  ==================  =======  =====
-Tile         0.235% (1.65 mV)    0.248% (1.74 mV)    0.5%     R22
-Top          1.662% (11.6 mV)    1.591% (11.1 mV)    2.5%     R22
-Sum          1.897%              1.839%              3%       R22
+Tile         0.226% (1.58 mV)    0.247% (1.73 mV)    0.5%     R27
+Top          1.660% (11.6 mV)    1.588% (11.1 mV)    2.5%     R27
+Sum          1.886%              1.835%              3%       R27
 ===========  ==================  ==================  =======  =====
 
 The worst points of the top are the block LLR buffers (``g_lane[4]`` on
-VDD, ``g_lane[3]`` on VSS). Of the block's 3%, 1.103% on VDD and 1.161% on
+VDD, ``g_lane[3]`` on VSS). Of the block's 3%, 1.114% on VDD and 1.165% on
 VSS are unused. The drop from the chip's supply to the bump sites is
 outside these figures and is left to the chip, which must hold the rails
 at every one of the 164 sites. Dynamic drop and current density were not
@@ -448,72 +471,74 @@ measured.
 
 Power is computed at TT on the ``workload`` bench run in func mode, with
 the activity of the final netlist and extracted parasitics. Each tile is
-counted at its own run's 12.30 mW, measured on the tile of lane 0 on the
+counted at its own run's 12.07 mW, measured on the tile of lane 0 on the
 same bench run. The memories are counted at their Liberty power plus the
 allowance of the sign-off limits (6.0 mW for each forward-metric memory,
 2.0 mW for each block buffer), so their rows are estimates on abstract,
-typical-only models. The split is listed below (R22, derived).
+typical-only models. The split is listed below (R27, derived).
 
 ================================  ============  ============  ============
 Part                              Top (mW)      Tiles, 8      Block (mW)
                                                 (mW)
 ================================  ============  ============  ============
-Logic                             6.31          75.02         81.32
-Clock tree                        3.69          20.80         24.49
-Hold buffers                      0.17          2.57          2.74
-Forward-metric memories, 16       140.34 (est)  n/a           140.34 (est)
+Logic                             6.27          75.15         81.42
+Clock tree                        3.70          20.76         24.46
+Hold buffers                      0.03          0.65          0.68
+Forward-metric memories, 16       140.24 (est)  n/a           140.24 (est)
 Block LLR buffers, 8              57.46 (est)   n/a           57.46 (est)
-Total                             207.96        98.39         306.35
+Total                             207.70        96.56         304.26
 ================================  ============  ============  ============
 
-The sign-off total is 306.3 mW, about 0.44 A at 0.7 V (derived). Leakage
-is 3.15 mW in the top, most of it in the memories' views, and 0.05 mW in
-each tile (R22). Glitch power is not counted, since the activity
-comes from a simulation without cell delays. The hold buffers are the
-5,016 of the top (5,009 from repair and 7 from the patch stage) and the
-3,862 of each tile.
+The sign-off total is 304.3 mW, about 0.43 A at 0.7 V (R27, derived).
+Leakage is 3.15 mW in the top, most of it in the memories' views, and
+0.04 mW in each tile (R27). Glitch power is not counted, since the
+activity comes from a simulation without cell delays. The hold buffers
+are the 867 of the top, all from repair, and the 810 of each tile, nearly
+all of them ``HB4xp67_ASAP7_75t_L`` delay cells (R22: 5,016 and 3,862,
+with 2.74 mW between them).
 
 
 9 Hand-off views
 ================
 
 The views are written by ``make handoff`` into the hand-off folder of the
-build. Each is listed below with the sign-off check that judged its source
-in R22. The scripts of ``make handoff`` were run one by one on the R22
-databases, not yet through make. Two checks read the written views: the
-top's LEF against its GDS passes (333 pin names, 493 pin shapes in layer
-and position, the outline), and the top's Liberty against its routed
-timing at its ports fails on ``scan_out`` (20.5 ps at SS setup, 15.7 ps at
-FF hold, model optimistic), whose long wires its arcs leave out. Every
-other port group agrees within 6.6 ps. The status column stays open until
-``make handoff`` has run whole.
+build, from the routed databases that sign-off judged. Each is listed
+below with the check that judged it or its source in R27 and R28. Two
+checks read the written views. The top's LEF against its GDS passes (333
+pin names, 493 pin shapes in layer and position, the M8 and M9 supply
+pins and the outline). The top's Liberty against its routed timing at its
+ports fails on ``scan_out`` at SS setup, where the model is optimistic by
+10.3 ps on ``scan_out[3]`` against a limit of 10 ps, because its arcs
+leave out the long wires of these ports. Every other port group agrees
+within 9.3 ps (``scan_in`` at TT hold).
 
 ===========================  ======  ==============  ======================================  ========
-View                         Level   Corners, modes  Source judged in R22                    Status
+View                         Level   Corners, modes  Check on the view or its source         Result
 ===========================  ======  ==============  ======================================  ========
-GDS                          top     n/a             DRC on 408 of 2,040 windows of 10 um,   open
+GDS                          top     n/a             DRC on 408 of 2,040 windows of 10 um,   pass
                                                      LVS by tracing metal to cell pins. The
                                                      tile is merged in and the memory cells
                                                      are empty.
-GDS                          tile    n/a             DRC on 36 of 117 windows, LVS by        open
+GDS                          tile    n/a             DRC on 36 of 117 windows, LVS by        pass
                                                      tracing
-LEF abstract                 top     n/a             none                                    open
-LEF abstract                 tile    n/a             macro check, no difference from the     open
+LEF abstract                 top     n/a             LEF against GDS (R28)                   pass
+LEF abstract                 tile    n/a             macro check, no difference from the     pass
                                                      layout
-Liberty                      top     SS, TT, FF      none                                    open
-Liberty                      tile    SS, TT, FF      flat timing check, which fails on the   open
-                                                     tile-to-tile chain ports (section 2)
-Verilog, with and without    both    n/a             equivalence to the synthesised          open
+Liberty                      top     SS, TT, FF      Liberty against the routed top (R28)    fail
+Liberty                      tile    SS, TT, FF      flat timing check (R28), which fails    fail
+                                                     on the configuration chain and on the
+                                                     sides a view cannot carry (section 2)
+Verilog, with and without    both    n/a             equivalence to the synthesised          pass
 supply pins                                          netlist and the RTL with
                                                      ``scan_en = 0``, scan shift simulation
-SPEF                         both    SS, TT, FF      none (sign-off extracts its own, and    open
+SPEF                         both    SS, TT, FF      none (sign-off extracts its own, and    n/a
                                                      the clock check reads the flow's)
-SDC                          top     func, shift     read by sign-off in both modes at       open
+SDC                          both    func, shift     read by sign-off in both modes at       pass
                                                      three corners
 ===========================  ======  ==============  ======================================  ========
 
 ASAP7 has one set of extraction rules, so the three SPEF corners hold the
-same parasitics (83.86 pF of wire capacitance at every corner, R22). The
+same parasitics (82.53 pF of wire capacitance at every corner, R27). The
 committed top SDC finds its reference register through a procedure of the
 sign-off tool (section 4.2). A handed-off SDC must carry the resolved
 reference instead, because the chip's tools do not have that procedure.
@@ -522,14 +547,12 @@ reference instead, because the chip's tools do not have that procedure.
 10 Not checked
 ==============
 
-The items below were not checked in R22, and no figure of this datasheet
-covers them.
+The items below were not checked in R27 or R28, and no figure of this
+datasheet covers them.
 
-* The timing of the ``scan_en`` tree (section 7).
-* Timing with the tile views on tile-to-tile paths (section 2).
 * Real memories, with their layout, timing at SS and FF, power and drop.
 * DRC outside the sampled windows, and 15 rules that stock blocks break
-  (286,621 markers at the top, not judged).
+  (282,204 markers at the top, not judged).
 * LVS with device extraction, since ASAP7 has no LVS deck.
 * Antenna rules, since the kit has none.
 * Dynamic drop, current density and electromigration.
@@ -542,11 +565,18 @@ covers them.
 ==================
 
 Figures marked "derived" were computed for this datasheet by read-only
-queries on the R22 databases and reports, as stated below.
+queries on the databases and reports of the run they name, as stated
+below.
 
 * Pins and grid. The top's final database and DEF were read for each pin's
   edge, layer and position, and for the straps of each rail. The bump
-  sites are those of the top's sign-off configuration.
+  sites are those of the top's sign-off configuration, checked against the
+  M9 straps of the database.
+* Wire length. The routed segments of every signal net in the final DEF
+  were summed by layer, as sign-off sums them.
+* Scan enable tree. The final database of each level was traced from the
+  ``scan_en`` port through its buffers and delay cells to every pin it
+  drives.
 * TT clock figures. The project's clock check session was run at TT on the
   final databases and parasitics of both levels, with the tile's TT view,
   and its results were reduced as the check reduces them at SS and FF.

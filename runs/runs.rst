@@ -45,6 +45,8 @@ R23   both (R22), whole sign-off       sign-off     +76.2     0        +9.3    0
 R24   tile views against flat timing   checks       n/a       n/a      n/a     n/a       n/a     n/a
 R25   tile: restitch, delay cells      final        +28.7     0        +4.5    0         0       n/a
 R26   top: restitch, delay cells       global rt.   +13.4     0        +8.4    0         n/a     n/a
+R27   both, clean build, sign-off      sign-off     +97.1     0        +11.4   0         pass    5,064
+R28   both, release runs, views        release      +97.1     0        +11.4   0         pass    n/a
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records
