@@ -140,7 +140,8 @@ The routing layers of both levels are listed below (R27, derived).
 =========  =======================================  ===================================
 Layer      Top                                      Tile
 =========  =======================================  ===================================
-M1, M2     rails, signal wires                      rails, signal wires
+M1         rails                                    rails
+M2         rails, signal wires                      rails, signal wires
 M3, M4     signal wires                             signal wires
 M5         signal wires, grid straps                signal wires, grid straps
 M6         signal wires, grid straps                signal wires, grid straps and supply
