@@ -8,7 +8,17 @@ CORNERS  ?= SS TT FF
 export THREADS
 export TMPDIR := /tmp
 
+# Each level's layout is built with a thread count of its own, fixed here,
+# and each level's sign-off run with a number of jobs of its own. THREADS
+# serves the project's checks and the hand-off views.
+THREADS_siso_tile          := 8
+THREADS_magnesite_siso     := 12
+SIGNOFF_JOBS_siso_tile      := 4
+SIGNOFF_JOBS_magnesite_siso := 8
+
 OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_siso_tile      := openroad -no_init -no_splash -threads $(THREADS_siso_tile) -exit
+OPENROAD_magnesite_siso := openroad -no_init -no_splash -threads $(THREADS_magnesite_siso) -exit
 OPENDB    := openroad -no_init -no_splash -python -exit
 STAMP     := python3 flow/stamp.py
 
@@ -46,35 +56,35 @@ $(1)/cts.stamp: $(1)/stitch.odb $(4) FORCE
 	@$$(STAMP) $$@ $(1)/stitch.odb $(8) $$(BACK_END) $(3) $(4)
 
 $(1)/cts.odb: $(1)/cts.stamp
-	LEVEL=$(2) CORNER="$$(REPAIR_CORNERS)" $$(OPENROAD) $(8) > $(1)/cts.log 2>&1 || (tail -20 $(1)/cts.log; exit 1)
+	LEVEL=$(2) CORNER="$$(REPAIR_CORNERS)" $$(OPENROAD_$(2)) $(8) > $(1)/cts.log 2>&1 || (tail -20 $(1)/cts.log; exit 1)
 	@cat $(1)/cts.rpt
 
 $(1)/route_global.stamp: $(1)/cts.odb FORCE
 	@$$(STAMP) $$@ $(1)/cts.odb flow/global_route.tcl flow/tile_tracks.tcl flow/port_buffers.tcl $$(BACK_END) $(3)
 
 $(1)/route_global.odb: $(1)/route_global.stamp
-	LEVEL=$(2) CORNER="$$(REPAIR_CORNERS)" $$(OPENROAD) flow/global_route.tcl > $(1)/global_route.log 2>&1 || (tail -20 $(1)/global_route.log; exit 1)
+	LEVEL=$(2) CORNER="$$(REPAIR_CORNERS)" $$(OPENROAD_$(2)) flow/global_route.tcl > $(1)/global_route.log 2>&1 || (tail -20 $(1)/global_route.log; exit 1)
 	@cat $(1)/route_global.rpt
 
 $(1)/route.stamp: $(1)/route_global.odb FORCE
 	@$$(STAMP) $$@ $(1)/route_global.odb flow/detail_route.tcl $$(LOADING)
 
 $(1)/route.odb: $(1)/route.stamp
-	LEVEL=$(2) $$(OPENROAD) flow/detail_route.tcl > $(1)/detail_route.log 2>&1 || (tail -20 $(1)/detail_route.log; exit 1)
+	LEVEL=$(2) $$(OPENROAD_$(2)) flow/detail_route.tcl > $(1)/detail_route.log 2>&1 || (tail -20 $(1)/detail_route.log; exit 1)
 	@cat $(1)/route.rpt
 
 $(1)/fill.stamp: $(1)/route.odb FORCE
 	@$$(STAMP) $$@ $(1)/route.odb flow/fill.tcl $$(LOADING)
 
 $(1)/fill.odb: $(1)/fill.stamp
-	LEVEL=$(2) $$(OPENROAD) flow/fill.tcl > $(1)/fill.log 2>&1 || (tail -20 $(1)/fill.log; exit 1)
+	LEVEL=$(2) $$(OPENROAD_$(2)) flow/fill.tcl > $(1)/fill.log 2>&1 || (tail -20 $(1)/fill.log; exit 1)
 
 $(1)/eco.stamp: $(1)/fill.odb FORCE
 	@$$(STAMP) $$@ $(1)/fill.odb $(9) flow/port_buffers.tcl $$(BACK_END) $(3) value:eco_rounds=$$(ECO_ROUNDS_$(2)) $(10)
 
 $(1)/final.odb: $(1)/eco.stamp
-	LEVEL=$(2) CORNER="$$(CORNERS)" ECO_ROUNDS=$$(ECO_ROUNDS_$(2)) $$(OPENROAD) $(lastword $(9)) > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
-	$(if $(10),LEVEL=$(2) CORNER="$$(CORNERS)" $$(OPENROAD) $(10) > $(1)/patch.log 2>&1 || (tail -20 $(1)/patch.log; exit 1))
+	LEVEL=$(2) CORNER="$$(CORNERS)" ECO_ROUNDS=$$(ECO_ROUNDS_$(2)) $$(OPENROAD_$(2)) $(lastword $(9)) > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
+	$(if $(10),LEVEL=$(2) CORNER="$$(CORNERS)" $$(OPENROAD_$(2)) $(10) > $(1)/patch.log 2>&1 || (tail -20 $(1)/patch.log; exit 1))
 	@cat $(1)/final.rpt
 
 $(1)/final_patches.txt: $(1)/final.odb flow/wire_patches.py
@@ -130,7 +140,7 @@ $(TILE)/floorplan.stamp: $(TILE)/synth.v FORCE
 	@$(STAMP) $@ $(TILE)/synth.v flow/tile_floorplan.tcl flow/tile_pins.py flow/scan_swap.py $(LOADING)
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
-	LEVEL=siso_tile $(OPENROAD) flow/tile_floorplan.tcl > $(TILE)/floorplan.log 2>&1 || (tail -20 $(TILE)/floorplan.log; exit 1)
+	LEVEL=siso_tile $(OPENROAD_siso_tile) flow/tile_floorplan.tcl > $(TILE)/floorplan.log 2>&1 || (tail -20 $(TILE)/floorplan.log; exit 1)
 	$(OPENDB) flow/tile_pins.py $(TILE)/floorplan_grid.odb $(TILE)/floorplan_pins.odb >> $(TILE)/floorplan.log 2>&1 || (tail -20 $(TILE)/floorplan.log; exit 1)
 	$(OPENDB) flow/scan_swap.py $(TILE)/floorplan_pins.odb $@ >> $(TILE)/floorplan.log 2>&1 || (tail -20 $(TILE)/floorplan.log; exit 1)
 	@cat $(TILE)/floorplan.rpt
@@ -139,7 +149,7 @@ $(TILE)/place.stamp: $(TILE)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TILE)/floorplan.odb flow/place.tcl $(LOADING) $(TILE_SDC)
 
 $(TILE)/place.odb: $(TILE)/place.stamp
-	LEVEL=siso_tile $(OPENROAD) flow/place.tcl > $(TILE)/place.log 2>&1 || (tail -20 $(TILE)/place.log; exit 1)
+	LEVEL=siso_tile $(OPENROAD_siso_tile) flow/place.tcl > $(TILE)/place.log 2>&1 || (tail -20 $(TILE)/place.log; exit 1)
 	@cat $(TILE)/place.rpt
 
 $(TILE)/stitch.stamp: $(TILE)/place.odb FORCE
@@ -155,7 +165,7 @@ eco-tile: $(TILE)/final.odb
 gds-tile: $(TILE)/final.gds
 views: abstract-tile gds-tile
 
-$(eval $(call back_end,$(TILE),siso_tile,$(TILE_SDC),flow/scan_restitch.tcl,,,,flow/cts.tcl,flow/eco.tcl))
+$(eval $(call back_end,$(TILE),siso_tile,$(TILE_SDC),flow/scan_restitch.tcl flow/port_buffers.tcl,,,,flow/cts.tcl,flow/eco.tcl))
 
 # Views for the top, from the routed tile, one corner a session
 # The LEF keeps its own stamp, so that a change to the timing views leaves
@@ -164,7 +174,7 @@ $(TILE)/abstract_lef.stamp: $(TILE)/final.odb FORCE
 	@$(STAMP) $@ $(TILE)/final.odb flow/abstract.tcl $(LOADING)
 
 $(TILE)/siso_tile.lef: $(TILE)/abstract_lef.stamp
-	LEVEL=siso_tile CORNER=SS VIEW=lef $(OPENROAD) flow/abstract.tcl > $(TILE)/abstract_lef.log 2>&1 || (tail -20 $(TILE)/abstract_lef.log; exit 1)
+	LEVEL=siso_tile CORNER=SS VIEW=lef $(OPENROAD_siso_tile) flow/abstract.tcl > $(TILE)/abstract_lef.log 2>&1 || (tail -20 $(TILE)/abstract_lef.log; exit 1)
 
 $(TILE)/abstract.stamp: $(TILE)/final.odb FORCE
 	@$(STAMP) $@ $(TILE)/final.odb $(TILE)/final.spef flow/abstract.tcl flow/merge_model.py \
@@ -180,8 +190,8 @@ OUTPUT_ARRIVAL_TT := earliest
 OUTPUT_ARRIVAL_FF := earliest
 
 $(TILE)/siso_tile_%.lib: $(TILE)/abstract.stamp
-	LEVEL=siso_tile CORNER=$* VIEW=lib $(OPENROAD) flow/abstract.tcl > $(TILE)/abstract_$*.log 2>&1 || (tail -20 $(TILE)/abstract_$*.log; exit 1)
-	LEVEL=siso_tile CORNER=$* VIEW=checks $(OPENROAD) flow/abstract.tcl > $(TILE)/abstract_$*_checks.log 2>&1 || (tail -20 $(TILE)/abstract_$*_checks.log; exit 1)
+	LEVEL=siso_tile CORNER=$* VIEW=lib $(OPENROAD_siso_tile) flow/abstract.tcl > $(TILE)/abstract_$*.log 2>&1 || (tail -20 $(TILE)/abstract_$*.log; exit 1)
+	LEVEL=siso_tile CORNER=$* VIEW=checks $(OPENROAD_siso_tile) flow/abstract.tcl > $(TILE)/abstract_$*_checks.log 2>&1 || (tail -20 $(TILE)/abstract_$*_checks.log; exit 1)
 	python3 flow/merge_model.py $(TILE)/siso_tile_$*_writer.lib $(TILE)/siso_tile_$*_checks.txt $@ $(OUTPUT_ARRIVAL_$*)
 
 # ============================================================================
@@ -207,9 +217,9 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/siso_tile.lef FORCE
 	    flow/top_grid.tcl flow/scan_swap.py $(LOADING)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
-	LEVEL=magnesite_siso $(OPENROAD) flow/top_floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
+	LEVEL=magnesite_siso $(OPENROAD_magnesite_siso) flow/top_floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
 	$(OPENDB) flow/top_macros.py $(TOP)/floorplan_die.odb $(TOP)/floorplan_macros.odb >> $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
-	LEVEL=magnesite_siso $(OPENROAD) flow/top_grid.tcl >> $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
+	LEVEL=magnesite_siso $(OPENROAD_magnesite_siso) flow/top_grid.tcl >> $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
 	$(OPENDB) flow/scan_swap.py $(TOP)/floorplan_grid.odb $@ >> $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
 	@cat $(TOP)/floorplan.rpt
 
@@ -217,7 +227,7 @@ $(TOP)/place.stamp: $(TOP)/floorplan.odb $(TILE)/siso_tile_SS.lib FORCE
 	@$(STAMP) $@ $(TOP)/floorplan.odb $(TILE)/siso_tile_SS.lib flow/place.tcl $(LOADING) $(TOP_SDC)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
-	LEVEL=magnesite_siso $(OPENROAD) flow/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; exit 1)
+	LEVEL=magnesite_siso $(OPENROAD_magnesite_siso) flow/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; exit 1)
 	@cat $(TOP)/place.rpt
 
 $(TOP)/stitch.stamp: $(TOP)/place.odb FORCE
@@ -239,7 +249,7 @@ SRAM_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakere
 # The memories have no layout, so their cells stay empty in the GDS.
 # The top's clock tree is its own script, which reads the routed tile's
 # insertion from the tile's final tree report.
-$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/final_tree.rpt flow/top_scan_restitch.tcl,$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*,flow/top_cts.tcl,flow/eco.tcl flow/top_eco.tcl,flow/top_patch.tcl))
+$(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/final_tree.rpt flow/top_scan_restitch.tcl flow/port_buffers.tcl,$(TILE)/final.gds,$(SRAM_LEFS) $(TILE)/siso_tile.lef,fake.*,flow/top_cts.tcl,flow/eco.tcl flow/top_eco.tcl,flow/top_patch.tcl))
 
 # ============================================================================
 # Checks
@@ -333,13 +343,21 @@ check-faults:
 # Sign-off of both levels
 # ============================================================================
 
-# The tile's run must come first, because the top's levels check reads it,
-# and the project's checks last, because flat timing and drop read both runs.
-signoff: views gds-top
+# The tile's run goes first, because the top's levels check reads it: it
+# runs while the top is built, and the top's run waits for both. The
+# project's checks come last, because flat timing and drop read both runs.
+signoff: views
 	@status=0; \
-	signoff run signoff/siso_tile.toml -j $(THREADS) || status=1; \
-	signoff run signoff/magnesite_siso.toml -j $(THREADS) || status=1; \
-	$(MAKE) checks || status=1; \
+	signoff run signoff/siso_tile.toml -j $(SIGNOFF_JOBS_siso_tile) > $(TILE)/signoff_run.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory gds-top || status=1; \
+	wait $$tile || status=1; \
+	tail -5 $(TILE)/signoff_run.log; \
+	if [ -f $(TOP)/final.gds ]; then \
+	    signoff run signoff/magnesite_siso.toml -j $(SIGNOFF_JOBS_magnesite_siso) || status=1; \
+	else \
+	    echo "signoff: magnesite_siso has no GDS, so its run did not start"; status=1; \
+	fi; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -186,6 +186,16 @@ report_tree $build/cts_tree_before.rpt
 # ----------------------------------------------------------------------------
 
 source flow/scan_restitch.tcl
+
+# ----------------------------------------------------------------------------
+# A buffer of its own at every port
+# ----------------------------------------------------------------------------
+
+# Before any repair, so that hold repair finds the port nets dont_touch and
+# puts its delay cells behind the buffers (flow/port_buffers.tcl).
+source flow/port_buffers.tcl
+buffer_every_port
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

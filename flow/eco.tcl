@@ -72,7 +72,12 @@ report_stage $build/eco_start.rpt {}
 # Global routing buffers such ports, so any left here are only listed.
 source flow/port_buffers.tcl
 set unbuffered {}
-foreach entry [ports_meeting_logic] {
+if {$level eq "siso_tile"} {
+    set broken [ports_without_own_buffer]
+} else {
+    set broken [ports_meeting_logic]
+}
+foreach entry $broken {
     lappend unbuffered [[lindex $entry 0] getName]
 }
 puts "eco: [llength $unbuffered] ports meet logic without a buffer: $unbuffered"

@@ -25,8 +25,15 @@ if {$level eq "siso_tile"} {
 # Port buffers
 # ----------------------------------------------------------------------------
 
+# The tile's ports got their own buffers in the clock tree stage; here the
+# rule is only checked. The top buffers its ports where they meet logic.
 source flow/port_buffers.tcl
-if {[buffer_ports_meeting_logic] > 0} {
+if {$level eq "siso_tile"} {
+    set wrong [ports_without_own_buffer]
+    if {$wrong ne ""} {
+        error "global_route: [llength $wrong] ports break the port buffer rule, first [[lindex $wrong 0 0] getName]: [lindex $wrong 0 1]"
+    }
+} elseif {[buffer_ports_meeting_logic] > 0} {
     detailed_placement
     global_connect
 }

@@ -737,6 +737,13 @@ if {[info exists ::env(CTS_STOP_AT)] && $::env(CTS_STOP_AT) eq "tree"} {
 # ----------------------------------------------------------------------------
 
 source flow/top_scan_restitch.tcl
+
+# Each scan output is driven by a buffer of its own beside its pin, so that
+# the chain's last wire lies inside the top and its hand-off view sees the
+# buffer at the pin (flow/port_buffers.tcl).
+source flow/port_buffers.tcl
+buffer_every_port {scan_out*}
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -183,9 +183,25 @@ def lane_ports(lane):
     return sorted(found, key=lambda term: (order.index(bit_key(term)[0]), bit_key(term)[1]))
 
 
+# Top scan chain k serves lanes 2k and 2k+1: its scan_in pin sits at the
+# east end of lane 2k's ports and its scan_out pin at the west end of lane
+# 2k+1's, so that the chain starts and ends beside its pins
+# (flow/top_scan_restitch.tcl gives each lane to the chain with the nearest
+# pin).
+def scan_port(name, chain):
+    term = block.findBTerm(f"{name}[{chain}]")
+    if term is None:
+        raise SystemExit(f"no port {name}[{chain}]")
+    return term
+
+
 placed = set()
 for lane, tile in enumerate(lanes):
     terms = lane_ports(lane)
+    if lane % 2 == 0:
+        terms = terms + [scan_port("scan_in", lane // 2)]
+    else:
+        terms = [scan_port("scan_out", lane // 2)] + terms
     pin_south(terms, tile.getBBox().xMin() + tile_width // 2)
     placed.update(term.getName() for term in terms)
 

@@ -99,7 +99,6 @@ if {$scan_inputs eq "" || "NULL" in $scan_outputs} {
 }
 set in_pins  [lmap term $scan_inputs {centre [[lindex [$term getBPins] 0] getBBox]}]
 set out_pins [lmap term $scan_outputs {centre [[lindex [$term getBPins] 0] getBBox]}]
-set port_centre [mean_point [concat $in_pins $out_pins]]
 
 set registers {}
 foreach inst [$block getInsts] {
@@ -231,47 +230,23 @@ report_chains "as stitched"
 # Lanes into chains
 # ----------------------------------------------------------------------------
 
-# The ports sit together, so the lanes are split into those west and east of
-# them, and each side gets chains in proportion to its flops. On a side the
-# lanes are dealt nearest first in snake order (0 1 1 0 for two chains), so
-# that every chain holds about as many near lanes as far ones and the chain
-# lengths even out.
+# Each chain's scan_in and scan_out pins sit under the lanes that it
+# serves (flow/top_macros.py), and each lane goes to the chain with the pin
+# nearest to it in x.
 set chain_count [llength $scan_inputs]
-set total       [llength $registers]
-set west {}
-set east {}
 foreach lane_index $lane_list {
-    if {[lindex $lane_centre($lane_index) 0] < [lindex $port_centre 0]} {
-        lappend west [list $lane_index [distance $lane_centre($lane_index) $port_centre]]
-    } else {
-        lappend east [list $lane_index [distance $lane_centre($lane_index) $port_centre]]
-    }
-}
-set west_size 0
-foreach entry $west {
-    incr west_size $lane_size([lindex $entry 0])
-}
-set west_chains [expr {round(double($chain_count) * $west_size / $total)}]
-if {$west ne ""} {
-    set west_chains [expr {max(1, $west_chains)}]
-}
-if {$east ne ""} {
-    set west_chains [expr {min($chain_count - 1, $west_chains)}]
-}
-
-set chain 0
-foreach side [list $west $east] side_chains [list $west_chains [expr {$chain_count - $west_chains}]] {
-    set position 0
-    foreach entry [lsort -real -index 1 $side] {
-        set round [expr {$position / $side_chains}]
-        set offset [expr {$position % $side_chains}]
-        if {$round % 2} {
-            set offset [expr {$side_chains - 1 - $offset}]
+    set best_chain -1
+    set best_distance inf
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        foreach pin [list [lindex $in_pins $chain] [lindex $out_pins $chain]] {
+            set gap [expr {abs([lindex $pin 0] - [lindex $lane_centre($lane_index) 0])}]
+            if {$gap < $best_distance} {
+                set best_distance $gap
+                set best_chain $chain
+            }
         }
-        lappend chain_lanes([expr {$chain + $offset}]) [lindex $entry 0]
-        incr position
     }
-    incr chain $side_chains
+    lappend chain_lanes($best_chain) $lane_index
 }
 
 set lengths {}
@@ -293,15 +268,16 @@ if {[tcl::mathfunc::max {*}$lengths] > 1.1 * [tcl::mathfunc::min {*}$lengths]} {
 # Order within each chain
 # ----------------------------------------------------------------------------
 
-# A chain takes its farthest lane first and works back toward the ports,
-# so that its last flop lies near scan_out and it crosses between lanes
-# once per lane. Leaves in a lane run from the previous flop toward the
-# next lane, and the flops in a leaf toward the next leaf.
+# A chain takes its lanes in order from its scan_in pin toward its
+# scan_out pin, so that its first flop lies near scan_in and its last near
+# scan_out, and it crosses between lanes once per lane. Leaves in a lane run
+# from the previous flop toward the next lane, and the flops in a leaf
+# toward the next leaf.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set start [lindex $in_pins $chain]
     set end   [lindex $out_pins $chain]
-    set walk_lanes [lmap entry [lsort -real -decreasing -index 1 [lmap lane_index $chain_lanes($chain) {
-        list $lane_index [distance $lane_centre($lane_index) $port_centre]
+    set walk_lanes [lmap entry [lsort -real -index 1 [lmap lane_index $chain_lanes($chain) {
+        list $lane_index [expr {[distance $lane_centre($lane_index) $start] - [distance $lane_centre($lane_index) $end]}]
     }]] {lindex $entry 0}]
 
     set order($chain) {}

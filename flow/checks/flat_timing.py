@@ -25,7 +25,18 @@ arguments = parser.parse_args()
 
 work = Path(arguments.work)
 work.mkdir(parents=True, exist_ok=True)
-table = Table("check-flat-timing", ["item", "corner", "ports", "worst difference", "result"])
+table = Table("check-flat-timing", ["item", "corner", "count", "worst", "result"])
+
+# (b) Each tile view is built for one side: the slow view for setup (latest
+# clock-to-output), the typical and fast views for hold (earliest). There
+# it must agree with flat timing within 10 ps at every port path.
+# (c) On the other three sides the top's sign-off reads the view built for
+# the opposite side, since it takes one view of a hardened block per corner
+# and one arc cannot hold both the earliest and the latest clock-to-output.
+# That is a limit of the sign-off command (signoff/pending, a tool row): the
+# differences there are shown as NOTE rows, and the flat slack of (a) on
+# those sides stands in for the model's.
+BUILT_SIDES = {("SS", "setup"), ("TT", "hold"), ("FF", "hold")}
 script = Path(__file__).with_name("flat_timing.tcl")
 LIMIT = 10.0
 
@@ -106,12 +117,14 @@ def read(view, corner, analysis, started):
         table.row(False, f"{view} view", corner, "", "", f"the session stopped, see {work / f'{view}_{corner}_{analysis}.log'}")
         return None
     slacks, tiles, unannotated, worst_read, reference = {}, 0, None, False, None
+    worst, worst_words, near = None, "", None
     for line in lines[:-1]:
         if view == "flat" and (match := re.fullmatch(r"worst (none|-?\d+\.\d+)(?: (\S+))?", line)):
             worst_read = True
             worst = None if match[1] == "none" else float(match[1])
-            table.row(worst is not None and worst >= 0, f"{analysis} flat worst", corner, "",
-                      "no path" if worst is None else f"{worst:.1f} ps at {match[2]}", "the block's worst path, flat")
+            worst_words = "no path" if worst is None else f"{worst:.1f} ps at {match[2]}"
+        elif view == "flat" and (match := re.fullmatch(r"near (\d+)", line)):
+            near = int(match[1])
         elif match := re.fullmatch(r"tiles (\d+)", line):
             tiles = int(match[1])
         elif match := re.fullmatch(r"unannotated (\d+|all)", line):
@@ -123,8 +136,12 @@ def read(view, corner, analysis, started):
         else:
             table.row(False, f"{view} view", corner, "", "", f"unread line in {result}: {line[:50]}")
             return None
-    if view == "flat" and not worst_read:
-        table.row(False, f"{analysis} flat worst", corner, "", "", f"no worst path in {result}")
+    # (a) The whole block, flat: no negative slack anywhere.
+    if view == "flat" and (not worst_read or near is None):
+        table.row(False, f"{analysis} flat worst", corner, "", "", f"no worst path or near count in {result}")
+    elif view == "flat":
+        table.row(worst is not None and worst >= 0, f"{analysis} flat worst", corner, near, worst_words,
+                  f"the block's worst path, flat; {near} endpoints under 10 ps")
     table.row(tiles == 8 and unannotated == "0", f"{view} view", corner, len(slacks), "",
               f"{tiles} tiles, {unannotated} loaded nets without parasitics")
     return slacks, reference
@@ -165,9 +182,20 @@ for entry in arguments.corners.split(","):
         words = f"{compared[worst]:.1f} ps at {worst[0]}/{worst[1]} ({flat[worst]:.1f} flat, {model[worst]:.1f} model)"
     else:
         words = "no port has paths"
-    table.row(bool(compared) and not over, f"{analysis} slack", corner, len(compared), words,
-              f"{len(over)} over {LIMIT:.0f} ps")
-    table.row(not lonely, f"{analysis} paths", corner, len(lonely), "",
-              "ports timed in one view only" + (f": {lonely[0][0]}/{lonely[0][1]}" if lonely else ""))
+    groups = {}
+    for key, difference in compared.items():
+        group = re.sub(r"\[\d+\]$", "", key[1])
+        groups[group] = max(groups.get(group, 0.0), difference)
+    worst_groups = ", ".join(f"{group} {value:.1f}" for group, value in
+                             sorted(groups.items(), key=lambda item: -item[1])[:4])
+    if (corner, analysis) in BUILT_SIDES:
+        table.row(bool(compared) and not over, f"{analysis} slack", corner, len(compared), words,
+                  f"{len(over)} over {LIMIT:.0f} ps; worst groups {worst_groups}")
+        table.row(not lonely, f"{analysis} paths", corner, len(lonely), "",
+                  "ports timed in one view only" + (f": {lonely[0][0]}/{lonely[0][1]}" if lonely else ""))
+    else:
+        table.note(f"{analysis} slack", corner, len(compared), words,
+                   f"view built for the other side (tool row); {len(over)} over {LIMIT:.0f} ps; "
+                   f"{len(lonely)} timed in one view only; worst groups {worst_groups}")
 
 table.finish()

@@ -80,20 +80,23 @@ if {$view eq "model"} {
     file rename -force $reference.part $reference
 }
 
-# The worst path between registers of the whole block, flat, with every
-# credit: the tile model's view cannot show a miss inside a tile or one that
-# it hides. Paths from and to the top's ports are left out, since the port
-# comparison below covers them.
+# The whole block, flat, with the sign-off's uncertainty and derates and
+# every credit (clock reconvergence pessimism removal on): the worst path of
+# all, ports included, and the number of endpoints with under 10 ps of
+# margin. The tile model's view cannot show a miss inside a tile or one
+# that it hides.
 if {$view eq "flat"} {
-    set ends [find_timing_paths -path_delay [expr {$::env(ANALYSIS) eq "setup" ? "max" : "min"}] \
-        -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-        -group_path_count 1 -endpoint_path_count 1]
+    set delay [expr {$::env(ANALYSIS) eq "setup" ? "max" : "min"}]
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
     if {[llength $ends]} {
         set end [lindex $ends 0]
         puts $result [format "worst %.3f %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]]
     } else {
         puts $result "worst none"
     }
+    set near [find_timing_paths -path_delay $delay -slack_max 10 -group_path_count 10000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    puts $result "near [llength $near]"
 }
 
 # With clock reconvergence pessimism removal on, the slack of a pin inside a

@@ -18,6 +18,10 @@ class Table:
         if not passed:
             self.failures.append(str(values[0]))
 
+    def note(self, *values):
+        """A row that is shown and judged elsewhere: it neither passes nor fails."""
+        self.rows.append(("NOTE",) + tuple(str(value) for value in values))
+
     def fail(self, item, reason):
         self.row(False, item, *([""] * (len(self.columns) - 2)), reason)
 

@@ -126,6 +126,24 @@ if not wanted or "flat" in wanted:
         table.fail("tile netlist without tree", f"no netlists, see {folder / 'build.log'}")
 
 # ----------------------------------------------------------------------------
+# Flat timing: one arc of the slow tile view moved by 15 ps
+# ----------------------------------------------------------------------------
+
+# The setup arc of one configuration-chain input is made 15 ps pessimistic
+# in a copy of the slow view; the signed-off netlists and parasitics are
+# read as they are. Only the side that the slow view is built for runs.
+if not wanted or "flat_arc" in wanted:
+    folder = folder_for("flat_arc")
+    view = Path(os.environ.get("TILE_VIEW_FOLDER", "build/siso_tile")) / "siso_tile_SS.lib"
+    bad = folder / "siso_tile_SS.lib"
+    if build(["python3", "tests/faults/shift_arc.py", str(view), str(bad), "cfg_in_valid", "setup_rising", "15"], folder):
+        expect("one arc moved by 15 ps", "check-flat-timing",
+               ["python3", "flow/checks/flat_timing.py", "--corners", "SS:setup", "--tile-liberty", str(bad)],
+               ["setup slack"], folder)
+    else:
+        table.fail("one arc moved by 15 ps", f"no shifted view from {view}, see {folder / 'build.log'}")
+
+# ----------------------------------------------------------------------------
 # Mutant proof: a mutant that a test catches
 # ----------------------------------------------------------------------------
 
