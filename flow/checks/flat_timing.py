@@ -21,6 +21,8 @@ parser.add_argument("--tile-liberty",
                     default=os.path.join(os.environ.get("TILE_VIEW_FOLDER", "build/siso_tile"), "siso_tile_CORNER.lib"))
 parser.add_argument("--corners", default="SS:setup,SS:hold,TT:setup,TT:hold,FF:setup,FF:hold")
 parser.add_argument("--work", default=os.environ.get("CHECK_WORK", "build/checks/flat"))
+parser.add_argument("--report-through", default="",
+                    help="a tile pin (g_lane[1].u_tile/cfg_in_valid): its worst path is written in full beside each result")
 arguments = parser.parse_args()
 
 work = Path(arguments.work)
@@ -93,6 +95,7 @@ def start(view, corner, analysis, flat_spef):
     if view == "model":
         reference.unlink(missing_ok=True)
     environment = dict(os.environ, VIEW=view, CORNER=corner, ANALYSIS=analysis, RESULT=str(result),
+                       REPORT_THROUGH=arguments.report_through,
                        FLAT_SPEF=flat_spef or "", REFERENCE=str(reference), **files)
     log = open(work / f"{view}_{corner}_{analysis}.log", "w")
     threads = os.environ.get("THREADS", "8")

@@ -106,6 +106,22 @@ if {$view eq "flat"} {
 # path of every path through a tile port ends in the top's tree.
 sta::set_crpr_enabled 0
 
+# For a run record: the worst path through one tile pin, in full, in a file
+# of its own, as the ports are compared. With the model the tile's input pin is the path's end.
+if {[info exists ::env(REPORT_THROUGH)] && $::env(REPORT_THROUGH) ne ""} {
+    set through [get_pins $::env(REPORT_THROUGH)]
+    if {$view eq "model" && [get_property $through direction] eq "input"} {
+        set selection [list -to $through]
+    } else {
+        set selection [list -through $through]
+    }
+    sta::redirect_file_begin $::env(RESULT).path
+    report_checks -path_delay [expr {$::env(ANALYSIS) eq "setup" ? "max" : "min"}] {*}$selection \
+        -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 2
+    sta::redirect_file_end
+}
+
+
 # ----------------------------------------------------------------------------
 # Worst slack through every tile port
 # ----------------------------------------------------------------------------
