@@ -277,7 +277,9 @@ requirements once more. The findings are listed below.
        near ``scan_out``, which now agrees within 4.4 ps. The
        configuration chain between tiles (up to 16.6 ps) and the sides
        that one view per corner cannot carry (up to 34.5 ps) remain.
-     - ``make check-flat-timing`` (R24, R28), open after three attempts
+     - ``make check-flat-timing`` (R24, R28); closed by E1 and E3: every
+       tile port path within 4.3 ps on the side each view is built for
+       (R29, R31, on the R32 layouts)
    * - D3
      - Hold buffers are a tenth of the cells, mostly on scan paths
        between clock leaves, and cost area and power in functional mode.
@@ -300,6 +302,61 @@ requirements once more. The findings are listed below.
      - minor
      - The restitched top ends its chains 59 to 193 um from their
        ``scan_out`` pins (R22: up to 500 um), which took the error from
-       20.5 to 10.3 ps. Moving the top's scan ports is a floorplan change
-       and was not made.
-     - ``make handoff`` (R28), open at 10.3 ps against 10 ps
+       20.5 to 10.3 ps. The scan ports were then moved under their
+       chains' lanes (E2).
+     - ``make handoff`` (R28: 10.3 ps against 10 ps); closed by E2:
+       0.1 ps (R30, on the R32 layouts)
+
+6 Findings on the released design
+=================================
+
+Release 1.0 (R27, R28) was reviewed against the requirements once more.
+The findings are listed below; each was fixed at its cause and rebuilt
+(R32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - On the configuration chain between tiles the views differ from
+       flat timing by 16.6 ps at SS setup and 15.1 ps at TT hold. Each
+       ``cfg_out`` pin is driven through 107 um of wire from a buffer on
+       the far side of the tile, and each ``cfg_in`` pin drives a hold
+       delay cell directly, so the slew lost across one driver's wire
+       is in neither view.
+     - moderate
+     - Every tile port gets a buffer of its own beside its pin before any
+       repair, with buffer and port net ``dont_touch``, so hold repair
+       works behind it; global routing checks the rule.
+     - R29: the chain within 2.0 ps, every port path within 4.3 ps on
+       the side each view is built for; tile ``SIGNOFF PASS`` (R32)
+   * - E2
+     - The top's scan ports sit together at the middle of the south
+       edge, so its chains start 304 to 450 um from ``scan_in`` and the
+       hand-off Liberty is 10.3 ps optimistic on ``scan_out``.
+     - minor
+     - Each chain's pins sit under the two lanes it serves, the lanes
+       go to the chain with the nearest pin and are walked from
+       ``scan_in`` to ``scan_out``, and each ``scan_out`` has its own
+       buffer at the pin.
+     - R30: chains start and end 10 to 16 um from their pins, within
+       1.5% of each other; ``check-handoff-liberty`` passes (0.1 ps);
+       scan shift through all 68 chains passes
+   * - E3
+     - The flat timing check failed on three sides where the model cannot
+       agree by construction (one clock-to-output arc a view, one view
+       a corner in sign-off), and judged flat slack only between
+       registers.
+     - minor
+     - The check judges (a) the whole block flat on all six sides, ports
+       included, with the count under 10 ps, and (b) each view on the
+       side it is built for; (c) the other sides are notes, and the
+       sign-off command's limit is listed in the README. A view with one
+       arc moved by 15 ps fails it.
+     - R31: ``make check-flat-timing`` passes; fault case ``flat_arc``

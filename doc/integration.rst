@@ -42,36 +42,38 @@ are empty in the GDS. Every figure that depends on them is an estimate.
 2 Status
 ========
 
-Both levels are signed off by the sign-off command on the layouts of R27,
-which make built from a clean checkout at commit ``e13045e``: the whole
-runs end ``SIGNOFF PASS`` at the tile (28 checks) and at the top (29 checks, including the check that the tile passed on the
-same GDS and RTL), and
-the release runs of R28 end ``SIGNOFF PASS`` at the tile and
-at the top. The block is not signed off as a whole, because two of
-the project's own checks fail. They are listed below.
+The layouts of R32 (commit ``f3fa528``, built by make from a clean
+checkout) have a buffer of its own at every tile port and the top's scan
+ports beside their chains. Their whole sign-off runs end ``SIGNOFF PASS``
+at the tile (27 checks) and at the top (29 checks, including the check that the tile passed on the
+same GDS and RTL), every project check passes
+on them, and both checks of the hand-off views pass. They are not
+released yet: the release runs have not run on them. Release 1.0
+(``e13045e``, R27 and R28) is the released design; on it the two items
+below were open, and R29 to R31 close them.
 
 ===============================  ==============  ==============================================
-Item                             Result          Cause
+Item                             Result          Figure
 ===============================  ==============  ==============================================
-Project check, flat timing       fail (R28)      On the side each tile view is built for, every
-                                                 tile port group agrees within 10 ps except the
-                                                 configuration chain between tiles (16.6 ps at
-                                                 SS setup, model optimistic, and 15.1 ps at TT
-                                                 hold, model pessimistic). One view per corner
-                                                 carries one clock-to-output arc, so SS hold, TT
-                                                 setup and FF setup differ by up to 34.5 ps,
-                                                 with the model optimistic.
-Hand-off Liberty of the top      fail (R28)      10.3 ps optimistic on ``scan_out`` at SS setup
-                                                 (limit 10 ps), since the view lumps the chains'
-                                                 last wires into the pins (section 9).
+Project check, flat timing       pass (R31)      The whole block flat has no negative slack on
+                                                 any side (worst +29.7 ps setup at SS, +7.5 ps
+                                                 hold at FF). On the side each tile view is
+                                                 built for, every tile port path agrees with
+                                                 flat timing within 4.3 ps (R28: 16.6 ps on
+                                                 the configuration chain). On SS hold, TT setup
+                                                 and FF setup the views are up to 23.6 ps
+                                                 optimistic, a limit of the sign-off command
+                                                 (one view a corner, one clock-to-output arc a
+                                                 view); there the flat slack stands in.
+Hand-off Liberty of the top      pass (R30)      Every port group within 6.6 ps on the side
+                                                 each view is built for; ``scan_out`` 0.1 ps at
+                                                 SS setup (R28: 10.3 ps).
 ===============================  ==============  ==============================================
 
-Every other project check passes on R27 (clock, targets, scan shift,
-reset, summed drop, mutant proof). Timed flat, the block's worst paths are
-inside a tile (setup +28.7 ps at SS, hold +7.4 ps at FF, R28). The scan
-enable tree is timed in shift mode from R27 on (section 7), and hold
-repair uses the kit's delay cells, which leaves 810 hold cells in each
-tile and 867 in the top (section 8.2).
+The rest of this datasheet gives the figures of R27 where it names R27;
+sections 3.2 (pins) and 6 (scan chains) are from R32. Between R27 and
+R32 the tile gained 885 port buffers (36,397 cells, 751 hold cells,
+12.22 mW) and the top has 30,405 cells with 928 hold cells (R32).
 
 
 3 Physical data
@@ -102,18 +104,22 @@ Macros                         8 tiles, 24 memories        R27
 Every signal pin of the top is on the south edge, at the die boundary
 (y = 0), and alternates between M3 (0.018 x 0.24 um) and M5
 (0.024 x 0.24 um) tracks. The ports of lane ``j`` lie under tile ``j`` in
-a span of 18.8 um that starts at x = 53.83 + 127.44 j um. The clock,
-reset and top scan ports form one group at the middle of the edge. The
-pins are summarised by group below (R27, derived).
+a span of 19.2 um that starts at x = 53.61 + 127.44 j um. Top scan chain
+``c`` serves lanes ``2c`` and ``2c+1``: its ``scan_in`` pin ends the span
+of lane ``2c`` and its ``scan_out`` pin starts the span of lane ``2c+1``.
+The clock, reset and scan enable form one group at the middle of the
+edge. The pins are summarised by group below (R32, derived).
 
 =====================  =====  =====  ==============  =================  =============================
 Port                   Dir    Pins   Edge            Layers             Position
 =====================  =====  =====  ==============  =================  =============================
 ``clk``                in     1      south           M5                 x = 509.24 um
-``rst_n``              in     1      south           M3                 x = 506.85 um
-``scan_en``            in     1      south           M5                 x = 507.32 um
-``scan_in``            in     4      south           M3 (3), M5 (1)     x = 507.79 to 509.73 um
-``scan_out``           out    4      south           M3 (2), M5 (2)     x = 510.20 to 511.64 um
+``rst_n``              in     1      south           M3                 x = 508.76 um
+``scan_en``            in     1      south           M3                 x = 509.73 um
+``scan_in``            in     4      south           M3                 x = 72.80, 327.68, 582.56,
+                                                                        837.44 um
+``scan_out``           out    4      south           M3                 x = 181.05, 435.93, 690.81,
+                                                                        945.69 um
 ``det_valid``          in     8      south           M3                 one in each lane span
 ``det_llr``            in     48     south           M3 (24), M5 (24)   six in each lane span
 ``ldpc_valid``         out    8      south           M5                 one in each lane span
@@ -402,15 +408,16 @@ and each tile's registers 8, each chain with its own ports, so the chip
 sees 68 chains. Clock gates are held open in shift by their test enable,
 which is ``scan_en``. Shift runs at 100 MHz (10 ns). The chains are
 stitched by clock leaf after the clock tree, and their lengths differ by
-up to 4% within each set. They are listed below (R27). A chain marked
+up to 4% within each set. They are listed below (R32). A chain marked
 inverted returns the complement of the shifted data.
 
 ================================  ======  ===================  ===========================
 Chains                            Count   Flops each           Inverted
 ================================  ======  ===================  ===========================
-``scan_in[c]`` to                 4       1,690 (c = 0),       c = 2
-``scan_out[c]``                           1,664 (c = 1, 3),
-                                          1,675 (c = 2)
+``scan_in[c]`` to                 4       1,688 (c = 0),       c = 2
+``scan_out[c]``                           1,666 (c = 1),
+                                          1,675 (c = 2),
+                                          1,664 (c = 3)
 ``scan_tile_in[8t+c]`` to         64      707 (c = 0, 1),      c = 0, 1, 3 of every tile
 ``scan_tile_out[8t+c]``                   692 (c = 2),
                                           697 (c = 3),
@@ -420,8 +427,10 @@ Chains                            Count   Flops each           Inverted
 ================================  ======  ===================  ===========================
 
 The block holds 51,613 scan flops (6,693 in the top, 5,615 in each tile).
-The scan shift check of R27 shifts through all 68 chains on the final
-netlists and passes. Shift timing is in section 5.2.
+The scan shift check of R32 shifts through all 68 chains on the final
+netlists and passes. Each top chain starts 10 or 11 um from its
+``scan_in`` pin and ends 10 to 16 um from its ``scan_out`` pin, which is
+driven by a ``BUFx4_ASAP7_75t_L`` of its own beside the pin (R30). Shift timing is in section 5.2.
 
 ``scan_en`` drives the SE pin of every scan flop (5,615 in each tile and
 6,693 in the top), the test enable of every clock gate (9 in each tile
@@ -504,14 +513,13 @@ with 2.74 mW between them).
 
 The views are written by ``make handoff`` into the hand-off folder of the
 build, from the routed databases that sign-off judged. Each is listed
-below with the check that judged it or its source in R27 and R28. Two
-checks read the written views. The top's LEF against its GDS passes (333
-pin names, 493 pin shapes in layer and position, the M8 and M9 supply
-pins and the outline). The top's Liberty against its routed timing at its
-ports fails on ``scan_out`` at SS setup, where the model is optimistic by
-10.3 ps on ``scan_out[3]`` against a limit of 10 ps, because its arcs
-leave out the long wires of these ports. Every other port group agrees
-within 9.3 ps (``scan_in`` at TT hold).
+below with the check that judged it or its source in R27 and R28, and
+the two checks on the written views from R32. The top's LEF against its
+GDS passes (333 pin names, 493 pin shapes in layer and position, the M8
+and M9 supply pins and the outline). The top's Liberty against its
+routed timing at its ports passes: on the side each view is built for,
+every port group agrees within 6.6 ps, and ``scan_out``, whose chains now
+end beside their pins, within 0.1 ps at SS setup (R30; R28: 10.3 ps).
 
 ===========================  ======  ==============  ======================================  ========
 View                         Level   Corners, modes  Check on the view or its source         Result
@@ -522,13 +530,14 @@ GDS                          top     n/a             DRC on 408 of 2,040 windows
                                                      are empty.
 GDS                          tile    n/a             DRC on 36 of 117 windows, LVS by        pass
                                                      tracing
-LEF abstract                 top     n/a             LEF against GDS (R28)                   pass
+LEF abstract                 top     n/a             LEF against GDS (R28, R32)              pass
 LEF abstract                 tile    n/a             macro check, no difference from the     pass
                                                      layout
-Liberty                      top     SS, TT, FF      Liberty against the routed top (R28)    fail
-Liberty                      tile    SS, TT, FF      flat timing check (R28), which fails    fail
-                                                     on the configuration chain and on the
-                                                     sides a view cannot carry (section 2)
+Liberty                      top     SS, TT, FF      Liberty against the routed top (R30)    pass
+Liberty                      tile    SS, TT, FF      flat timing check (R31): within 4.3 ps  pass
+                                                     on the side each view is built for;
+                                                     the other sides are a limit of the
+                                                     sign-off command (section 2)
 Verilog, with and without    both    n/a             equivalence to the synthesised          pass
 supply pins                                          netlist and the RTL with
                                                      ``scan_en = 0``, scan shift simulation

@@ -47,6 +47,10 @@ R25   tile: restitch, delay cells      final        +28.7     0        +4.5    0
 R26   top: restitch, delay cells       global rt.   +13.4     0        +8.4    0         n/a     n/a
 R27   both, clean build, sign-off      sign-off     +97.1     0        +11.4   0         pass    5,064
 R28   both, release runs, views        release      +97.1     0        +11.4   0         pass    n/a
+R29   tile, a buffer at every port     sign-off     +29.7     0        +7.4    0         pass    5,215
+R30   top, scan ports by their chains  hand-off     n/a       n/a      n/a     n/a       n/a     n/a
+R31   flat timing judged by side       checks       +29.7     0        +7.5    n/a       n/a     n/a
+R32   both rebuilt, sign-off, checks   sign-off     +88.3     0        +11.9   0         pass    4,894
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records

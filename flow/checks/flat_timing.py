@@ -35,7 +35,7 @@ table = Table("check-flat-timing", ["item", "corner", "count", "worst", "result"
 # (c) On the other three sides the top's sign-off reads the view built for
 # the opposite side, since it takes one view of a hardened block per corner
 # and one arc cannot hold both the earliest and the latest clock-to-output.
-# That is a limit of the sign-off command (signoff/pending, a tool row): the
+# That is a limit of the sign-off command (the README's tool limits): the
 # differences there are shown as NOTE rows, and the flat slack of (a) on
 # those sides stands in for the model's.
 BUILT_SIDES = {("SS", "setup"), ("TT", "hold"), ("FF", "hold")}
@@ -198,7 +198,7 @@ for entry in arguments.corners.split(","):
                   "ports timed in one view only" + (f": {lonely[0][0]}/{lonely[0][1]}" if lonely else ""))
     else:
         table.note(f"{analysis} slack", corner, len(compared), words,
-                   f"view built for the other side (tool row); {len(over)} over {LIMIT:.0f} ps; "
+                   f"view built for the other side (tool limit); {len(over)} over {LIMIT:.0f} ps; "
                    f"{len(lonely)} timed in one view only; worst groups {worst_groups}")
 
 table.finish()
