@@ -42,8 +42,13 @@ What ran
 - ``make handoff THREADS=2``: every view of both levels in 24 minutes,
   both checks passing (R30).
 
+- ``signoff run --release`` on the tile (``--out
+  build/signoff/siso_tile_release``, 4 jobs, 31 minutes, beside a CI dry
+  run): ``SIGNOFF PASS siso_tile: 28 passed``, the ``record`` check
+  17 of 17 against the renewed figures.
+
 Not run: a ``make signoff`` invocation to its end, and ``signoff run
---release`` at either level. With the renewed ``runs/signoff.csv`` a new
+--release`` on the top. With the renewed ``runs/signoff.csv`` a new
 invocation should compare within 2%, since the flow repeats its
 databases exactly (R27), but that has not been shown.
 

@@ -23,8 +23,8 @@ at `magnesite_siso` (29 checks, levels included), every project check passes on 
 runs them), and
 `make handoff` passes both of its checks. Release 1.0.1 is **not made
 yet**: the `make signoff` invocation of R32 did not run to its end (see
-Status), and the release runs (`signoff run --release`) have not run on
-these layouts. Release 1.0 stays as released from `e13045e` (below).
+Status), and the top's release run (`signoff run --release`) has not run on
+these layouts (the tile's passes, 28 checks). Release 1.0 stays as released from `e13045e` (below).
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ typical-only models and are estimates.
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.241% (VDD), 0.251% (VSS); top 1.661%, 1.588% at 303.3 mW; 1.901% and 1.839% summed with the tile's (check-ir) | R32 |
 | Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks, mutants 26 of 30 (whole run with `--record`); the run of the `make signoff` invocation failed only `record`, whose wire length the port buffers moved by 3.5% | R32 |
 | Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks, levels included (whole run with `--record`); mutants 29 of 30 | R32 |
-| Release runs | SIGNOFF PASS at both levels | not run on the R32 layouts (R28: both `SIGNOFF PASS` on R27's) | R28 |
+| Release runs | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (28 checks, record included); top not run on the R32 layouts (R28: both `SIGNOFF PASS` on R27's) | R32, R28 |
 | Tile Liberty against flat timing | within 10 ps on every tile port path, on the side each view is built for | within 4.3 ps on all 7,063 paths (configuration chain 2.0 ps); the block flat has no negative slack on any side (worst +29.7 ps setup at SS, +7.5 ps hold at FF) | R31 |
 | Top Liberty against the routed top | within 10 ps at every port | within 6.6 ps (`scan_out` 0.1 ps at SS setup, 10.3 ps in R28) | R30 |
 
@@ -82,9 +82,10 @@ Open:
   R27 were still recorded) and built the top into its final stage, where
   a script of the operator's stopped it by mistake; `make gds-top`
   finished the top. The whole runs were then made with `--record`, which
-  renewed `runs/signoff.csv`. Still to run: one `make signoff` from a
-  clean checkout to its end against the renewed record, then
-  `signoff run --release` at both levels.
+  renewed `runs/signoff.csv`; the tile's release run then passed
+  against it. Still to run: one `make signoff` from a clean checkout to
+  its end against the renewed record, then `signoff run --release` on
+  the top.
 
 Tool limits (the sign-off command cannot serve these; the project's own
 check stands in):
