@@ -591,9 +591,11 @@ The SRAMs are clocked ahead of the registers that drive them, by at least
 without hold buffers. The write and address paths pay for it in setup,
 and the read paths gain it.
 
-Port delays count from the mean clock arrival at the port registers, so
-the insertion delay does not come out of the ``det_`` and ``ldpc_``
-budgets. Only the spread of the port registers around that mean does.
+Port delays count from the mean clock arrival over all registers of the
+level (the top's own registers at the top, the tile's at the tile), which
+is the reference that sign-off places at every corner, so the insertion
+delay does not come out of the ``det_`` and ``ldpc_`` budgets. Only the
+distance of the port registers from that mean does.
 
 8.2 Tile port budgets
 ---------------------
