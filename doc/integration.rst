@@ -20,18 +20,20 @@ cycle behaviour are defined in the specification and the interface
 document. This datasheet gives what the chip needs to place, supply,
 clock, time and test the block.
 
-Figures name the run that produced them, as (R27). R27 built both levels
-by make from an empty build folder at commit ``e13045e``. Its flow
-restitches the scan chains by clock leaf after the clock tree, repairs
-hold with the kit's HB delay cells and times ``scan_en`` in shift mode
-behind a buffer at its port. The earlier layouts were built by R22 at
-commit ``1ef700a``, with the top's patch stage of R21, and R23 signed
-them off at commit ``bb7d119``. R27 signed the new layouts off, and R28
-ran the release runs, the hand-off views and the flat timing check on
-them. Figures that were not measured again keep the run that made them.
-Figures marked
-"derived" were computed for this datasheet from the databases and reports
-of the run they name, in the way that section 11 states.
+Figures name the run that produced them, as (R32). R32 built both levels
+by make from a clean checkout at commit ``f3fa528``. Its flow is that of
+R27, which restitches the scan chains by clock leaf after the clock tree,
+repairs hold with the kit's HB delay cells and times ``scan_en`` in shift
+mode behind a buffer at its port, with a buffer of its own at every tile
+port (R29) and the top's scan ports beside their chains (R30). R32 signed
+both levels off with whole sign-off runs and ran the project's checks and
+the hand-off views on them. The release runs on these layouts are the
+last item still to run. The layouts of release 1.0 were built by R27 at
+commit ``e13045e``, and R28 ran the release runs, the hand-off views and
+the flat timing check on them. Figures that were not measured again keep
+the run that made them. Figures marked "derived" were computed for this
+datasheet from the databases and reports of the run they name by
+``flow/datasheet_figures.py``, in the way that section 11 states.
 
 The 24 memories are abstract models. They have a typical-only timing view,
 which sign-off derates by 10% at every corner, their power is what their
@@ -70,10 +72,10 @@ Hand-off Liberty of the top      pass (R30)      Every port group within 6.6 ps 
                                                  SS setup (R28: 10.3 ps).
 ===============================  ==============  ==============================================
 
-The rest of this datasheet gives the figures of R27 where it names R27;
-sections 3.2 (pins) and 6 (scan chains) are from R32. Between R27 and
-R32 the tile gained 885 port buffers (36,397 cells, 751 hold cells,
-12.22 mW) and the top has 30,405 cells with 928 hold cells (R32).
+The rest of this datasheet gives the figures of R32 unless it names
+another run. Against R27, the tile has gained 885 port buffers and holds
+36,397 cells with 751 hold cells (12.22 mW), and the top holds 30,405
+cells with 928 hold cells.
 
 
 3 Physical data
@@ -89,13 +91,13 @@ Its sizes are listed below.
 =============================  ==========================  =====
 Quantity                       Value                       Run
 =============================  ==========================  =====
-Die                            1018.656 x 194.400 um       R27
-Die area                       198,026.7 um2               R27
-Core (inset 2.16 um)           1014.336 x 190.080 um       R27
-Tile die                       122.094 x 82.080 um         R27
-Tile pitch, channel            127.4 um, 5.35 um           R27
-Placed standard cells, top     31,831                      R27
-Macros                         8 tiles, 24 memories        R27
+Die                            1018.656 x 194.400 um       R32
+Die area                       198,026.7 um2               R32
+Core (inset 2.16 um)           1014.336 x 190.080 um       R32
+Tile die                       122.094 x 82.080 um         R32
+Tile pitch, channel            127.4 um, 5.35 um           R32
+Placed standard cells, top     30,405                      R32
+Macros                         8 tiles, 24 memories        R32
 =============================  ==========================  =====
 
 3.2 Pins
@@ -120,9 +122,9 @@ Port                   Dir    Pins   Edge            Layers             Position
                                                                         837.44 um
 ``scan_out``           out    4      south           M3                 x = 181.05, 435.93, 690.81,
                                                                         945.69 um
-``det_valid``          in     8      south           M3                 one in each lane span
+``det_valid``          in     8      south           M3 (4), M5 (4)     one in each lane span
 ``det_llr``            in     48     south           M3 (24), M5 (24)   six in each lane span
-``ldpc_valid``         out    8      south           M5                 one in each lane span
+``ldpc_valid``         out    8      south           M3 (4), M5 (4)     one in each lane span
 ``ldpc_llr``           out    48     south           M3 (24), M5 (24)   six in each lane span
 ``ldpc_track``         out    16     south           M3 (8), M5 (8)     two in each lane span
 ``ldpc_window``        out    64     south           M3 (32), M5 (32)   eight in each lane span
@@ -141,7 +143,7 @@ edges. Its supply pins are its M6 straps (15 for each rail).
 3.3 Routing layers
 ------------------
 
-The routing layers of both levels are listed below (R27, derived).
+The routing layers of both levels are listed below (R32, derived).
 
 =========  =======================================  ===================================
 Layer      Top                                      Tile
@@ -152,7 +154,7 @@ M3, M4     signal wires                             signal wires
 M5         signal wires, grid straps                signal wires, grid straps
 M6         signal wires, grid straps                signal wires, grid straps and supply
                                                     pins, one track in three left free
-M7         signal wires (5,313 um), grid straps     not used
+M7         signal wires (10,690 um), grid straps    not used
 M8         grid straps only                         not used
 M9         grid straps, supply pins, bump sites     not used
 =========  =======================================  ===================================
@@ -165,7 +167,7 @@ edge pins and at the bump sites.
 3.4 Power grid and bump sites
 -----------------------------
 
-The top's grid is listed below (R18, built unchanged in R27). Over the
+The top's grid, built as in R18, is listed below (R32, derived). Over the
 tiles, M7 straps reach down to the tiles' M6 straps. Over the memories,
 M5 to M7 straps at a finer pitch (M5 2.7 um, M7 5.4 um) reach down to
 their M4 supply pins.
@@ -187,7 +189,7 @@ and the VSS straps at x = 7.16 + 12.5 k um (k = 0 to 80). The bump sites
 are 50 um apart in x and y on each rail, and the VSS columns sit between
 the VDD columns. Each bump lands on 16 um of an M9 strap of its own rail,
 and sign-off feeds each site over that length (8 points of 2 um). The sites
-are listed below (R27, derived).
+are listed below (R32, derived).
 
 ======  =====  =============================  ===============================
 Rail    Sites  Columns, x (um)                Rows, bump centre y (um)
@@ -209,42 +211,42 @@ each tile has its own tree from its pin. The memories are clocked ahead of
 the registers that drive them, by at least 45 ps at FF, so that their hold
 need is met without hold buffers. Insertion is measured from the ``clk``
 pin of the top on the extracted layout. The figures are listed below (SS
-and FF from the clock check of R27, TT derived from R27).
+and FF from the clock check of R32, TT derived from R32).
 
 ===================================  ===========================  ===========================  ===========================
 Segment                              SS                           TT                           FF
 ===================================  ===========================  ===========================  ===========================
-Top pin to tile ``clk`` pins         223.2 to 238.7 ps            192.8 to 207.4 ps            181.4 to 195.4 ps
-Tile pin to tile registers           259.7 to 291.9 ps,           189.9 to 214.3 ps,           150.5 to 174.4 ps,
-                                     mean 273.1 ps                mean 201.7 ps                mean 161.3 ps
-Tile skew                            32.2 ps                      24.4 ps                      23.9 ps
-Top pin to every register            475.0 to 530.6 ps,           381.1 to 421.7 ps,           331.9 to 369.8 ps,
-                                     mean 501.4 ps                mean 399.7 ps                mean 348.0 ps
-Block skew                           55.6 ps                      40.6 ps                      37.9 ps
-Forward-metric memory clock pins     323.4 to 337.6 ps            273.0 to 286.1 ps            250.8 to 263.3 ps
-Block buffer clock pins              393.4 to 420.9 ps            316.5 to 337.5 ps            278.7 to 295.9 ps
-Memory clock lead, least of 24       73.4 ps                      59.2 ps                      50.7 ps
-                                     (``g_lane[1].u_buffer``)     (``g_lane[1].u_buffer``)     (``g_lane[1].u_buffer``)
+Top pin to tile ``clk`` pins         226.7 to 243.6 ps            196.0 to 211.8 ps            184.2 to 199.4 ps
+Tile pin to tile registers           261.8 to 294.8 ps,           191.9 to 216.1 ps,           152.1 to 171.6 ps,
+                                     mean 272.4 ps                mean 201.1 ps                mean 160.8 ps
+Tile skew                            33.0 ps                      24.2 ps                      19.5 ps
+Top pin to every register            483.9 to 538.4 ps,           387.4 to 427.9 ps,           336.3 to 371.0 ps,
+                                     mean 506.8 ps                mean 404.7 ps                mean 352.7 ps
+Block skew                           54.6 ps                      40.5 ps                      34.7 ps
+Forward-metric memory clock pins     328.1 to 342.8 ps            277.1 to 290.5 ps            254.5 to 267.1 ps
+Block buffer clock pins              394.7 to 425.4 ps            317.9 to 341.7 ps            280.4 to 299.7 ps
+Memory clock lead, least of 24       74.3 ps                      59.7 ps                      50.3 ps
+                                     (``g_lane[1].u_buffer``)     (``g_lane[0].u_buffer``)     (``g_lane[0].u_buffer``)
 ===================================  ===========================  ===========================  ===========================
 
 The limits are 595 ps of insertion and 100 ps of skew over every register
 of the block, and 45 ps of memory clock lead at FF (the specification,
 section 8.1). The arrival at each tile's ``clk`` pin and at each memory's
 clock pin is listed below, with the later of a block buffer's two clock
-pins (SS and FF from R27, TT derived).
+pins (SS and FF from R32, TT derived).
 
 =====  =====================  =====================  =====================  =====================
 Lane   Tile ``clk`` pin       ``u_fmem0``            ``u_fmem1``            ``u_buffer``
        SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)
 =====  =====================  =====================  =====================  =====================
-0      230.0 / 199.3 / 187.9  327.7 / 277.4 / 255.4  327.0 / 276.6 / 254.6  410.9 / 328.5 / 287.6
-1      230.6 / 199.7 / 188.2  327.7 / 277.3 / 255.3  326.9 / 276.5 / 254.5  411.9 / 329.1 / 288.0
-2      238.7 / 207.4 / 195.4  337.6 / 286.1 / 263.3  336.6 / 285.0 / 262.2  420.9 / 337.5 / 295.9
-3      236.2 / 204.9 / 192.9  336.7 / 285.2 / 262.5  335.9 / 284.4 / 261.7  393.4 / 316.5 / 278.7
-4      227.8 / 196.7 / 184.9  327.8 / 276.9 / 254.4  326.7 / 275.8 / 253.3  410.5 / 327.3 / 285.8
-5      227.9 / 197.4 / 185.8  327.6 / 276.7 / 254.2  326.5 / 275.6 / 253.1  408.9 / 326.7 / 285.7
-6      223.3 / 192.9 / 181.4  324.3 / 273.9 / 251.7  323.4 / 273.1 / 250.8  404.4 / 322.3 / 281.3
-7      223.2 / 192.8 / 181.4  324.5 / 274.1 / 251.9  323.5 / 273.0 / 250.8  404.0 / 322.0 / 281.0
+0      234.3 / 203.1 / 191.3  333.5 / 282.3 / 259.7  332.8 / 281.5 / 259.0  414.7 / 331.9 / 290.6
+1      235.9 / 204.4 / 192.4  332.7 / 281.5 / 259.1  332.1 / 281.0 / 258.5  416.8 / 333.6 / 292.1
+2      243.6 / 211.8 / 199.4  342.8 / 290.5 / 267.1  342.1 / 289.7 / 266.4  425.4 / 341.7 / 299.7
+3      242.0 / 209.9 / 197.4  342.4 / 290.1 / 266.7  341.7 / 289.3 / 266.0  399.8 / 322.1 / 283.7
+4      237.2 / 205.9 / 194.2  337.1 / 285.8 / 263.3  336.3 / 285.0 / 262.5  394.7 / 317.9 / 280.4
+5      237.4 / 206.4 / 194.9  337.1 / 285.9 / 263.3  336.4 / 285.1 / 262.6  419.6 / 336.8 / 295.6
+6      226.7 / 196.0 / 184.2  328.6 / 277.6 / 254.9  328.1 / 277.1 / 254.5  407.1 / 324.8 / 283.5
+7      226.9 / 196.2 / 184.4  329.2 / 278.1 / 255.4  328.5 / 277.3 / 254.6  407.6 / 325.3 / 284.1
 =====  =====================  =====================  =====================  =====================
 
 4.2 Reference of the port budgets
@@ -256,19 +258,19 @@ therefore know that arrival at each corner. If the chip's own interface
 registers are clocked at that arrival, the budgets of section 5 hold as
 stated. Any difference between the two arrivals comes out of them. The
 arrival, and the largest distance from it of the 199 registers at the
-ports, are listed below (R27, derived).
+ports, are listed below (R32, derived).
 
 ================================  ==========  ==========  ==========
 Figure                            SS          TT          FF
 ================================  ==========  ==========  ==========
-Mean arrival, top registers       445.8 ps    356.5 ps    310.9 ps
-Largest distance, port registers  20.9 ps     17.0 ps     14.4 ps
+Mean arrival, top registers       453.0 ps    362.8 ps    316.9 ps
+Largest distance, port registers  21.9 ps     17.6 ps     14.3 ps
 ================================  ==========  ==========  ==========
 
 The sign-off limit on that distance is 53.3 ps (5% of the period) in func
 mode. The tile's own port budgets count from its own mean in the same way
-(254.3 ps at SS, 188.2 ps at TT and 150.8 ps at FF from its ``clk`` pin,
-R27).
+(253.6 ps at SS, 187.6 ps at TT and 150.2 ps at FF from its ``clk`` pin,
+R32).
 
 
 5 Port timing
@@ -304,27 +306,28 @@ SS, TT and FF, with 5% variation on cells and nets, 32 ps of setup and
 ----------------------
 
 The worst slack of each port group against these budgets is listed below
-(R27, derived by grouping sign-off's path slacks by port). Hold slack in
+(R32, derived by grouping sign-off's path slacks by port). Hold slack in
 shift mode equals that of func mode for every group that func mode times,
 since the tree and the minimum budgets are the same. ``scan_en`` is timed
-in shift mode only, with +25.7 ps of hold at FF.
+in shift mode only, with +29.8 ps of hold at FF.
 
 =================================  ===============  ==============  ===============
 Ports                              Setup, func SS   Hold, func FF   Setup, shift SS
 =================================  ===============  ==============  ===============
-``det_valid``, ``det_llr``         +119.0 ps        +13.7 ps        +9052.3 ps
-``rst_n``                          +118.9 ps        +52.9 ps        +9052.2 ps
-``scan_en``                        not timed        not timed       +5609.5 ps
-``scan_in``                        +166.7 ps        +28.5 ps        +9100.1 ps
-``scan_tile_in``                   +105.6 ps        +12.9 ps        +9038.9 ps
-``ldpc_*``                         +313.3 ps        +30.9 ps        +9246.6 ps
-``scan_out``                       +294.3 ps        +39.7 ps        +9227.6 ps
-``scan_tile_out``                  +317.6 ps        +56.3 ps        +9250.9 ps
+``det_valid``, ``det_llr``         +118.1 ps        +18.4 ps        +9051.4 ps
+``rst_n``                          +125.5 ps        +49.4 ps        +9058.8 ps
+``scan_en``                        not timed        not timed       +5344.6 ps
+``scan_in``                        +110.8 ps        +25.2 ps        +9044.1 ps
+``scan_tile_in``                   +88.3 ps         +16.5 ps        +9021.6 ps
+``ldpc_*``                         +316.2 ps        +35.1 ps        +9249.5 ps
+``scan_out``                       +348.9 ps        +40.3 ps        +9282.3 ps
+``scan_tile_out``                  +252.5 ps        +65.8 ps        +9185.9 ps
 =================================  ===============  ==============  ===============
 
-The worst setup slack at a port is on ``scan_tile_in[63]`` (+105.6 ps).
-Inside the top the worst setup slack is +97.1 ps at SS and the worst hold
-slack +11.4 ps at FF, in both modes (R27).
+The worst setup slack at a port is on ``scan_tile_in[25]`` (+88.3 ps),
+which is also the worst setup slack of the top. On paths that neither
+start nor end at a port, the worst setup slack is +120.8 ps at SS in func
+mode and the worst hold slack +11.9 ps at FF in both modes (R32, derived).
 
 
 6 Operation
@@ -433,19 +436,21 @@ netlists and passes. Each top chain starts 10 or 11 um from its
 driven by a ``BUFx4_ASAP7_75t_L`` of its own beside the pin (R30). Shift timing is in section 5.2.
 
 ``scan_en`` drives the SE pin of every scan flop (5,615 in each tile and
-6,693 in the top), the test enable of every clock gate (9 in each tile
-and 152 in the top) and, at the top, the ``scan_en`` pin of each tile. Its
-tree has 351 cells in each tile and 440 in the top, and starts at the port
-with delay cells and a ``BUFx2_ASAP7_75t_L`` (R27, derived). Func mode
-holds ``scan_en`` at 0 by case analysis. From R27 on, shift mode leaves it
-free and times it from its port budget to every SE and clock-gate test
-pin against the 10 ns clock (the specification, section 8). The flow
-repairs its hold and leaves its setup to sign-off. In R27 its worst shift
-setup slack is +5,609.5 ps at SS from the top's port and +2,381.4 ps at
-SS inside a tile, its hold slack +25.7 ps at FF, and its trees meet the
-slew and capacitance limits. In R22 both sign-off modes held it constant
-and its tree was not timed. The equivalence proofs compare the layout
-with the RTL for ``scan_en = 0`` only.
+6,693 in the top), the test enable of every clock gate (9 in each tile and
+152 in the top) and, at the top, the ``scan_en`` pin of each tile. Its
+tree has 352 cells in each tile and 443 in the top. In a tile it starts
+with the port's own ``BUFx2_ASAP7_75t_L``, a delay cell and a second
+``BUFx2_ASAP7_75t_L``, and in the top with two delay cells (R32, derived).
+Func mode holds ``scan_en`` at 0 by case analysis. From R27 on, shift mode
+leaves it free and times it from its port budget to every SE and
+clock-gate test pin against the 10 ns clock (the specification, section
+8). The flow repairs its hold and leaves its setup to sign-off. In R32 its
+worst shift setup slack is +5,344.6 ps at SS from the top's port and
++2,335.5 ps at SS inside a tile, its hold slack at FF is +29.8 ps from the
+top's port and +33.6 ps inside a tile, and its trees meet the slew and
+capacitance limits. In R22 both sign-off modes held it constant and its
+tree was not timed. The equivalence proofs compare the layout with the RTL
+for ``scan_en = 0`` only.
 
 
 8 Power
@@ -464,13 +469,13 @@ at the bump sites. The results are listed below.
 ===========  ==================  ==================  =======  =====
 Level        VDD                 VSS                 Limit    Run
 ===========  ==================  ==================  =======  =====
-Tile         0.226% (1.58 mV)    0.247% (1.73 mV)    0.5%     R27
-Top          1.660% (11.6 mV)    1.588% (11.1 mV)    2.5%     R27
-Sum          1.886%              1.835%              3%       R27
+Tile         0.241% (1.68 mV)    0.251% (1.76 mV)    0.5%     R32
+Top          1.661% (11.6 mV)    1.588% (11.1 mV)    2.5%     R32
+Sum          1.901%              1.839%              3%       R32
 ===========  ==================  ==================  =======  =====
 
 The worst points of the top are the block LLR buffers (``g_lane[4]`` on
-VDD, ``g_lane[3]`` on VSS). Of the block's 3%, 1.114% on VDD and 1.165% on
+VDD, ``g_lane[3]`` on VSS). Of the block's 3%, 1.099% on VDD and 1.161% on
 VSS are unused. The drop from the chip's supply to the bump sites is
 outside these figures and is left to the chip, which must hold the rails
 at every one of the 164 sites. Dynamic drop and current density were not
@@ -481,31 +486,32 @@ measured.
 
 Power is computed at TT on the ``workload`` bench run in func mode, with
 the activity of the final netlist and extracted parasitics. Each tile is
-counted at its own run's 12.07 mW, measured on the tile of lane 0 on the
+counted at its own run's 12.22 mW, measured on the tile of lane 0 on the
 same bench run. The memories are counted at their Liberty power plus the
 allowance of the sign-off limits (6.0 mW for each forward-metric memory,
 2.0 mW for each block buffer), so their rows are estimates on abstract,
-typical-only models. The split is listed below (R27, derived).
+typical-only models. The split is listed below (R32, derived).
 
 ================================  ============  ============  ============
 Part                              Top (mW)      Tiles, 8      Block (mW)
                                                 (mW)
 ================================  ============  ============  ============
-Logic                             6.27          75.15         81.42
-Clock tree                        3.70          20.76         24.46
-Hold buffers                      0.03          0.65          0.68
-Forward-metric memories, 16       140.24 (est)  n/a           140.24 (est)
+Logic                             3.95          76.37         80.32
+Clock tree                        3.72          20.82         24.54
+Hold buffers                      0.03          0.58          0.61
+Forward-metric memories, 16       140.41 (est)  n/a           140.41 (est)
 Block LLR buffers, 8              57.46 (est)   n/a           57.46 (est)
-Total                             207.70        96.56         304.26
+Total                             205.57        97.77         303.34
 ================================  ============  ============  ============
 
-The sign-off total is 304.3 mW, about 0.43 A at 0.7 V (R27, derived).
-Leakage is 3.15 mW in the top, most of it in the memories' views, and
-0.04 mW in each tile (R27). Glitch power is not counted, since the
+The sign-off total is 303.3 mW, about 0.43 A at 0.7 V (R32, derived).
+Leakage is 3.14 mW in the top, most of it in the memories' views, and
+0.04 mW in each tile (R32). Glitch power is not counted, since the
 activity comes from a simulation without cell delays. The hold buffers
-are the 867 of the top, all from repair, and the 810 of each tile, nearly
-all of them ``HB4xp67_ASAP7_75t_L`` delay cells (R22: 5,016 and 3,862,
-with 2.74 mW between them).
+are the 928 of the top, all from repair, and the 751 of each tile (R32;
+R22: 5,016 and 3,862, with 2.74 mW between them). All but one are
+``HB4xp67_ASAP7_75t_L`` delay cells, and the one is a
+``BUFx2_ASAP7_75t_L`` on the tile's ``scan_en`` tree.
 
 
 9 Hand-off views
@@ -513,8 +519,8 @@ with 2.74 mW between them).
 
 The views are written by ``make handoff`` into the hand-off folder of the
 build, from the routed databases that sign-off judged. Each is listed
-below with the check that judged it or its source in R27 and R28, and
-the two checks on the written views from R32. The top's LEF against its
+below with the check that judged it or its source, which R32 ran on
+these layouts unless another run is named. The top's LEF against its
 GDS passes (333 pin names, 493 pin shapes in layer and position, the M8
 and M9 supply pins and the outline). The top's Liberty against its
 routed timing at its ports passes: on the side each view is built for,
@@ -548,21 +554,22 @@ SDC                          both    func, shift     read by sign-off in both mo
 ===========================  ======  ==============  ======================================  ========
 
 ASAP7 has one set of extraction rules, so the three SPEF corners hold the
-same parasitics (82.53 pF of wire capacitance at every corner, R27). The
-committed top SDC finds its reference register through a procedure of the
-sign-off tool (section 4.2). A handed-off SDC must carry the resolved
-reference instead, because the chip's tools do not have that procedure.
+same parasitics, and sign-off's own extraction finds 82.51 pF of wire
+capacitance at every corner (R32). The committed top SDC finds its
+reference register through a procedure of the sign-off tool (section 4.2).
+A handed-off SDC must carry the resolved reference instead, because the
+chip's tools do not have that procedure.
 
 
 10 Not checked
 ==============
 
-The items below were not checked in R27 or R28, and no figure of this
+The items below were not checked in R32, and no figure of this
 datasheet covers them.
 
 * Real memories, with their layout, timing at SS and FF, power and drop.
 * DRC outside the sampled windows, and 15 rules that stock blocks break
-  (282,204 markers at the top, not judged).
+  (281,723 markers at the top, not judged).
 * LVS with device extraction, since ASAP7 has no LVS deck.
 * Antenna rules, since the kit has none.
 * Dynamic drop, current density and electromigration.
@@ -574,26 +581,46 @@ datasheet covers them.
 11 Derived figures
 ==================
 
-Figures marked "derived" were computed for this datasheet by read-only
-queries on the databases and reports of the run they name, as stated
-below.
+Figures marked "derived" were computed for this datasheet by
+``flow/datasheet_figures.py``, which reads the databases and reports of a
+build folder and of its sign-off runs without changing them
+(``python3 flow/datasheet_figures.py build``). It stops with a message
+when an input or a report section is missing or cannot be read. Its
+methods are stated below.
 
-* Pins and grid. The top's final database and DEF were read for each pin's
-  edge, layer and position, and for the straps of each rail. The bump
-  sites are those of the top's sign-off configuration, checked against the
-  M9 straps of the database.
+* Outline and cells. The final database of each level was read for the
+  die and core outlines, the tile placements and the standard cells,
+  counted without taps, fill and decap as the flow's stage reports count
+  them. Hold cells are the cells that hold repair named as such.
+* Pins and grid. The top's final database was read for each pin's edge,
+  layer and position, and for the straps of each rail. A layer's pitch is
+  the distance between neighbouring straps of one rail, and its spacing
+  the gap to the nearest strap of the other rail beside it. The bump
+  sites are those of the top's sign-off configuration, and every one of
+  their points was found on an M9 strap of its own rail.
 * Wire length. The routed segments of every signal net in the final DEF
-  were summed by layer, as sign-off sums them.
+  were summed by layer, as sign-off sums them. The sums equal sign-off's
+  routing figures.
 * Scan enable tree. The final database of each level was traced from the
-  ``scan_en`` port through its buffers and delay cells to every pin it
-  drives.
-* TT clock figures. The project's clock check session was run at TT on the
-  final databases and parasitics of both levels, with the tile's TT view,
-  and its results were reduced as the check reduces them at SS and FF.
-* Port slack. The sign-off's path slacks of each mode and corner were
-  grouped by port.
+  ``scan_en`` port through every cell with one input and one output to
+  every pin it drives.
+* Clock figures. The project's clock check session was run at TT on the
+  final databases and parasitics of both levels, with the tile's TT view.
+  Its results, and those that the clock check of the same run left at SS
+  and FF, were reduced as the check reduces them. A block buffer counts
+  with the later of its two clock pins.
+* Reference of the port budgets. The mean arrival and the largest distance
+  of the port registers are those of the sign-off's clock check in func
+  mode.
+* Port slack. The sign-off's path slacks of each mode and corner, one for
+  each endpoint, were grouped by the port that starts or ends the path.
+  Paths that neither start nor end at a port give the slack inside the
+  top.
 * Power by part. The sign-off's instance power table of each level was
   summed by part. Hold buffers are the instances that the repair and patch
-  stages named as such, the clock tree is the sign-off's clock figure, and
-  logic is the rest of the standard cells. The memory allowances were
-  added as sign-off adds them. The parts add up to the sign-off total.
+  stages named as such, the clock tree is the cells of the sign-off's
+  clock group, whose sum is its clock figure, and logic is the rest of the
+  standard cells. The memory allowances were added as sign-off adds them.
+  The parts add up to the sign-off total.
+* Static drop. The sign-off's drop of each rail at each level was summed
+  as ``make check-ir`` sums it.
