@@ -311,8 +311,8 @@ requirements once more. The findings are listed below.
 =================================
 
 Release 1.0 (R27, R28) was reviewed against the requirements once more.
-The findings are listed below; each was fixed at its cause and rebuilt
-(R32).
+The findings are listed below; each was fixed at its cause, rebuilt
+(R32) and released in 1.0.1 (R33).
 
 .. list-table::
    :header-rows: 1

@@ -27,8 +27,9 @@ repairs hold with the kit's HB delay cells and times ``scan_en`` in shift
 mode behind a buffer at its port, with a buffer of its own at every tile
 port (R29) and the top's scan ports beside their chains (R30). R32 signed
 both levels off with whole sign-off runs and ran the project's checks and
-the hand-off views on them. The release runs on these layouts are the
-last item still to run. The layouts of release 1.0 were built by R27 at
+the hand-off views on them. R33 rebuilt the same layouts byte for byte by
+one ``make signoff`` from a clean checkout of ``ff3bad8``, which is
+release 1.0.1, and ran the release runs on them. The layouts of release 1.0 were built by R27 at
 commit ``e13045e``, and R28 ran the release runs, the hand-off views and
 the flat timing check on them. Figures that were not measured again keep
 the run that made them. Figures marked "derived" were computed for this
@@ -44,15 +45,18 @@ are empty in the GDS. Every figure that depends on them is an estimate.
 2 Status
 ========
 
-The layouts of R32 (commit ``f3fa528``, built by make from a clean
-checkout) have a buffer of its own at every tile port and the top's scan
-ports beside their chains. Their whole sign-off runs end ``SIGNOFF PASS``
-at the tile (27 checks) and at the top (29 checks, including the check that the tile passed on the
-same GDS and RTL), every project check passes
-on them, and both checks of the hand-off views pass. They are not
-released yet: the release runs have not run on them. Release 1.0
-(``e13045e``, R27 and R28) is the released design; on it the two items
-below were open, and R29 to R31 close them.
+Release 1.0.1 (commit ``ff3bad8``) is the layouts of R32, rebuilt byte
+for byte by R33 from a clean checkout. They have a buffer of its own at
+every tile port and the top's scan ports beside their chains. Their whole
+sign-off runs end ``SIGNOFF PASS`` at the tile (27 checks) and at the top
+(29 checks, including the check that the tile passed on the same GDS and
+RTL), and their release runs end ``SIGNOFF PASS`` at both levels (28 and
+30 checks). Every project check passes on them, and both checks of the
+hand-off views pass. In the one ``make signoff`` invocation of R33 the
+tile's run read ``SIGNOFF OPEN``, because sign-off's prover ran out of
+time on one mutant that the project's longer proof shows equivalent, and
+the top's run read the tile as open. On release 1.0 (``e13045e``, R27 and
+R28) the two items below were open, and R29 to R31 close them.
 
 ===============================  ==============  ==============================================
 Item                             Result          Figure

@@ -14,23 +14,27 @@ The picture shows the routed top of R32 from M3 up: the SRAM row at the
 north, the eight tiles, and the feeder band at the south, under the M7 to
 M9 grid, whose M8 and M9 straps stand every 12.5 um per rail.
 
-The figures below come from R32: both levels built by make from a clean
-checkout with an empty build folder at commit `f3fa528`, with every tile
-port behind a buffer of its own (R29), the top's scan ports beside their
-chains (R30) and the flat timing check judged by side (R31). The whole
-sign-off runs of R32 (with `--record`) end `SIGNOFF PASS` at `siso_tile` (27 checks) and
-at `magnesite_siso` (29 checks, levels included), every project check passes on that build (run one by one, as `make checks`
-runs them), and
-`make handoff` passes both of its checks. Release 1.0.1 is **not made
-yet**: the `make signoff` invocation of R32 did not run to its end (see
-Status), and the top's release run (`signoff run --release`) has not run on
-these layouts (the tile's passes, 28 checks). Release 1.0 stays as released from `e13045e` (below).
+Release 1.0.1 is commit `ff3bad8` as R33 built it (below). The figures
+come from R32 and R33: both levels built by make from a clean checkout
+with an empty build folder, with every tile port behind a buffer of its
+own (R29), the top's scan ports beside their chains (R30) and the flat
+timing check judged by side (R31). R33 is one `make signoff` invocation
+from a clean checkout of `ff3bad8`, run to its end in 5 h 35 min. It
+rebuilt both levels byte for byte as R32 (commit `f3fa528`) had, and
+`make checks` passed. Its tile run ended `SIGNOFF OPEN` on the tool row
+for sign-off's prover alone (below), so its top run read the tile as open
+and ended `SIGNOFF OPEN` on `levels` alone, with the other 29 checks
+passing. The whole runs of R32 end `SIGNOFF PASS` at both levels, the
+release runs (`signoff run --release`) end `SIGNOFF PASS` at both levels
+on the same bytes (tile 28 checks, top 30), and `make handoff` passes
+both of its checks (R33). Release 1.0 stays as released from `e13045e`
+(below).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column (records in
 `runs/`), on the RTL frozen at `30c559f` and the layouts of R32 (commit
-`f3fa528`). Figures that depend on the SRAMs rest on their abstract,
+`f3fa528`), which R33 rebuilt byte for byte from `ff3bad8`. Figures that depend on the SRAMs rest on their abstract,
 typical-only models and are estimates.
 
 | Target | Limit | Measured | Run |
@@ -49,9 +53,9 @@ typical-only models and are estimates.
 | SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 50.3 ps at FF and 74.3 ps at SS at worst, none of 24 short | R32 (check-clock) |
 | Top global route | no overflow | 0 on every layer | R32 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.241% (VDD), 0.251% (VSS); top 1.661%, 1.588% at 303.3 mW; 1.901% and 1.839% summed with the tile's (check-ir) | R32 |
-| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks, mutants 26 of 30 (whole run with `--record`); the run of the `make signoff` invocation failed only `record`, whose wire length the port buffers moved by 3.5% | R32 |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks, levels included (whole run with `--record`); mutants 29 of 30 | R32 |
-| Release runs | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (28 checks, record included); top not run on the R32 layouts (R28: both `SIGNOFF PASS` on R27's) | R32, R28 |
+| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks, mutants 26 of 30 (whole run with `--record`); in the `make signoff` invocation of R33 `SIGNOFF OPEN`, 27 checks pass and the draw reads 25 of 30 on the tool row (sign-off's prover out of time) | R32, R33 |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks, levels included (whole run with `--record`); mutants 29 of 30; in R33's invocation `SIGNOFF OPEN` on `levels` alone, through the tile | R32, R33 |
+| Release runs | SIGNOFF PASS at both levels | `SIGNOFF PASS` at both levels, tile 28 checks, top 30 checks, record included | R32, R33 |
 | Tile Liberty against flat timing | within 10 ps on every tile port path, on the side each view is built for | within 4.3 ps on all 7,063 paths (configuration chain 2.0 ps); the block flat has no negative slack on any side (worst +29.7 ps setup at SS, +7.5 ps hold at FF) | R31 |
 | Top Liberty against the routed top | within 10 ps at every port | within 6.6 ps (`scan_out` 0.1 ps at SS setup, 10.3 ps in R28) | R30 |
 
@@ -67,8 +71,8 @@ from a clean checkout (R32), scan chains restitched by clock leaf, a
 buffer of its own at every tile port with hold repair behind it (R29),
 the top's scan ports beside their chains (R30), the tile's views at SS,
 TT and FF, whole sign-off runs of both levels (R32), the hand-off views
-of both levels with both of their checks passing (R30, R32), and every
-project check (R32, run one by one as `make checks` runs them), each
+of both levels with both of their checks passing (R30, R32, R33), every
+project check (R32, and R33 in one `make checks`), each
 seen to fail on a bad input (the new flat timing case in R31, the others
 in earlier runs).
 The flat timing check now passes: the whole block flat has no negative
@@ -77,15 +81,13 @@ within 4.3 ps on the side it is built for (R31).
 
 Open:
 
-- Release 1.0.1. The `make signoff` invocation of R32 built the tile,
-  signed it off (`SIGNOFF FAIL` on `record` only, since the figures of
-  R27 were still recorded) and built the top into its final stage, where
-  a script of the operator's stopped it by mistake; `make gds-top`
-  finished the top. The whole runs were then made with `--record`, which
-  renewed `runs/signoff.csv`; the tile's release run then passed
-  against it. Still to run: one `make signoff` from a clean checkout to
-  its end against the renewed record, then `signoff run --release` on
-  the top.
+- One `make signoff` invocation with `SIGNOFF PASS` at both levels. In
+  R33 the invocation ran to its end with every check passing but the
+  tile's mutant draw, which read 25 of 30 when sign-off's prover ran out
+  of time on a mutant that the project's own proof shows equivalent (the
+  tool row below). The top's levels check then read the tile as open.
+  The verdicts are `SIGNOFF OPEN` at both levels, not `PASS`. The whole
+  and release runs of the same bytes pass at both levels (R32, R33).
 
 Tool limits (the sign-off command cannot serve these; the project's own
 check stands in):
@@ -109,16 +111,19 @@ check stands in):
   0 of the forward track register) took 14 to 26 CPU seconds on this
   machine, so it survived in one tile run of R27 and the draw read 25 of
   30 against 26. In both tile runs and the CI run of R32 it was proved in
-  time. `signoff/pending` keeps it as a tool row, so that a run that hits
+  time. In R33 it was not, in the `make signoff` invocation's tile run
+  and in a CI dry run, both on a machine loaded with other runs. `signoff/pending` keeps it as a tool row, so that a run that hits
   the limit reads `SIGNOFF OPEN` and not `FAIL`, and
   `make check-mutant-proof` repeats the proof on sign-off's own model
-  with 300 CPU seconds (equivalent, 12.6 CPU seconds in R32).
+  with 300 CPU seconds (equivalent, 12.6 CPU seconds in R32, up to 19.5
+  in R33). Sign-off 1.6d still sets the 20-second limit.
 
-Checks run and their result (R32): scan shift (all 4 top and 64 tile
+Checks run and their result (R33, in `make signoff`): scan shift (all 4 top and 64 tile
 chains, and the tile's 8 alone), the four-state reset, the targets, the
-clock check, flat timing (R31), the summed drop (VDD 1.901%, VSS 1.839% against 3%) and the mutant proof
+clock check, flat timing, the summed drop (VDD 1.901%, VSS 1.839% against 3%) and the mutant proof
 pass; the `flat_arc` case of `make check-faults` fails the flat timing
-check as it should. The other fault cases were not run on R32.
+check as it should (R31). The other fault cases were not run on R32 or
+R33.
 
 Known weaknesses: the latency at the gap limit is 899 of 900 cycles; a
 buffer overflow (a sender that breaks the flush gap badly) drops the rest
@@ -130,7 +135,26 @@ whole top again (about half an hour), and the patch stage after it takes
 about 14 minutes; the top's clock tree reads the tile's insertion from
 the routed tile's report, so a new tile means a new top tree; at FF hold,
 40 endpoints of the flat block have under 10 ps of margin (worst +7.5 ps,
-inside a tile).
+inside a tile); `make signoff` runs the tile's sign-off beside the top's
+build, so the tile's prover shares the machine, which makes the tool row
+above more likely to be hit (R33).
+
+## Release 1.0.1
+
+Release 1.0.1 is commit `ff3bad8` as built by R33, with the RTL frozen at
+`30c559f`. Later commits change documents, records, the datasheet's
+figure script and the text of the tool row only. From release 1.0 it
+differs in layout and views, not in function: a buffer of its own at every
+tile port (R29), the top's scan ports beside their chains (R30), and the
+flat timing check judged by side (R31). R33 rebuilt both levels by one
+`make signoff` from a clean checkout with an empty build folder (the tile
+in 43 minutes on 8 threads, the top in 2 h 03 min on 12), byte for byte as
+R32 had built them, and `make checks` passed. The release runs on those
+bytes pass at both levels (the tile in 31 minutes on 4 jobs in R32, the top
+in 3 h 10 min on 4 jobs in R33), and `make handoff` wrote every view from
+R33's build with both of its checks passing. The invocation's own verdicts
+are `SIGNOFF OPEN`, on the tool row for sign-off's prover (Status).
+`doc/integration.rst` is the datasheet, with its figures from R32.
 
 ## Release 1.0
 
@@ -143,9 +167,7 @@ integration reads into `build/handoff`: GDS, LEF abstracts, Liberty at SS,
 TT and FF, netlists with and without supply pins, SPEF at each corner and
 SDC for `func` and `shift`, for both levels. At release 1.0 flat timing
 against the tile's views and the top's Liberty on `scan_out` were still
-open; R29 to R31 close both on the layouts of R32, which are not released
-yet. `doc/integration.rst` is the datasheet; its pin map and chain table
-are from R32, and its other figures are R27's where it says so.
+open; R29 to R31 close both, in release 1.0.1.
 
 ## Use
 
@@ -159,8 +181,9 @@ and which the project needs.
 | `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check |
 | `make place-tile place-top` | both levels through placement |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels (the tile's beside the top's build), then `make checks`; each level's thread count and sign-off jobs are fixed in the Makefile (hours: in R32 the tile took 38 minutes to its views on 8 threads and 29 to sign off on 4 jobs, the top about 110 minutes to GDS on 12 threads and 97 to sign off on 8 jobs) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels (the tile's beside the top's build), then `make checks`; each level's thread count and sign-off jobs are fixed in the Makefile (hours: in R33 the tile took 43 minutes to its views on 8 threads and 39 to sign off on 4 jobs, the top 123 minutes to GDS on 12 threads and 106 to sign off on 8 jobs, with other runs beside them; 5 h 35 min in all with `make checks`) |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, drop, and the longer proof of the tile mutant that sign-off's prover leaves undecided |
+| `python3 flow/datasheet_figures.py build` | the derived figures of the integration datasheet, read from a build folder and its sign-off runs (about 17 minutes) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of both modes) into `build/handoff`, and two checks of them: the top's Liberty against its routed timing, and its LEF against its GDS |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 | `python3 -m model.bounds` | the exhaustive proof of the metric bounds |
