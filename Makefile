@@ -286,10 +286,11 @@ TILE_LATEST  = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb $(TILE
 TOP_LATEST   = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb $(TOP)/cts.odb) $(TOP)/stitch.odb)
 TILE_TREE    = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb) $(TILE)/cts.odb)
 TOP_TREE     = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb) $(TOP)/cts.odb)
-CHECKS       := check-scan-shift check-reset-x check-targets check-clock check-flat-timing check-ir \
-                check-mutant-proof
+CHECKS_LAYOUT  := check-scan-shift check-reset-x check-targets check-clock
+CHECKS_SIGNOFF := check-flat-timing check-ir check-mutant-proof
+CHECKS         := $(CHECKS_LAYOUT) $(CHECKS_SIGNOFF)
 
-.PHONY: checks check-faults $(CHECKS)
+.PHONY: checks checks-layout checks-signoff check-faults $(CHECKS)
 
 check-scan-shift:
 	@status=0; \
@@ -326,14 +327,15 @@ check-mutant-proof:
 check-ir:
 	python3 flow/checks/ir.py build/signoff/siso_tile/report.json build/signoff/magnesite_siso/report.json
 
-# Every check runs, whatever an earlier one found.
-checks:
+# Every check runs, whatever an earlier one found. The layout checks read
+# only the built levels; the others read the sign-off runs of both levels.
+checks checks-layout checks-signoff:
 	@failed=""; \
-	for check in $(CHECKS); do \
+	for check in $(if $(filter checks-layout,$@),$(CHECKS_LAYOUT),$(if $(filter checks-signoff,$@),$(CHECKS_SIGNOFF),$(CHECKS))); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks: FAIL ($$failed )"; exit 1; fi; \
-	echo "checks: PASS"
+	if [ -n "$$failed" ]; then echo "$@: FAIL ($$failed )"; exit 1; fi; \
+	echo "$@: PASS"
 
 # Each check seen to fail on an input made bad on purpose
 check-faults:
@@ -343,21 +345,26 @@ check-faults:
 # Sign-off of both levels
 # ============================================================================
 
-# The tile's run goes first, because the top's levels check reads it: it
-# runs while the top is built, and the top's run waits for both. The
-# project's checks come last, because flat timing and drop read both runs.
+# The tile's run goes first, because the top's levels check reads it, and
+# it runs alone: sign-off gives each mutant proof 20 CPU seconds, and one
+# tile mutant needs about 15 on a quiet machine and more beside other work
+# (R34). The project's checks then run in two groups: those that read
+# only the built levels beside the top's run, and those that read both runs
+# (flat timing, drop, the mutant proof) after it.
 signoff: views
 	@status=0; \
-	signoff run signoff/siso_tile.toml -j $(SIGNOFF_JOBS_siso_tile) > $(TILE)/signoff_run.log 2>&1 & tile=$$!; \
+	signoff run signoff/siso_tile.toml -j $(SIGNOFF_JOBS_siso_tile) || status=1; \
 	$(MAKE) --no-print-directory gds-top || status=1; \
-	wait $$tile || status=1; \
-	tail -5 $(TILE)/signoff_run.log; \
 	if [ -f $(TOP)/final.gds ]; then \
-	    signoff run signoff/magnesite_siso.toml -j $(SIGNOFF_JOBS_magnesite_siso) || status=1; \
+	    signoff run signoff/magnesite_siso.toml -j $(SIGNOFF_JOBS_magnesite_siso) > $(TOP)/signoff_run.log 2>&1 & top=$$!; \
+	    $(MAKE) --no-print-directory checks-layout || status=1; \
+	    wait $$top || status=1; \
+	    cat $(TOP)/signoff_run.log; \
 	else \
 	    echo "signoff: magnesite_siso has no GDS, so its run did not start"; status=1; \
+	    $(MAKE) --no-print-directory checks-layout || status=1; \
 	fi; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-signoff || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -311,8 +311,10 @@ requirements once more. The findings are listed below.
 =================================
 
 Release 1.0 (R27, R28) was reviewed against the requirements once more.
-The findings are listed below; each was fixed at its cause, rebuilt
-(R32) and released in 1.0.1 (R33).
+The findings are listed below. E1 to E3 were fixed at their cause,
+rebuilt (R32) and released in 1.0.1 (R33). E4 came from the release's
+sign-off invocations (R33, R34): it changes the order of the sign-off
+runs, and its miss stays open on a tool row.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +362,17 @@ The findings are listed below; each was fixed at its cause, rebuilt
        sign-off command's limit is listed in the README. A view with one
        arc moved by 15 ps fails it.
      - R31: ``make check-flat-timing`` passes; fault case ``flat_arc``
+   * - E4
+     - ``make signoff`` ran the tile's sign-off beside the top's build,
+       and the tile's mutant draw passes only when sign-off's prover
+       settles one mutant within its fixed 20 CPU seconds (about 15 on
+       a quiet machine). The four other tile survivors are equivalent
+       over reachable states only, so no test can carry the draw.
+     - minor
+     - The tile's sign-off runs alone in ``make signoff``, ahead of the
+       top's build; the checks that read only the built levels run
+       beside the top's sign-off, so the invocation keeps its length.
+       The miss stays a tool row with ``make check-mutant-proof`` as
+       stand-in.
+     - R34: the tile's run missed beside the top's build and alone, so
+       the row stays open

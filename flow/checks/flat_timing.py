@@ -151,19 +151,13 @@ def read(view, corner, analysis, started):
 
 
 # ----------------------------------------------------------------------------
-# Sessions, one corner and analysis each, both views at once
+# Comparison of one corner and analysis
 # ----------------------------------------------------------------------------
 
-for entry in arguments.corners.split(","):
-    corner, analysis = entry.split(":")
-    if corner not in ("SS", "TT", "FF") or analysis not in ("setup", "hold"):
-        table.fail(f"{entry} comparison", "not a corner (SS, TT, FF) and analysis (setup, hold)")
-        continue
-    flat_spef = stitch(corner)
-    started = {view: start(view, corner, analysis, flat_spef) for view in ("model", "flat")}
+def compare(corner, analysis, started):
     model, flat = (read(view, corner, analysis, started[view]) for view in ("model", "flat"))
     if flat is None or model is None:
-        continue
+        return
     (flat, flat_reference), (model, model_reference) = flat, model
     table.row(flat_reference is not None and flat_reference == model_reference, f"{analysis} reference", corner,
               "", "", f"port budgets from {flat_reference} flat, {model_reference} with the model")
@@ -200,5 +194,28 @@ for entry in arguments.corners.split(","):
         table.note(f"{analysis} slack", corner, len(compared), words,
                    f"view built for the other side (tool limit); {len(over)} over {LIMIT:.0f} ps; "
                    f"{len(lonely)} timed in one view only; worst groups {worst_groups}")
+
+
+# ----------------------------------------------------------------------------
+# Sessions, one corner and analysis each, both views at once, and two corner
+# and analysis pairs at a time (four sessions). Results are read in the order
+# the pairs are listed.
+# ----------------------------------------------------------------------------
+
+PARALLEL = 2
+waiting = []
+for entry in arguments.corners.split(","):
+    corner, analysis = entry.split(":")
+    if corner not in ("SS", "TT", "FF") or analysis not in ("setup", "hold"):
+        table.fail(f"{entry} comparison", "not a corner (SS, TT, FF) and analysis (setup, hold)")
+        continue
+    flat_spef = stitch(corner)
+    waiting.append((corner, analysis, {view: start(view, corner, analysis, flat_spef) for view in ("model", "flat")}))
+    if len(waiting) == PARALLEL:
+        for pair in waiting:
+            compare(*pair)
+        waiting = []
+for pair in waiting:
+    compare(*pair)
 
 table.finish()

@@ -27,8 +27,12 @@ and ended `SIGNOFF OPEN` on `levels` alone, with the other 29 checks
 passing. The whole runs of R32 end `SIGNOFF PASS` at both levels, the
 release runs (`signoff run --release`) end `SIGNOFF PASS` at both levels
 on the same bytes (tile 28 checks, top 30), and `make handoff` passes
-both of its checks (R33). Release 1.0 stays as released from `e13045e`
-(below).
+both of its checks (R33). R34 ran the invocation again with nothing else
+on the machine, and the tile's sign-off alone: the prover ran out on the
+same mutant in both, so the tile stays `SIGNOFF OPEN` on that tool row in
+any run where the proof takes over 20 CPU seconds. `make signoff` now
+runs the tile's sign-off alone, ahead of the top's build (R34). Release
+1.0 stays as released from `e13045e` (below).
 
 ## Targets and results
 
@@ -53,7 +57,7 @@ typical-only models and are estimates.
 | SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 50.3 ps at FF and 74.3 ps at SS at worst, none of 24 short | R32 (check-clock) |
 | Top global route | no overflow | 0 on every layer | R32 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.241% (VDD), 0.251% (VSS); top 1.661%, 1.588% at 303.3 mW; 1.901% and 1.839% summed with the tile's (check-ir) | R32 |
-| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks, mutants 26 of 30 (whole run with `--record`); in the `make signoff` invocation of R33 `SIGNOFF OPEN`, 27 checks pass and the draw reads 25 of 30 on the tool row (sign-off's prover out of time) | R32, R33 |
+| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks, mutants 26 of 30 (whole run with `--record`); in the `make signoff` invocations of R33 and R34 and a run alone (R34) `SIGNOFF OPEN`, 27 checks pass and the draw reads 25 of 30 on the tool row (sign-off's prover out of time) | R32, R33, R34 |
 | Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks, levels included (whole run with `--record`); mutants 29 of 30; in R33's invocation `SIGNOFF OPEN` on `levels` alone, through the tile | R32, R33 |
 | Release runs | SIGNOFF PASS at both levels | `SIGNOFF PASS` at both levels, tile 28 checks, top 30 checks, record included | R32, R33 |
 | Tile Liberty against flat timing | within 10 ps on every tile port path, on the side each view is built for | within 4.3 ps on all 7,063 paths (configuration chain 2.0 ps); the block flat has no negative slack on any side (worst +29.7 ps setup at SS, +7.5 ps hold at FF) | R31 |
@@ -86,8 +90,14 @@ Open:
   tile's mutant draw, which read 25 of 30 when sign-off's prover ran out
   of time on a mutant that the project's own proof shows equivalent (the
   tool row below). The top's levels check then read the tile as open.
-  The verdicts are `SIGNOFF OPEN` at both levels, not `PASS`. The whole
-  and release runs of the same bytes pass at both levels (R32, R33).
+  The verdicts are `SIGNOFF OPEN` at both levels, not `PASS`. In R34 the
+  invocation's tile run missed the same way with nothing else on the
+  machine, and so did a tile run alone, so the invocation was stopped
+  during the top's build. The tile's other four survivors are equivalent
+  over reachable states, so no test can raise the draw (R34). The whole
+  and release runs of the same bytes pass at both levels (R32, R33). The
+  miss is the sign-off command's limit; an invocation passes at both
+  levels when the proof finishes in 20 CPU seconds.
 
 Tool limits (the sign-off command cannot serve these; the project's own
 check stands in):
@@ -112,11 +122,16 @@ check stands in):
   machine, so it survived in one tile run of R27 and the draw read 25 of
   30 against 26. In both tile runs and the CI run of R32 it was proved in
   time. In R33 it was not, in the `make signoff` invocation's tile run
-  and in a CI dry run, both on a machine loaded with other runs. `signoff/pending` keeps it as a tool row, so that a run that hits
-  the limit reads `SIGNOFF OPEN` and not `FAIL`, and
-  `make check-mutant-proof` repeats the proof on sign-off's own model
-  with 300 CPU seconds (equivalent, 12.6 CPU seconds in R32, up to 19.5
-  in R33). Sign-off 1.6d still sets the 20-second limit.
+  and in a CI dry run, both on a machine loaded with other runs, and in
+  R34 it was not in the invocation's tile run on an otherwise quiet
+  machine nor in a tile run alone. The proof takes 14.8 CPU seconds with
+  nothing else running and more beside other work, including the other
+  jobs of the same sign-off run (R34). `signoff/pending` keeps it as a
+  tool row, so that a run that hits the limit reads `SIGNOFF OPEN` and
+  not `FAIL`, and `make check-mutant-proof` repeats the proof on
+  sign-off's own model with 300 CPU seconds (equivalent, 12.6 CPU
+  seconds in R32, up to 19.5 in R33). Sign-off 1.6d still sets the
+  20-second limit.
 
 Checks run and their result (R33, in `make signoff`): scan shift (all 4 top and 64 tile
 chains, and the tile's 8 alone), the four-state reset, the targets, the
@@ -135,9 +150,9 @@ whole top again (about half an hour), and the patch stage after it takes
 about 14 minutes; the top's clock tree reads the tile's insertion from
 the routed tile's report, so a new tile means a new top tree; at FF hold,
 40 endpoints of the flat block have under 10 ps of margin (worst +7.5 ps,
-inside a tile); `make signoff` runs the tile's sign-off beside the top's
-build, so the tile's prover shares the machine, which makes the tool row
-above more likely to be hit (R33).
+inside a tile); the tile's mutant draw passes only when sign-off's prover
+settles one mutant in time (the tool row above), whatever the order of
+runs (R34).
 
 ## Release 1.0.1
 
@@ -153,7 +168,9 @@ R32 had built them, and `make checks` passed. The release runs on those
 bytes pass at both levels (the tile in 31 minutes on 4 jobs in R32, the top
 in 3 h 10 min on 4 jobs in R33), and `make handoff` wrote every view from
 R33's build with both of its checks passing. The invocation's own verdicts
-are `SIGNOFF OPEN`, on the tool row for sign-off's prover (Status).
+are `SIGNOFF OPEN`, on the tool row for sign-off's prover (Status). Later
+commits also change the order of `make signoff` and group the project's
+checks (R34), which changes no built file.
 `doc/integration.rst` is the datasheet, with its figures from R32.
 
 ## Release 1.0
@@ -181,8 +198,8 @@ and which the project needs.
 | `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check |
 | `make place-tile place-top` | both levels through placement |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels (the tile's beside the top's build), then `make checks`; each level's thread count and sign-off jobs are fixed in the Makefile (hours: in R33 the tile took 43 minutes to its views on 8 threads and 39 to sign off on 4 jobs, the top 123 minutes to GDS on 12 threads and 106 to sign off on 8 jobs, with other runs beside them; 5 h 35 min in all with `make checks`) |
-| `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, drop, and the longer proof of the tile mutant that sign-off's prover leaves undecided |
+| `make signoff` | every level from a clean checkout to GDS and `signoff run` on both levels: the tile to its views, the tile's sign-off alone, the top to GDS, the top's sign-off with `make checks-layout` beside it, then `make checks-signoff`; each level's thread count and sign-off jobs are fixed in the Makefile (hours: the tile 43 minutes to its views on 8 threads and 34 to sign off alone on 4 jobs (R34), the top 123 minutes to GDS on 12 threads (R33) and about 110 to sign off on 8 jobs with the layout checks beside it, then about 30 for the other checks (R34): about 5 h 40 min in all) |
+| `make checks` | the project's own checks: `checks-layout` (scan shift, four-state reset, targets, clock), which reads the built levels, and `checks-signoff` (flat timing, drop, and the longer proof of the tile mutant that sign-off's prover leaves undecided), which reads both sign-off runs |
 | `python3 flow/datasheet_figures.py build` | the derived figures of the integration datasheet, read from a build folder and its sign-off runs (about 17 minutes) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of both modes) into `build/handoff`, and two checks of them: the top's Liberty against its routed timing, and its LEF against its GDS |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
