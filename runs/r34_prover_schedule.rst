@@ -153,3 +153,45 @@ Changes
 - The flat timing check runs two corner and analysis pairs at a time
   (four timer sessions) instead of one. Its rows come out in the same
   order.
+
+The new order, tried on the R32 build
+-------------------------------------
+
+The second half of the new ``make signoff`` was run by hand on the R32
+build (the same bytes as this build), in a clone with the new Makefile,
+from 04:58: the top's whole sign-off on 8 jobs with ``make checks-layout``
+beside it, then ``make checks-signoff``. A CI dry run ran beside the top's
+sign-off from 06:48.
+
+==========================  =============  ==========================================
+Step                        Wall time      Result
+==========================  =============  ==========================================
+Top sign-off, whole         2 h 17 min     ``SIGNOFF PASS``, 30 checks, levels reading
+                                           R32's tile run, record 17 of 17
+``make checks-layout``      36 minutes,    pass: scan shift (68 chains), four-state
+                            beside it      reset, targets, clock
+``make checks-signoff``     16 minutes     pass: flat timing, summed drop (1.901% /
+                                           1.839%), mutant proof (14.5 CPU s)
+Whole, peak memory          2 h 33 min     23.9 GB
+==========================  =============  ==========================================
+
+The flat timing check gave every figure of R33 to the tenth of a
+picosecond (worst flat setup +29.7 ps at SS, hold +7.5 ps at FF, views
+within 4.3 ps on their sides) in 16 minutes with its stitched parasitics
+(R33: 41). The ``flat_arc`` fault case (one arc moved by 15 ps) still
+fails it on ``setup slack`` (14.8 ps).
+
+The top's sign-off took 31 minutes longer than in R33 with the checks and
+the CI dry run beside it, so the new order should take about as long as
+R33's: 43 minutes for the tile, 34 for its sign-off, about 2 hours for the
+top, about 2 h 05 min for its sign-off with the layout checks and 16
+minutes for the rest, 5 h 40 min in all. No invocation in this order has
+run whole yet.
+
+CI
+--
+
+A dry run of ``.ci/run`` from a clean clone of ``b5ce16e`` with an empty
+HOME passed 12 of 12 steps in 1,256 s. Its tile mutant step read the draw
+open on the tool row again (the top's DRC ran beside it), and the mutant
+proof found mutant 14 equivalent in 27.8 CPU seconds.

@@ -137,7 +137,10 @@ Checks run and their result (R33, in `make signoff`): scan shift (all 4 top and 
 chains, and the tile's 8 alone), the four-state reset, the targets, the
 clock check, flat timing, the summed drop (VDD 1.901%, VSS 1.839% against 3%) and the mutant proof
 pass; the `flat_arc` case of `make check-faults` fails the flat timing
-check as it should (R31). The other fault cases were not run on R32 or
+check as it should (R31, and R34 on the flat timing check that runs two
+corner pairs at a time). R34 ran `make checks-layout` beside a whole top
+sign-off of the R32 build (`SIGNOFF PASS`, 30 checks) and then `make
+checks-signoff`: every check passed with R33's figures. The other fault cases were not run on R32 or
 R33.
 
 Known weaknesses: the latency at the gap limit is 899 of 900 cycles; a
@@ -198,7 +201,7 @@ and which the project needs.
 | `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check |
 | `make place-tile place-top` | both levels through placement |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | every level from a clean checkout to GDS and `signoff run` on both levels: the tile to its views, the tile's sign-off alone, the top to GDS, the top's sign-off with `make checks-layout` beside it, then `make checks-signoff`; each level's thread count and sign-off jobs are fixed in the Makefile (hours: the tile 43 minutes to its views on 8 threads and 34 to sign off alone on 4 jobs (R34), the top 123 minutes to GDS on 12 threads (R33) and about 110 to sign off on 8 jobs with the layout checks beside it, then about 30 for the other checks (R34): about 5 h 40 min in all) |
+| `make signoff` | every level from a clean checkout to GDS and `signoff run` on both levels: the tile to its views, the tile's sign-off alone, the top to GDS, the top's sign-off with `make checks-layout` beside it, then `make checks-signoff`; each level's thread count and sign-off jobs are fixed in the Makefile (hours: the tile 43 minutes to its views on 8 threads and 34 to sign off alone on 4 jobs (R34), the top 123 minutes to GDS on 12 threads (R33) and about 125 to sign off on 8 jobs with the layout checks beside it, then 16 for the other checks (R34): about 5 h 40 min in all; not yet run whole in this order) |
 | `make checks` | the project's own checks: `checks-layout` (scan shift, four-state reset, targets, clock), which reads the built levels, and `checks-signoff` (flat timing, drop, and the longer proof of the tile mutant that sign-off's prover leaves undecided), which reads both sign-off runs |
 | `python3 flow/datasheet_figures.py build` | the derived figures of the integration datasheet, read from a build folder and its sign-off runs (about 17 minutes) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of both modes) into `build/handoff`, and two checks of them: the top's Liberty against its routed timing, and its LEF against its GDS |
