@@ -374,5 +374,5 @@ runs, and its miss stays open on a tool row.
        beside the top's sign-off, so the invocation keeps its length.
        The miss stays a tool row with ``make check-mutant-proof`` as
        stand-in.
-     - R34: the tile's run missed beside the top's build and alone, so
-       the row stays open
+     - R34: the tile's run missed beside the top's build and in one of
+       two runs alone, so the row stays open

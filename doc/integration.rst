@@ -56,8 +56,8 @@ hand-off views pass. In the one ``make signoff`` invocation of R33 the
 tile's run read ``SIGNOFF OPEN``, because sign-off's prover ran out of
 time on one mutant that the project's longer proof shows equivalent, and
 the top's run read the tile as open. R34 saw the same miss in the
-invocation's tile run on an otherwise quiet machine and in a tile run
-alone. On release 1.0 (``e13045e``, R27 and
+invocation's tile run on an otherwise quiet machine and in one of two
+tile runs alone. On release 1.0 (``e13045e``, R27 and
 R28) the two items below were open, and R29 to R31 close them.
 
 ===============================  ==============  ==============================================

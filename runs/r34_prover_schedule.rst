@@ -28,6 +28,8 @@ The same invocation: top, synthesis to            12 threads           stopped  
 detailed routing
 Tile sign-off, whole, alone on the machine        4 jobs, 4.4 GB peak  34 minutes  ``SIGNOFF OPEN``,
 (same build)                                                                       27 pass
+The same again, later, alone                      4 jobs               32 minutes  ``SIGNOFF PASS``,
+                                                                                   28 pass
 ================================================  ===================  ==========  ==================
 
 The invocation started at 02:39 with nothing else on the machine. Its
@@ -54,7 +56,9 @@ Alone::
     SIGNOFF OPEN siso_tile (not signed off): 27 passed; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 In both runs every other check passed, ``record`` included (17 of 17
-against R32's figures). Mutant 14's proof log is empty in the run alone.
+against R32's figures). A second run alone, at the end of R34, proved
+mutant 14 equivalent in time, drew a replacement that the bench caught,
+and ended ``SIGNOFF PASS`` with 28 checks (mutants 1,889 s). Mutant 14's proof log is empty in the run alone.
 In the invocation's run it stops after the bounded part
 (``No output failed in 7 frames``), about 19 seconds of wall time after
 its start.
@@ -80,7 +84,8 @@ jobs. Sign-off's scheduler starts the survivors' proofs one after another
 in its job pool, so two proofs often run side by side (mutants 14 and 17
 overlapped in the invocation's run). In R32 the prover finished in time in
 the tile's run beside the top's build and in both runs alone. In R34 it
-missed in both. The outcome is not set by the project's order of runs. It
+missed beside the top's build and in one of two runs alone. The outcome is
+not set by the project's order of runs. It
 depends on how close the proof runs to the limit, and 15 of 20 CPU seconds
 on a quiet machine leaves little room.
 

@@ -29,8 +29,9 @@ release runs (`signoff run --release`) end `SIGNOFF PASS` at both levels
 on the same bytes (tile 28 checks, top 30), and `make handoff` passes
 both of its checks (R33). R34 ran the invocation again with nothing else
 on the machine, and the tile's sign-off alone: the prover ran out on the
-same mutant in both, so the tile stays `SIGNOFF OPEN` on that tool row in
-any run where the proof takes over 20 CPU seconds. `make signoff` now
+same mutant in both (a second run alone passed), so the tile stays
+`SIGNOFF OPEN` on that tool row in any run where the proof takes over 20
+CPU seconds. `make signoff` now
 runs the tile's sign-off alone, ahead of the top's build (R34). Release
 1.0 stays as released from `e13045e` (below).
 
@@ -57,7 +58,7 @@ typical-only models and are estimates.
 | SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 50.3 ps at FF and 74.3 ps at SS at worst, none of 24 short | R32 (check-clock) |
 | Top global route | no overflow | 0 on every layer | R32 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.241% (VDD), 0.251% (VSS); top 1.661%, 1.588% at 303.3 mW; 1.901% and 1.839% summed with the tile's (check-ir) | R32 |
-| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks, mutants 26 of 30 (whole run with `--record`); in the `make signoff` invocations of R33 and R34 and a run alone (R34) `SIGNOFF OPEN`, 27 checks pass and the draw reads 25 of 30 on the tool row (sign-off's prover out of time) | R32, R33, R34 |
+| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks, mutants 26 of 30 (whole run with `--record`), and 28 checks in a second run alone (R34); in the `make signoff` invocations of R33 and R34 and a first run alone (R34) `SIGNOFF OPEN`, 27 checks pass and the draw reads 25 of 30 on the tool row (sign-off's prover out of time) | R32, R33, R34 |
 | Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks, levels included (whole run with `--record`); mutants 29 of 30; in R33's invocation `SIGNOFF OPEN` on `levels` alone, through the tile | R32, R33 |
 | Release runs | SIGNOFF PASS at both levels | `SIGNOFF PASS` at both levels, tile 28 checks, top 30 checks, record included | R32, R33 |
 | Tile Liberty against flat timing | within 10 ps on every tile port path, on the side each view is built for | within 4.3 ps on all 7,063 paths (configuration chain 2.0 ps); the block flat has no negative slack on any side (worst +29.7 ps setup at SS, +7.5 ps hold at FF) | R31 |
@@ -92,8 +93,8 @@ Open:
   tool row below). The top's levels check then read the tile as open.
   The verdicts are `SIGNOFF OPEN` at both levels, not `PASS`. In R34 the
   invocation's tile run missed the same way with nothing else on the
-  machine, and so did a tile run alone, so the invocation was stopped
-  during the top's build. The tile's other four survivors are equivalent
+  machine, and so did one of two tile runs alone, so the invocation was
+  stopped during the top's build. The tile's other four survivors are equivalent
   over reachable states, so no test can raise the draw (R34). The whole
   and release runs of the same bytes pass at both levels (R32, R33). The
   miss is the sign-off command's limit; an invocation passes at both
@@ -124,7 +125,7 @@ check stands in):
   time. In R33 it was not, in the `make signoff` invocation's tile run
   and in a CI dry run, both on a machine loaded with other runs, and in
   R34 it was not in the invocation's tile run on an otherwise quiet
-  machine nor in a tile run alone. The proof takes 14.8 CPU seconds with
+  machine nor in one of two tile runs alone. The proof takes 14.8 CPU seconds with
   nothing else running and more beside other work, including the other
   jobs of the same sign-off run (R34). `signoff/pending` keeps it as a
   tool row, so that a run that hits the limit reads `SIGNOFF OPEN` and
