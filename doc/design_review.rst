@@ -312,9 +312,9 @@ requirements once more. The findings are listed below.
 
 Release 1.0 (R27, R28) was reviewed against the requirements once more.
 The findings are listed below. E1 to E3 were fixed at their cause,
-rebuilt (R32) and released in 1.0.1 (R33). E4 came from the release's
-sign-off invocations (R33, R34): it changes the order of the sign-off
-runs, and its miss stays open on a tool row.
+rebuilt (R32) and released in 1.0.1 (R33, R35). E4 came from the
+release's sign-off invocations (R33, R34): it changes the order of the
+sign-off runs, and the tool row under it stays.
 
 .. list-table::
    :header-rows: 1
@@ -375,4 +375,6 @@ runs, and its miss stays open on a tool row.
        The miss stays a tool row with ``make check-mutant-proof`` as
        stand-in.
      - R34: the tile's run missed beside the top's build and in one of
-       two runs alone, so the row stays open
+       two runs alone. R35: one ``make signoff`` in the new order,
+       ``SIGNOFF PASS`` at both levels (the prover settled mutant 14 in
+       time). The tool row stays, since the prover's limit is unchanged

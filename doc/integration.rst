@@ -57,7 +57,10 @@ tile's run read ``SIGNOFF OPEN``, because sign-off's prover ran out of
 time on one mutant that the project's longer proof shows equivalent, and
 the top's run read the tile as open. R34 saw the same miss in the
 invocation's tile run on an otherwise quiet machine and in one of two
-tile runs alone. On release 1.0 (``e13045e``, R27 and
+tile runs alone. R35, one ``make signoff`` from a clean checkout of
+``9438531`` with the tile's sign-off alone ahead of the top's build,
+rebuilt the same layouts byte for byte and ends ``SIGNOFF PASS`` at both
+levels (tile 28 checks, top 30), with every check it runs passing. On release 1.0 (``e13045e``, R27 and
 R28) the two items below were open, and R29 to R31 close them.
 
 ===============================  ==============  ==============================================

@@ -53,6 +53,7 @@ R31   flat timing judged by side       checks       +29.7     0        +7.5    n
 R32   both rebuilt, sign-off, checks   sign-off     +88.3     0        +11.9   0         pass    4,894
 R33   make signoff, release runs       release      +88.3     0        +11.9   0         pass    4,894
 R34   tile mutant proof, run order     sign-off     +29.7     0        +7.4    0         pass    5,215
+R35   make signoff, new order          sign-off     +88.3     0        +11.9   0         pass    4,894
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records
