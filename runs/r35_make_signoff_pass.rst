@@ -131,6 +131,6 @@ What it shows
 CI
 --
 
-This record and the documents that cite it change no file that CI
-builds or runs. The last dry run of ``.ci/run`` was on ``b5ce16e`` (R34):
-12 of 12 steps passed in 1,256 s.
+A dry run of ``.ci/run`` from a clean clone of ``586d209`` (this
+record's first commit) with an empty HOME passed 12 of 12 steps in 1,025
+s; its tile mutant step passed, and the mutant proof step passed in 14 s.
