@@ -280,7 +280,8 @@ Backward column maxima, any two            5B     35 / 128   15 / 64
 Backward valid spread                      6B     42 / 256   18 / 128
 =========================================  =====  =========  ==========
 
-The forward column tree is the tight case. With codeword length 17 and
+The RTL has no backward column tree (section 3.8). Its row is kept as the
+bound program computes it. The forward column tree is the tight case. With codeword length 17 and
 pattern ``0x0001`` (positions 0 and 16 in group 10), LLRs of +31 at steps
 7, 9, 17, 25, 30, 31, 32 and 33 and -31 elsewhere put run lengths 0 and 7
 of column 0 10B apart at step 34. The same case breaks halved branch
@@ -293,7 +294,8 @@ For a real step ``t`` the combiner takes ``A_t`` with its mask and
 ``D_{t+1}`` with its mask (after the end-flag masking of step ``t``).
 
 1. The reference of each vector is its valid maximum, found from its
-   column maxima as ``max2(max2(C(0), C(1)), max2(C(2), C(3)))``. Every
+   column maxima as ``max2(max2(C(0), C(1)), max2(C(2), C(3)))``. For the
+   backward vector, ``C(q)`` is the entry ``D_{t+1}(0, q)`` (section 3.8). Every
    valid metric is read as its unsigned distance below the reference,
    ``(ref - a) mod 2^SM_WIDTH``.
 2. Each transition ``(s, b)`` of step ``t`` with a valid source ``s`` in
@@ -308,6 +310,69 @@ is valid, it is +31. If neither is valid, it is 0. The output is therefore
 the a posteriori LLR less the branch metric of bit 1, in channel units.
 
 The reference model is the definition of every output value.
+
+3.8 Backward column order
+-------------------------
+
+Within each column of a backward vector, validity is a prefix from run
+length 0 and the metric never rises with run length. For every step ``t``
+and column ``p``:
+
+* (V) if ``(r, p)`` is valid in ``D_t`` then ``(r - 1, p)`` is valid, for
+  ``r`` from 1 to 7.
+* (M) if ``(r, p)`` is valid in ``D_t`` then ``D_t(r, p) <= D_t(r - 1, p)``
+  in exact metrics.
+
+The backward column maximum ``C(q)`` is therefore ``D(0, q)``, valid when
+``(0, q)`` is valid, and the combiner uses that entry in place of a column
+tree. The proof is by induction over the backward recursion of section 3.4,
+with a masked state read as minus infinity.
+
+Start. Both start vectors, of the acquisition recursion and of the last
+window, are zeros with all 32 states valid, so (V) and (M) hold with
+equality.
+
+End flag. Masking the states with ``p != 0`` removes whole columns. A
+column with every state masked satisfies (V) and (M), and column 0 is kept
+as it was.
+
+Real step. Let ``J = D_{t+1}(0, p XOR m_t) + bm_t``, valid when
+``(0, p XOR m_t)`` is valid in ``D_{t+1}``. The update gives
+``D_t(r, p) = max(D_{t+1}(r + 1, p), J)`` for ``r < 7`` and
+``D_t(7, p) = J``. For ``r`` from 1 to 6, (M) at ``t + 1`` gives
+``D_{t+1}(r + 1, p) <= D_{t+1}(r, p)``, so ``D_t(r, p) <= D_t(r - 1, p)``.
+For ``r = 7``, ``J <= max(D_{t+1}(7, p), J) = D_t(6, p)``. Validity
+follows the same way, since ``(r, p)`` is valid in ``D_t`` when ``(r + 1, p)``
+is valid in ``D_{t+1}`` or ``J`` is valid, and (V) at ``t + 1`` carries the
+first case to ``(r, p)``. The branch metric, the group and the end flag are
+free in this step, so parity steps, codeword ends and the forced end flag
+of a track's last real step are covered.
+
+Padded step. The vector is kept, so (V) and (M) are kept.
+
+Every backward vector that the combiner reads is reached from a start
+vector by these steps alone. The acquisition result that starts window
+``n`` is such a vector, and slot, window, codeword and data-set boundaries
+and flush slots choose only the start vector, the steps and their flags.
+Ties in ``max2`` return either input with the same value, so (M) holds
+whichever is kept.
+
+The hardware holds each metric modulo ``2^SM_WIDTH``. Every compare of one
+update is exact (section 3.6), so each stored metric is the exact metric
+modulo ``2^SM_WIDTH``. Two valid entries of a column differ by at most the
+backward valid spread, 6B, which is 42 at 8 bits and 18 at 7 bits and below
+``2^(SM_WIDTH-1)`` at both widths. The modulo compare therefore finds
+``(0, q)`` at least every valid entry of its column, and a balanced column
+tree returns the value of ``(0, q)`` whichever equal entry it keeps. The
+combiner's output is the same bit for bit with and without the trees.
+
+The reference model checks (V) and (M) on every backward and acquisition
+step in exact metrics. The RTL holds a simulation-only check in the
+combiner that stops the simulation when, on a step with ``step_valid``
+high, a valid entry ``(r, q)`` has a masked entry ``(r - 1, q)`` or leads
+``(0, q)`` by the sign of the ``SM_WIDTH``-bit difference. It is evaluated
+only on steps that carry an output, because the backward array has no
+reset and holds unknown metrics for a slot after reset.
 
 
 4 Configuration

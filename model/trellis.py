@@ -159,7 +159,7 @@ def backward_step(fmt, vector, bm, group, end):
 
     # A path valid from run length r + 1 is valid from r, so backward metrics
     # never increase with run length and run length 0 holds each column's
-    # maximum. The combiner relies on nothing else about the column trees.
+    # maximum, also in the modulo compare that the hardware makes.
     for p in range(4):
         for r in range(RUN_MAX):
             longer = 4 * (r + 1) + p
@@ -167,6 +167,8 @@ def backward_step(fmt, vector, bm, group, end):
                 shorter = 4 * r + p
                 if not (new_mask >> shorter) & 1 or new_exact[shorter] < new_exact[longer]:
                     raise MonotoneError(f"backward metric rises with run length at state {longer}")
+                if ((new_metric[p] - new_metric[longer]) & modmask) >= fmt.half:
+                    raise MonotoneError(f"backward state {longer} leads run length 0 in the modulo compare")
     return new_exact, new_metric, new_mask
 
 

@@ -45,38 +45,44 @@ module combiner #(
     endfunction
 
     // ========================================================================
-    // Stage 1: backward column maxima
+    // Stage 1: backward vector
     // ========================================================================
 
+    // A backward metric never rises with run length and validity in a
+    // column is a prefix from run length 0, so entry (0, q) is the maximum
+    // of column q and its mask bit the column's validity.
     logic [31:0][SM_WIDTH-1:0] backward_value;
-    logic [3:0][SM_WIDTH-1:0]  column_value;
-    logic [3:0]                column_valid;
 
     assign backward_value = backward_metric;
 
-    for (genvar q = 0; q < 4; q++) begin : gen_column
-        logic [7:0][SM_WIDTH-1:0] leaf_metric;
-        logic [7:0]               leaf_valid;
+`ifndef SYNTHESIS
+    // Column order, on steps that carry an output only, since the backward
+    // arrays have no reset and hold unknown metrics for a slot after reset.
+    // Before the first reset step_valid itself is a random start value.
+    logic reset_seen = 1'b0;
 
-        for (genvar r = 0; r < 8; r++) begin : gen_leaf
-            assign leaf_metric[r] = backward_value[4*r+q];
-            assign leaf_valid[r]  = backward_mask[4*r+q];
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
         end
-
-        column_tree #(
-            .SM_WIDTH (SM_WIDTH)
-        ) u_tree (
-            .metric    (leaf_metric),
-            .valid     (leaf_valid),
-            .maximum   (column_value[q]),
-            .any_valid (column_valid[q])
-        );
+        if (reset_seen & ~rst & step_valid) begin
+            for (int q = 0; q < 4; q++) begin
+                for (int r = 1; r < 8; r++) begin
+                    if (backward_mask[4*r+q] & ~backward_mask[4*r-4+q]) begin
+                        $fatal(1, "combiner: backward state (%0d, %0d) is valid and (%0d, %0d) is masked",
+                               r, q, r - 1, q);
+                    end
+                    if (backward_mask[4*r+q] & ~at_least(backward_value[q], backward_value[4*r+q])) begin
+                        $fatal(1, "combiner: backward state (%0d, %0d) is ahead of (0, %0d)", r, q, q);
+                    end
+                end
+            end
+        end
     end
+`endif
 
     logic [31:0][SM_WIDTH-1:0] first_backward;
     logic [31:0]               first_backward_mask;
-    logic [3:0][SM_WIDTH-1:0]  first_column;
-    logic [3:0]                first_column_valid;
     logic                      first_group;
     logic                      first_valid;
     logic [TAG_WIDTH-1:0]      first_tag;
@@ -84,8 +90,6 @@ module combiner #(
     always_ff @(posedge clk) begin
         first_backward      <= backward_value;
         first_backward_mask <= backward_mask;
-        first_column        <= column_value;
-        first_column_valid  <= column_valid;
         first_group         <= group_high;
         first_tag           <= step_tag;
     end
@@ -110,8 +114,14 @@ module combiner #(
     logic          final_left;
     logic [3:0]    best_column;
     metric_t       backward_reference;
+    metric_t [3:0] first_column;
+    logic [3:0]    first_column_valid;
 
     always_comb begin
+        for (int q = 0; q < 4; q++) begin
+            first_column[q]       = first_backward[q];
+            first_column_valid[q] = first_backward_mask[q];
+        end
         lower_left = first_column_valid[0]
                    & (~first_column_valid[1] | at_least(first_column[0], first_column[1]));
         upper_left = first_column_valid[2]

@@ -144,6 +144,44 @@ if not wanted or "flat_arc" in wanted:
         table.fail("one arc moved by 15 ps", f"no shifted view from {view}, see {folder / 'build.log'}")
 
 # ----------------------------------------------------------------------------
+# Column order: one backward metric raised on its way to the combiner
+# ----------------------------------------------------------------------------
+
+# State (3, 1) of the backward array's output is raised by 4, so it can lead
+# entry (0, 1). The combiner's simulation check must stop the bench with its
+# own message before any output is compared.
+if not wanted or "column_order" in wanted:
+    folder = folder_for("column_order")
+    for part in ("rtl", "tb", "designs"):
+        shutil.copytree(part, folder / part)
+    array = folder / "rtl/tile/backward_acs.sv"
+    text = array.read_text()
+    output = "    assign step_metric = metric_now;\n"
+    raised = ("    always_comb begin\n"
+              "        step_metric = metric_now;\n"
+              "        step_metric[13*SM_WIDTH +: SM_WIDTH] = metric_now[13] + SM_WIDTH'(4);\n"
+              "    end\n")
+    if text.count(output) != 1:
+        table.fail("backward state (3, 1) raised", "the step_metric assignment was not found in backward_acs.sv")
+    else:
+        array.write_text(text.replace(output, raised))
+        sources = [str(path) for part in ("common", "tile", "top", "models") for path in sorted((folder / "rtl" / part).glob("*.sv"))]
+        bench = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+                 "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique", "--binary",
+                 "-j", os.environ.get("THREADS", "4"), "--Mdir", str(folder / "obj"), "--top-module", "magnesite_siso_tb",
+                 "-o", "bench", str(folder / "tb/magnesite_siso_tb.sv")] + sources
+        if build(bench, folder):
+            log = folder / "simulation.log"
+            with open(log, "w") as stream:
+                done = subprocess.run([str(folder / "obj/bench"), "+test=workload", "+period_ns=1.06667"],
+                                      stdout=stream, stderr=subprocess.STDOUT, timeout=1800)
+            fired = re.search(r"combiner: backward state \(\d, 1\) is ahead of \(0, 1\)", log.read_text()) is not None
+            table.row(done.returncode != 0 and fired, "backward state (3, 1) raised", "bench, workload", done.returncode,
+                      "combiner column order", "yes" if fired else f"no, see {log}")
+        else:
+            table.fail("backward state (3, 1) raised", f"the bench did not build, see {folder / 'build.log'}")
+
+# ----------------------------------------------------------------------------
 # Mutant proof: a mutant that a test catches
 # ----------------------------------------------------------------------------
 

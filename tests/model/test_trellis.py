@@ -176,3 +176,16 @@ def test_backward_monotone_check_fails_on_rising_input():
     vector = (exact, [value % fmt.modulus for value in exact], trellis.ALL_VALID)
     with pytest.raises(trellis.MonotoneError):
         trellis.backward_step(fmt, vector, 0, GROUP_01, False)
+
+
+def test_backward_monotone_check_fails_on_modulo_lead():
+    # With the reset source of column 1 masked, run lengths 0 and 1 of that
+    # column come out 140 apart: ordered in exact metrics, but beyond the
+    # 8-bit modulo compare.
+    fmt = FORMATS[8]
+    exact = [0] * 32
+    exact[5] = 200
+    exact[9] = 60
+    vector = (exact, [value % fmt.modulus for value in exact], trellis.ALL_VALID & ~1)
+    with pytest.raises(trellis.MonotoneError, match="modulo"):
+        trellis.backward_step(fmt, vector, 0, GROUP_01, False)
