@@ -629,8 +629,12 @@ In shift mode the functional paths are timed at 10 ns as well, so shift
 mode also covers the enable's edges into and out of a shift sequence.
 
 Every register is a scan register without asynchronous reset. Clock gates
-are ASAP7 ICG cells behind a wrapper whose test enable is ``scan_en``, and
-every gate's enable includes the local reset. The tile has eight scan
+are ASAP7 ICG cells behind a wrapper whose test enable is ``scan_en``. A
+gate whose registers have a reset includes the local reset in its enable,
+so that they see the pipelined reset. The gates of the tile's vector
+registers (the three trellis arrays, the stored forward vector and the
+combiner's pipeline) have no reset to pass and enable only on loads,
+real steps and steps that carry an output. The tile has eight scan
 chains and the top four, each set balanced within 10%.
 
 8.1 Clock budget

@@ -6,6 +6,7 @@ module backward_acs #(
     parameter int SM_WIDTH = 8
 ) (
     input  logic                   clk,
+    input  logic                   test_enable,
     input  logic                   load,
     input  logic                   identity,
     input  logic                   end_flag,
@@ -82,7 +83,18 @@ module backward_acs #(
     // The start vector is loaded in the cycle before the first step, which
     // is also the last step of the previous window. Its result leaves on the
     // end outputs, where the acquisition result is handed over.
-    always_ff @(posedge clk) begin
+    // An identity step keeps the vector, so the vector registers are
+    // clocked only on loads and real steps.
+    logic vector_clk;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load | ~identity),
+        .test_enable (test_enable),
+        .gated_clk   (vector_clk)
+    );
+
+    always_ff @(posedge vector_clk) begin
         metric_now <= load ? start_metric : metric_next;
         mask_now   <= load ? start_mask   : mask_next;
     end

@@ -7,6 +7,7 @@ module combiner #(
     parameter int TAG_WIDTH = 10
 ) (
     input  logic                   clk,
+    input  logic                   test_enable,
     input  logic                   rst,
     input  logic [32*SM_WIDTH-1:0] backward_metric,
     input  logic [31:0]            backward_mask,
@@ -87,7 +88,16 @@ module combiner #(
     logic                      first_valid;
     logic [TAG_WIDTH-1:0]      first_tag;
 
-    always_ff @(posedge clk) begin
+    logic first_clk;
+
+    clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (step_valid),
+        .test_enable (test_enable),
+        .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
         first_backward      <= backward_value;
         first_backward_mask <= backward_mask;
         first_group         <= group_high;
@@ -167,7 +177,16 @@ module combiner #(
     logic                      second_valid;
     logic [TAG_WIDTH-1:0]      second_tag;
 
-    always_ff @(posedge clk) begin
+    logic second_clk;
+
+    clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (first_valid),
+        .test_enable (test_enable),
+        .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
         second_forward       <= forward_distance;
         second_forward_mask  <= forward_mask;
         second_backward      <= backward_distance;
@@ -226,7 +245,16 @@ module combiner #(
     logic                     third_valid;
     logic [TAG_WIDTH-1:0]     third_tag;
 
-    always_ff @(posedge clk) begin
+    logic third_clk;
+
+    clock_gate u_third_gate (
+        .clk         (clk),
+        .enable      (second_valid),
+        .test_enable (test_enable),
+        .gated_clk   (third_clk)
+    );
+
+    always_ff @(posedge third_clk) begin
         third_zero  <= zero_partial;
         third_one   <= one_column;
         third_group <= second_group;
@@ -272,7 +300,16 @@ module combiner #(
     logic                 fourth_valid;
     logic [TAG_WIDTH-1:0] fourth_tag;
 
-    always_ff @(posedge clk) begin
+    logic fourth_clk;
+
+    clock_gate u_fourth_gate (
+        .clk         (clk),
+        .enable      (third_valid),
+        .test_enable (test_enable),
+        .gated_clk   (fourth_clk)
+    );
+
+    always_ff @(posedge fourth_clk) begin
         fourth_zero <= sum_zero;
         fourth_one  <= sum_one;
         fourth_tag  <= third_tag;

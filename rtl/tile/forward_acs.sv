@@ -6,6 +6,7 @@ module forward_acs #(
     parameter int SM_WIDTH = 8
 ) (
     input  logic                   clk,
+    input  logic                   test_enable,
     input  logic                   load,
     input  logic                   identity,
     input  logic                   end_flag,
@@ -118,7 +119,18 @@ module forward_acs #(
 
     // The start vector of the next window is loaded in the same cycle as the
     // last step of the previous one, whose result leaves on the end outputs.
-    always_ff @(posedge clk) begin
+    // An identity step keeps the vector, so the vector registers are
+    // clocked only on loads and real steps.
+    logic vector_clk;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load | ~identity),
+        .test_enable (test_enable),
+        .gated_clk   (vector_clk)
+    );
+
+    always_ff @(posedge vector_clk) begin
         metric_now <= load ? start_metric : metric_next;
         mask_now   <= load ? start_mask   : mask_next;
     end

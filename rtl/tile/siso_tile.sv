@@ -253,6 +253,7 @@ module siso_tile #(
         .SM_WIDTH (SM_WIDTH)
     ) u_forward (
         .clk             (clk),
+        .test_enable     (scan_en),
         .load            (forward_load),
         .identity        (forward_identity),
         .end_flag        (forward_end),
@@ -304,7 +305,18 @@ module siso_tile #(
     // registered, which keeps the read port at a single mux level.
     logic [VECTOR-1:0] stored_metric;
 
-    always_ff @(posedge clk) begin
+    // It is read only on steps that carry an output, in the combiner's
+    // second stage.
+    logic stored_clk;
+
+    clock_gate u_stored_gate (
+        .clk         (clk),
+        .enable      (output_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stored_clk)
+    );
+
+    always_ff @(posedge stored_clk) begin
         stored_metric <= read_data_bank ? fmem1_rdata[VECTOR-1:0] : fmem0_rdata[VECTOR-1:0];
     end
 
@@ -387,6 +399,7 @@ module siso_tile #(
         .SM_WIDTH (SM_WIDTH)
     ) u_acquisition (
         .clk          (clk),
+        .test_enable  (scan_en),
         .load         (acquisition_load),
         .identity     (acquisition_identity),
         .end_flag     (acquisition_end),
@@ -404,6 +417,7 @@ module siso_tile #(
         .SM_WIDTH (SM_WIDTH)
     ) u_backward (
         .clk          (clk),
+        .test_enable  (scan_en),
         .load         (backward_load),
         .identity     (backward_identity),
         .end_flag     (backward_end),
@@ -427,6 +441,7 @@ module siso_tile #(
         .TAG_WIDTH (10)
     ) u_combiner (
         .clk             (clk),
+        .test_enable     (scan_en),
         .rst             (rst),
         .backward_metric (backward_metric),
         .backward_mask   (backward_mask),
