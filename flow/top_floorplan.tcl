@@ -47,10 +47,14 @@ set memory_row    [expr {$y_grid * ceil(($tile_row + $tile_height + $routing_ban
 set die_height    [expr {$y_grid * ceil(($memory_row + [height_of $ram_master] + $margin) / $y_grid)}]
 set die_width     [expr {$x_grid * ceil((2 * $side_margin + 7 * $tile_pitch + $tile_width) / $x_grid)}]
 
-# The core leaves the margin free for the ports on the south edge.
+# The core leaves the margin free for the ports on the south edge. Its east
+# edge mirrors the west one about the tile row, so no strip too narrow for
+# the M6 straps is left beside the last tile (PDN-0179 with a 0.378 um
+# strip).
+set core_east     [expr {2 * $side_margin - $margin + 7 * $tile_pitch + $tile_width}]
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+    -core_area [list $margin $margin $core_east [expr {$die_height - $margin}]] \
     -site      $site_name
 
 source $platform_dir/openRoad/make_tracks.tcl
