@@ -253,6 +253,7 @@ foreach tap $taps point $tap_points index {0 1 2 3 4 5 6 7} {
     lassign $point x y
     lappend lane_nets [clock_cell $lane_master lane_clock_$index $tap $x [expr {$y - 2.0}]]
 }
+set sink_lane [dict create]
 foreach term $register_sinks {
     lassign [inst_center [$term getInst]] x y
     set best 0
@@ -265,6 +266,7 @@ foreach term $register_sinks {
         }
     }
     $term connect [lindex $lane_nets $best]
+    dict set sink_lane $term $best
 }
 
 # The tree builder builds a tree on each lane net and on each gate's
@@ -293,6 +295,42 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets \
     -apply_ndr none
+
+# The tree builder can leave a clock gate off its lane's tree (one feeder
+# gate of lane 1 in the first 1.1 floorplan, its clock pin unconnected).
+# Such a pin goes on the nearest leaf net of its own lane.
+set leaf_drivers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [regexp {leaf_(?:\d+_)?lane_clock_(\d+)(?:_regs)?$} [$net getName] -> index]} {
+        dict lappend leaf_drivers $index $inst
+    }
+}
+set rehung 0
+foreach term $register_sinks {
+    if {[$term getNet] ne "NULL"} {
+        continue
+    }
+    lassign [inst_center [$term getInst]] x y
+    set best_net ""
+    set best_distance 1e30
+    foreach inst [dict get $leaf_drivers [dict get $sink_lane $term]] {
+        lassign [inst_center $inst] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_net [[$inst findITerm Y] getNet]
+            set best_distance $distance
+        }
+    }
+    $term connect $best_net
+    puts [format "top_cts: %s/%s hung on %s, %.1f um away" [[$term getInst] getName] [[$term getMTerm] getName] \
+        [$best_net getName] $best_distance]
+    incr rehung
+}
+puts "top_cts: $rehung clock pins left off the tree and hung on a lane leaf"
 
 set ::clock_tree_built 1
 read_timing_constraints
