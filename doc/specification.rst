@@ -694,15 +694,15 @@ The tile core is sized from its synthesised cell area plus the scan
 flops' extra area at 52% utilisation, a density chosen for the wire-bound
 trellis, as a 3:2 rectangle with the wide side north.
 
-=============================  ==============
-Quantity                       Value (R07)
-=============================  ==============
-Synthesised cell area          4,579 um2
-Scan flop extra area           409 um2
-Core at 52%                    9,585 um2
-Core                           119.9 x 79.9 um
-Die                            122.1 x 82.1 um
-=============================  ==============
+=============================  ===================  ===================
+Quantity                       Release 1.1 (R38)    Release 1.0.1 (R07)
+=============================  ===================  ===================
+Synthesised cell area          4,392.8 um2          4,579.3 um2
+Scan flop extra area           406.7 um2            409.3 um2
+Core at 52%                    9,245.0 um2          9,585.1 um2
+Core                           117.666 x 78.570 um  119.934 x 79.920 um
+Die                            119.826 x 80.730 um  122.094 x 82.080 um
+=============================  ===================  ===================
 
 The pins are placed by edge, as listed below. The 784 memory pins are
 spread over the middle 80 um of the north edge on M3 and M5, and the
@@ -735,19 +735,23 @@ pin channel, since the memories' pins are on their west edge. A routing
 band between the SRAM row and the tile row spreads the shared write bus
 and the two read buses along the tile's north edge.
 
-=============================  ==============
-Quantity                       Value (R08)
-=============================  ==============
-Die                            1018.7 x 190.1 um
-Tile pitch                     127.4 um
-Channel between tiles          5.3 um
-Feeder band                    45.4 um
-Routing band                   10.8 um
-Memory pin channel             33.0 um
-=============================  ==============
+=============================  =================  ===================
+Quantity                       Release 1.1 (R39)  Release 1.0.1 (R32)
+=============================  =================  ===================
+Die                            998.352 x 194.400  1018.656 x 194.400
+                               um                 um
+Tile pitch                     124.848 um         127.440 um
+Channel between tiles          5.022 um           5.346 um
+Feeder band                    49.680 um          49.680 um
+Routing band                   12.150 um          10.800 um
+Memory pin channel             33.0 um            33.0 um
+=============================  =================  ===================
 
-The die is wider than the first plan's 870 um because the tile is
-35,400 cells instead of 24,000. The top routes to M7. M8 and M9 carry
+The 1.1 tile is 2.268 um narrower than the 1.0.1 tile and its pitch 2.592
+um less, so the die is 20.3 um narrower. Its height stays, since the SRAM row sits
+on the 2.16 um row grid and the 1.35 um shorter tile widens the routing
+band instead. The die is wider than the first plan's 870 um because the tile is
+33,800 cells instead of 24,000. The top routes to M7. M8 and M9 carry
 only the grid, with a 2 um strap (the layers' widest) every 12.5 um per
 rail on each, and straps over the SRAMs reach down to their M4 supply
 pins. Bumps sit on M9 at a pitch of 50 um per rail, each landing on 16 um
@@ -765,11 +769,17 @@ draws about 2.4 W/mm2 at the limits' 6 mW per 64 x 256 and 2 mW per
 10 RTL freeze
 =============
 
-The RTL of both levels (``rtl/``) is frozen at commit ``30c559f``, the
-last commit that changed it. Coverage runs in the test command at both
-levels (lines and branches at 90% or more). A later RTL change needs a
-reason from a report, a review finding or a failing test, and is recorded
-with that reason in the run records. The combiner's backward column trees
-stay in the frozen RTL: they cannot change an output, and the six
-tile-level mutants that survive there and in the memory addressing are
-listed as open rather than removed by a design change.
+Release 1.0.1 was built from RTL frozen at commit ``30c559f``. The RTL
+was reopened once for release 1.1, for design review finding G2: the
+combiner's backward column trees could not change an output, so their
+cells served no function. Release 1.1 removes them (section 3.8) and gates
+the tile's vector registers with enables that already existed, as the
+unit breakdown of R36 pointed to. Nothing that a tile or top port sees is
+changed, and the locked testbench passes unchanged. The RTL of both
+levels is frozen again at commit ``bbc70d9``, the last commit that changed
+it; release 1.0.1 still builds from its own commit.
+
+Coverage runs in the test command at both levels (lines and branches at
+90% or more). A later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded with that reason in the run
+records.
