@@ -348,7 +348,8 @@ check-faults:
 # The tile's run goes first, because the top's levels check reads it, and
 # it runs alone: sign-off gives each mutant proof 20 CPU seconds, and one
 # tile mutant needs about 15 on a quiet machine and more beside other work
-# (R34). The project's checks then run in two groups: those that read
+# (R34), though the tile's draw passes without it since R38. The project's
+# checks then run in two groups: those that read
 # only the built levels beside the top's run, and those that read both runs
 # (flat timing, drop, the mutant proof) after it.
 signoff: views

@@ -35,9 +35,9 @@ step() {
 # ----------------------------------------------------------------------------
 
 # Sign-off's prover needs 14 to 26 of its 20 CPU seconds for one tile
-# mutant (signoff/pending, a tool row). The tile's mutants run by
-# themselves after the model steps, which gives the prover its best chance,
-# and the project's longer proof of that mutant follows them.
+# mutant, which then survives; the tile's draw passes either way (R38).
+# The tile's mutants run by themselves after the model steps, and the
+# project's longer proof of that mutant follows them.
 step_background() {
     local name=$1
     shift

@@ -54,6 +54,9 @@ R32   both rebuilt, sign-off, checks   sign-off     +88.3     0        +11.9   0
 R33   make signoff, release runs       release      +88.3     0        +11.9   0         pass    4,894
 R34   tile mutant proof, run order     sign-off     +29.7     0        +7.4    0         pass    5,215
 R35   make signoff, new order          sign-off     +88.3     0        +11.9   0         pass    4,894
+R36   1.0.1 breakdown by unit          report       n/a       n/a      n/a     n/a       n/a     n/a
+R37   tile without backward trees      final        +41.7     0        +8.5    0         n/a     n/a
+R38   tile vector clock gates          sign-off     +30.6     0        +7.9    0         pass    4,986
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records
