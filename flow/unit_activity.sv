@@ -108,6 +108,57 @@ module unit_activity (
 
 endmodule
 
+module unit_gate_activity (
+    input logic         clk,
+    input logic [287:0] forward_word,
+    input logic         forward_enable,
+    input logic [287:0] acquisition_word,
+    input logic         acquisition_enable,
+    input logic [287:0] backward_word,
+    input logic         backward_enable,
+    input logic [255:0] stored_word,
+    input logic         stored_enable,
+    input logic [255:0] first_word,
+    input logic         first_enable,
+    input logic [511:0] second_word,
+    input logic         second_enable,
+    input logic [119:0] third_word,
+    input logic         third_enable,
+    input logic [19:0]  fourth_word,
+    input logic         fourth_enable
+);
+
+    unit_activity_count #(.NAME("u_forward.u_gate"), .ENABLE("forward_load|~forward_identity"), .WIDTH(288))
+        u_forward (.clk(clk), .value(forward_word), .enable(forward_enable));
+
+    unit_activity_count #(.NAME("u_acquisition.u_gate"), .ENABLE("acquisition_load|~acquisition_identity"), .WIDTH(288))
+        u_acquisition (.clk(clk), .value(acquisition_word), .enable(acquisition_enable));
+
+    unit_activity_count #(.NAME("u_backward.u_gate"), .ENABLE("backward_load|~backward_identity"), .WIDTH(288))
+        u_backward (.clk(clk), .value(backward_word), .enable(backward_enable));
+
+    unit_activity_count #(.NAME("u_stored_gate"), .ENABLE("output_valid"), .WIDTH(256))
+        u_stored (.clk(clk), .value(stored_word), .enable(stored_enable));
+
+    unit_activity_count #(.NAME("u_combiner.u_first_gate"), .ENABLE("step_valid"), .WIDTH(256))
+        u_first (.clk(clk), .value(first_word), .enable(first_enable));
+
+    unit_activity_count #(.NAME("u_combiner.u_second_gate"), .ENABLE("u_combiner.first_valid"), .WIDTH(512))
+        u_second (.clk(clk), .value(second_word), .enable(second_enable));
+
+    unit_activity_count #(.NAME("u_combiner.u_third_gate"), .ENABLE("u_combiner.second_valid"), .WIDTH(120))
+        u_third (.clk(clk), .value(third_word), .enable(third_enable));
+
+    unit_activity_count #(.NAME("u_combiner.u_fourth_gate"), .ENABLE("u_combiner.third_valid"), .WIDTH(20))
+        u_fourth (.clk(clk), .value(fourth_word), .enable(fourth_enable));
+
+endmodule
+
+// Release 1.1 gates the vectors that 1.0.1 loads every cycle. Build the
+// bench with GATED_VECTORS defined for 1.1, since the gate instances do not
+// exist in 1.0.1 and the 1.0.1 groups are no longer free-running in 1.1.
+`ifndef GATED_VECTORS
+
 bind siso_tile unit_activity u_unit_activity (
     .clk              (clk),
     .forward_word     ({u_forward.metric_now, u_forward.mask_now}),
@@ -130,3 +181,27 @@ bind siso_tile unit_activity u_unit_activity (
     .third_one        (u_combiner.third_one),
     .second_valid     (u_combiner.second_valid)
 );
+
+`else
+
+bind siso_tile unit_gate_activity u_unit_activity (
+    .clk                (clk),
+    .forward_word       ({u_forward.metric_now, u_forward.mask_now}),
+    .forward_enable     (u_forward.u_gate.enable),
+    .acquisition_word   ({u_acquisition.metric_now, u_acquisition.mask_now}),
+    .acquisition_enable (u_acquisition.u_gate.enable),
+    .backward_word      ({u_backward.metric_now, u_backward.mask_now}),
+    .backward_enable    (u_backward.u_gate.enable),
+    .stored_word        (stored_metric),
+    .stored_enable      (u_stored_gate.enable),
+    .first_word         (u_combiner.first_backward),
+    .first_enable       (u_combiner.u_first_gate.enable),
+    .second_word        ({u_combiner.second_forward, u_combiner.second_backward}),
+    .second_enable      (u_combiner.u_second_gate.enable),
+    .third_word         ({u_combiner.third_zero, u_combiner.third_one}),
+    .third_enable       (u_combiner.u_third_gate.enable),
+    .fourth_word        ({u_combiner.fourth_zero, u_combiner.fourth_one}),
+    .fourth_enable      (u_combiner.u_fourth_gate.enable)
+);
+
+`endif

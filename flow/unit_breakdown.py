@@ -14,6 +14,7 @@ import tomllib
 import odb
 
 LEVELS = ("siso_tile", "magnesite_siso")
+RELEASES = ("1.0.1", "1.1")
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # ----------------------------------------------------------------------------
@@ -123,6 +124,44 @@ SUM_OPERANDS = {
     "combiner_s1": [("u_combiner.third_one", 4)],
 }
 
+# Rows that a release lacks. Release 1.1 reads the column maxima from the
+# backward vector, so the column trees and their stage-1 registers are gone.
+ABSENT_ROWS = {
+    "1.1": {"combiner_trees"},
+}
+
+# Clock gate groups of each release, as the routed netlist names them
+GATE_GROUPS = {
+    ("1.0.1", "siso_tile"): {
+        "u_track.gen_track[*].u_gate",
+        "u_history.gen_bank[*].u_gate",
+        "u_packet.gen_bank[*].u_gate",
+        "u_track.u_held_gate",
+    },
+    ("1.0.1", "magnesite_siso"): {
+        "g_lane[*].u_reader.u_acq.g_entry[*].u_gate",
+        "g_lane[*].u_reader.u_bwd.g_entry[*].u_gate",
+        "g_lane[*].u_reader.u_fwd.g_entry[*].u_gate",
+        "g_lane[*].u_scheduler.u_start_gate",
+        "g_lane[*].u_feeder.g_record[*].u_count_gate",
+        "g_lane[*].u_feeder.u_position_gate",
+        "g_lane[*].u_reader.u_acq.u_fetch_gate",
+        "g_lane[*].u_reader.u_bwd.u_fetch_gate",
+        "g_lane[*].u_reader.u_fwd.u_fetch_gate",
+    },
+}
+GATE_GROUPS[("1.1", "siso_tile")] = GATE_GROUPS[("1.0.1", "siso_tile")] | {
+    "u_forward.u_gate",
+    "u_acquisition.u_gate",
+    "u_backward.u_gate",
+    "u_stored_gate",
+    "u_combiner.u_first_gate",
+    "u_combiner.u_second_gate",
+    "u_combiner.u_third_gate",
+    "u_combiner.u_fourth_gate",
+}
+GATE_GROUPS[("1.1", "magnesite_siso")] = GATE_GROUPS[("1.0.1", "magnesite_siso")]
+
 OTHER_LABELS = ("scan", "macro", "port")
 
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -142,6 +181,10 @@ def need(path):
     if not os.path.exists(path):
         fail(f"missing input {path}")
     return path
+
+
+def unit_rows(level, release):
+    return [(key, title) for key, title in ROWS[level] if key not in ABSENT_ROWS.get(release, set())]
 
 
 def rule_unit(level, name):
@@ -444,11 +487,11 @@ class Classifier:
     its outputs reach (its fan-out cone), or, failing that, of the registers
     it is fed from."""
 
-    def __init__(self, level, netlist, variables, widths, direct=True):
+    def __init__(self, level, release, netlist, variables, widths, direct=True):
         self.level = level
         self.netlist = netlist
         self.variables = variables
-        self.labels = [key for key, _ in ROWS[level]] + list(OTHER_LABELS)
+        self.labels = [key for key, _ in unit_rows(level, release)] + list(OTHER_LABELS)
         self.bit = {label: 1 << index for index, label in enumerate(self.labels)}
         self.tree, self.gate_of, self.macro_clocks = trace_clock(netlist)
 
@@ -462,6 +505,9 @@ class Classifier:
                     fail(f"no unit for register {netlist.names[cell]} ({variable})")
                 self.unit[cell] = unit
                 self.label[cell] = cone_label(level, unit, variable)
+                if self.label[cell] not in self.labels:
+                    fail(f"register {netlist.names[cell]} ({variable}) belongs to "
+                         f"{self.label[cell]}, which release {release} lacks")
 
         gated = collections.defaultdict(collections.Counter)
         for cell, gate in self.gate_of.items():
@@ -862,12 +908,13 @@ def percent(part, whole):
 # ----------------------------------------------------------------------------
 
 
-def breakdown(level, build, signoff, report, out, activity_log):
+def breakdown(level, release, build, signoff, report, out, activity_log):
     folder = os.path.join(report, level)
     macros = set(SRAM_MASTERS) | ({"siso_tile"} if level == "magnesite_siso" else set())
-    row_keys = [key for key, _ in ROWS[level]] + [key for key, _ in MACRO_ROWS.get(level, [])] \
+    own_rows = unit_rows(level, release)
+    row_keys = [key for key, _ in own_rows] + [key for key, _ in MACRO_ROWS.get(level, [])] \
         + [key for key, _ in COMMON_ROWS] + ["fill"]
-    titles = dict(ROWS[level] + MACRO_ROWS.get(level, []) + COMMON_ROWS + [("fill", "Fill and tap cells")])
+    titles = dict(own_rows + MACRO_ROWS.get(level, []) + COMMON_ROWS + [("fill", "Fill and tap cells")])
     summary = []
 
     def say(text):
@@ -904,8 +951,8 @@ def breakdown(level, build, signoff, report, out, activity_log):
         variables[cell] = (full, bit or 0)
         if (module, variable) in unit_widths:
             widths[full] = unit_widths[(module, variable)]
-    unit_classes = Classifier(level, unit_netlist, variables, widths)
-    cone_classes = Classifier(level, unit_netlist, variables, widths, direct=False)
+    unit_classes = Classifier(level, release, unit_netlist, variables, widths)
+    cone_classes = Classifier(level, release, unit_netlist, variables, widths, direct=False)
 
     synthesis = Rows(row_keys)
     for cell, kind in enumerate(unit_netlist.kinds):
@@ -923,6 +970,9 @@ def breakdown(level, build, signoff, report, out, activity_log):
     flat_cells, flat_area = read_stat(os.path.join(build, level, "synth_stat.txt"))
     if round(synthesis.total("cells")) != unit_cells:
         fail(f"reporting netlist holds {synthesis.total('cells'):.0f} cells, its report {unit_cells}")
+    for key, title in own_rows:
+        if synthesis.cells[key] == 0:
+            fail(f"{title} holds no cells in the reporting netlist, which release {release} should have")
 
     # Cone rule on the reporting netlist against its modules
     known = [cell for cell in unit_classes.direct]
@@ -963,7 +1013,7 @@ def breakdown(level, build, signoff, report, out, activity_log):
             variables[cell] = (variable, bit or 0)
             if (level, variable) in flat_widths:
                 widths[variable] = flat_widths[(level, variable)]
-    routed = Classifier(level, netlist, variables, widths)
+    routed = Classifier(level, release, netlist, variables, widths)
     routed.calibrate(signatures, coarse)
     power = read_instances(os.path.join(signoff, level, "power", "instances.tsv"))
     activity = read_activity(os.path.join(signoff, level, "activity", "activity.tcl"))
@@ -1121,6 +1171,12 @@ def breakdown(level, build, signoff, report, out, activity_log):
         gate = netlist.names[routed.gate_of[cell]]
         group = re.sub(r"\[\d+\]", "[*]", gate.rsplit(".u_cell", 1)[0])
         groups[group].append(cell)
+    expected = GATE_GROUPS[(release, level)]
+    if set(groups) != expected:
+        fail(f"clock gate groups of release {release}: unexpected {sorted(set(groups) - expected)}, "
+             f"missing {sorted(expected - set(groups))}")
+    # The bench is bound into the tile only
+    simulated = read_simulation(activity_log) if activity_log and level == "siso_tile" else {}
     for group, members in sorted(groups.items(), key=lambda item: -len(item[1])):
         gates = sorted({routed.gate_of[cell] for cell in members})
         duty = []
@@ -1132,12 +1188,19 @@ def breakdown(level, build, signoff, report, out, activity_log):
             duty.append(activity[f"{name}.ENA"][1])
             pulses.append(activity[f"{name}.GCLK"][0] / 2.0 / clock_hz)
         power_group = sum(watts(netlist.names[cell]) for cell in members)
+        found = simulated.get(group)
         gate_rows.append([group, titles[routed.gate_unit[gates[0]]], len(gates), len(members),
                           f"{100.0 * sum(duty) / len(duty):.2f}", f"{100.0 * sum(pulses) / len(pulses):.2f}",
-                          f"{power_group * 1e3:.3f}"])
+                          f"{power_group * 1e3:.3f}", found["enable"] if found else "-",
+                          found["changed"] if found else "-"])
+    header = ["Gate group", "Unit", "Gates", "Registers", "Enable high (%)", "Clock pulses (%)",
+              "Register power (mW)", "Bench enable high (%)", "Bench word changes (%)"]
+    align = "llrrrrrrr"
+    if not any(row[7] != "-" for row in gate_rows):
+        header, align = header[:7], align[:7]
+        gate_rows = [row[:7] for row in gate_rows]
     with open(os.path.join(out, f"{level}_gates.rst"), "w") as file:
-        file.write(rst_table(["Gate group", "Unit", "Gates", "Registers", "Enable high (%)",
-                              "Clock pulses (%)", "Register power (mW)"], gate_rows, "llrrrrr"))
+        file.write(rst_table(header, gate_rows, align))
 
     # Ungated register groups
     ungated = collections.defaultdict(list)
@@ -1145,7 +1208,10 @@ def breakdown(level, build, signoff, report, out, activity_log):
         if routed.gate_of[cell] is None:
             variable = re.sub(r"^g_lane\[\d+\]\.", "g_lane[*].", variables[cell][0])
             ungated[variable].append(cell)
-    simulated = read_simulation(activity_log) if activity_log else {}
+    for name in simulated:
+        if name not in ungated and name not in groups:
+            fail(f"the bench measures {name}, which is neither an ungated register group nor a gate "
+                 f"group of release {release}")
     change_rows = []
     for variable, members in sorted(ungated.items(), key=lambda item: -len(item[1]))[:16]:
         rates = []
@@ -1177,6 +1243,63 @@ def breakdown(level, build, signoff, report, out, activity_log):
     with open(os.path.join(out, f"{level}_summary.txt"), "w") as file:
         file.write("# Generated by flow/unit_breakdown.py\n")
         file.write("\n".join(summary) + "\n")
+
+
+def compare(level, before_folder, before_release, out, release):
+    """Unit tables of two releases side by side."""
+
+    def read(folder):
+        path = need(os.path.join(folder, f"{level}_units.tsv"))
+        with open(path) as file:
+            lines = [line.rstrip("\n").split("\t") for line in file if not line.startswith("#")]
+        header = lines[0]
+        return {fields[0]: dict(zip(header, fields)) for fields in lines[1:]}
+
+    before = read(before_folder)
+    after = read(out)
+    keys = list(before)
+    for key in after:
+        if key not in keys:
+            keys.insert(len(keys) - 1, key)
+
+    def value(table, key, field):
+        found = table.get(key)
+        if found is None or found[field] == "-":
+            return None
+        return float(found[field])
+
+    def shown(number, form):
+        return "-" if number is None else format(number, form)
+
+    def change(old, new, form):
+        return "-" if old is None or new is None else format(new - old, "+" + form)
+
+    def relative(old, new):
+        return "-" if old is None or new is None or old == 0 else f"{100.0 * (new - old) / old:+.1f}"
+
+    synthesis_rows = []
+    layout_rows = []
+    for key in keys:
+        title = (after.get(key) or before.get(key))["unit"]
+        cells = [value(table, key, "synth_cells") for table in (before, after)]
+        area = [value(table, key, "synth_area_um2") for table in (before, after)]
+        if any(cells):
+            synthesis_rows.append([title, shown(cells[0], ".0f"), shown(cells[1], ".0f"), change(*cells, ".0f"),
+                                   shown(area[0], ".2f"), shown(area[1], ".2f"), change(*area, ".2f"),
+                                   relative(*area)])
+        routed = [value(table, key, "routed_area_um2") for table in (before, after)]
+        power = [value(table, key, "power_mw") for table in (before, after)]
+        layout_rows.append([title, shown(routed[0], ".2f"), shown(routed[1], ".2f"), change(*routed, ".2f"),
+                            shown(power[0], ".4f"), shown(power[1], ".4f"), change(*power, ".4f"),
+                            relative(*power)])
+    with open(os.path.join(out, f"{level}_against_synthesis.rst"), "w") as file:
+        file.write(rst_table(["Unit", f"Cells {before_release}", f"Cells {release}", "Change",
+                              f"Area {before_release} (um2)", f"Area {release} (um2)", "Change (um2)",
+                              "Change (%)"], synthesis_rows, "lrrrrrrr"))
+    with open(os.path.join(out, f"{level}_against_layout.rst"), "w") as file:
+        file.write(rst_table(["Unit", f"Routed area {before_release} (um2)", f"Routed area {release} (um2)",
+                              "Change (um2)", f"Power {before_release} (mW)", f"Power {release} (mW)",
+                              "Change (mW)", "Change (%)"], layout_rows, "lrrrrrrr"))
 
 
 def read_simulation(path):
@@ -1310,6 +1433,10 @@ def main():
     parser.add_argument("tables", nargs="?", help="folder for the tables")
     parser.add_argument("--scan-power", action="store_true", help="run the swapped-flop power first")
     parser.add_argument("--activity", help="log of the bench with flow/unit_activity.sv")
+    parser.add_argument("--release", choices=RELEASES, default="1.0.1", help="release of the build")
+    parser.add_argument("--level", choices=LEVELS, action="append", help="one level only (repeatable)")
+    parser.add_argument("--against", help="tables folder of the earlier release, for the comparison")
+    parser.add_argument("--against-release", choices=RELEASES, default="1.0.1")
     parser.add_argument("--scan-power-level", help=argparse.SUPPRESS)
     parser.add_argument("--signoff", help=argparse.SUPPRESS)
     parser.add_argument("--out", help=argparse.SUPPRESS)
@@ -1323,11 +1450,13 @@ def main():
     for folder in (arguments.build, arguments.signoff_folder, arguments.report):
         need(folder)
     os.makedirs(arguments.tables, exist_ok=True)
-    for level in LEVELS:
+    for level in arguments.level or LEVELS:
         if arguments.scan_power:
             run_scan_power(level, arguments.signoff_folder, arguments.tables)
-        breakdown(level, arguments.build, arguments.signoff_folder, arguments.report, arguments.tables,
-                  arguments.activity)
+        breakdown(level, arguments.release, arguments.build, arguments.signoff_folder, arguments.report,
+                  arguments.tables, arguments.activity)
+        if arguments.against:
+            compare(level, arguments.against, arguments.against_release, arguments.tables, arguments.release)
 
 
 main()
