@@ -49,7 +49,7 @@ set die_width     [expr {$x_grid * ceil((2 * $side_margin + 7 * $tile_pitch + $t
 
 # The core leaves the margin free for the ports on the south edge. Its east
 # edge mirrors the west one about the tile row, so no strip too narrow for
-# the M6 straps is left beside the last tile (PDN-0179 with a 0.378 um
+# the M6 straps is left beside the last tile (PDN-0179 with a 0.27 um
 # strip).
 set core_east     [expr {2 * $side_margin - $margin + 7 * $tile_pitch + $tile_width}]
 initialize_floorplan \

@@ -293,7 +293,12 @@ foreach net [$block getNets] {
     }
 }
 puts "top_patch: $kept nets keep their wires"
-detailed_route -output_drc $out/patch_drc.rpt -verbose 1
+
+# With no net touched the router has no guide to load and stops
+# (DRT-0626), as on the first 1.1 top.
+if {[dict size $touched] > 0} {
+    detailed_route -output_drc $out/patch_drc.rpt -verbose 1
+}
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 
