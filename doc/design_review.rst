@@ -484,4 +484,4 @@ change with concrete cases (R1 to R4).
      - minor
      - Section 10 names the new freeze commit and its reason; the
        survivor table and the pending row follow the release 1.1 draw.
-     - R37, R40
+     - R37, R39
