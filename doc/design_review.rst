@@ -404,7 +404,7 @@ change with concrete cases (R1 to R4).
        the targets with their runs and commit, status, one row for each
        tool limit, and how to build and test. History stays in the run
        records.
-     - open until release 1.1
+     - README of release 1.1
    * - G2
      - The combiner's four backward column trees cannot change an output,
        so their cells serve no function.

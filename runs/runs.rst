@@ -57,6 +57,7 @@ R35   make signoff, new order          sign-off     +88.3     0        +11.9   0
 R36   1.0.1 breakdown by unit          report       n/a       n/a      n/a     n/a       n/a     n/a
 R37   tile without backward trees      final        +41.7     0        +8.5    0         n/a     n/a
 R38   tile vector clock gates          sign-off     +30.6     0        +7.9    0         pass    4,986
+R39   top on the 1.1 tile              sign-off     +91.4     0        +10.4   0         pass    4,778
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records

@@ -2,30 +2,30 @@ name,figure,value
 magnesite_siso,bench_cycles,11049
 magnesite_siso,bench_latency_cycles,840
 magnesite_siso,bench_throughput_mbps,7500
-magnesite_siso,cell_area_um2,4893.51
-magnesite_siso,core_area_um2,192805
-magnesite_siso,die_area_um2,198027
+magnesite_siso,cell_area_um2,4777.55
+magnesite_siso,core_area_um2,188894
+magnesite_siso,die_area_um2,194080
 magnesite_siso,excepted_endpoints,0
 magnesite_siso,exceptions,1
-magnesite_siso,hold_slack_ns,0.011895
+magnesite_siso,hold_slack_ns,0.010449
 magnesite_siso,period_ns,1.06667
-magnesite_siso,power_mw,303.34
-magnesite_siso,setup_slack_ns,0.088292
+magnesite_siso,power_mw,294.256
+magnesite_siso,setup_slack_ns,0.091384
 magnesite_siso,synth_cells,26721
 magnesite_siso,timed_endpoints,54209
-magnesite_siso,wire_length_um,501127
+magnesite_siso,wire_length_um,503940
 siso_tile,bench_cycles,11049
 siso_tile,bench_latency_cycles,840
 siso_tile,bench_throughput_mbps,7500
-siso_tile,cell_area_um2,5215.15
-siso_tile,core_area_um2,9585.13
-siso_tile,die_area_um2,10021.5
+siso_tile,cell_area_um2,4986
+siso_tile,core_area_um2,9245.02
+siso_tile,die_area_um2,9673.55
 siso_tile,excepted_endpoints,0
 siso_tile,exceptions,1
-siso_tile,hold_slack_ns,0.007364
+siso_tile,hold_slack_ns,0.007905
 siso_tile,period_ns,1.06667
-siso_tile,power_mw,12.2207
-siso_tile,setup_slack_ns,0.029692
-siso_tile,synth_cells,35446
-siso_tile,timed_endpoints,28714
-siso_tile,wire_length_um,180957
+siso_tile,power_mw,11.0857
+siso_tile,setup_slack_ns,0.030577
+siso_tile,synth_cells,33807
+siso_tile,timed_endpoints,28558
+siso_tile,wire_length_um,170785
