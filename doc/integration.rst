@@ -20,21 +20,15 @@ cycle behaviour are defined in the specification and the interface
 document. This datasheet gives what the chip needs to place, supply,
 clock, time and test the block.
 
-Figures name the run that produced them, as (R32). R32 built both levels
-by make from a clean checkout at commit ``f3fa528``. Its flow is that of
-R27, which restitches the scan chains by clock leaf after the clock tree,
-repairs hold with the kit's HB delay cells and times ``scan_en`` in shift
-mode behind a buffer at its port, with a buffer of its own at every tile
-port (R29) and the top's scan ports beside their chains (R30). R32 signed
-both levels off with whole sign-off runs and ran the project's checks and
-the hand-off views on them. R33 rebuilt the same layouts byte for byte by
-one ``make signoff`` from a clean checkout of ``ff3bad8``, which is
-release 1.0.1, and ran the release runs on them. The layouts of release 1.0 were built by R27 at
-commit ``e13045e``, and R28 ran the release runs, the hand-off views and
-the flat timing check on them. Figures that were not measured again keep
-the run that made them. Figures marked "derived" were computed for this
-datasheet from the databases and reports of the run they name by
-``flow/datasheet_figures.py``, in the way that section 11 states.
+Figures name the run that produced them, as (R40). R40 built release 1.1
+by one ``make signoff`` from a clean checkout of commit ``68fa421`` with an
+empty build folder, on the RTL frozen at ``bbc70d9``. Figures marked
+"derived" were computed for this datasheet from the databases and reports
+of R40 by ``flow/datasheet_figures.py``, in the way that section 11
+states. Release 1.1 differs from release 1.0.1 in the tile, which lost
+dead logic and gained clock gates, and in the smaller outlines that
+follow. Release 1.0.1 (R32, commit ``9438531``) remains buildable from its
+commit.
 
 The 24 memories are abstract models. They have a typical-only timing view,
 which sign-off derates by 10% at every corner, their power is what their
@@ -45,46 +39,36 @@ are empty in the GDS. Every figure that depends on them is an estimate.
 2 Status
 ========
 
-Release 1.0.1 (commit ``ff3bad8``) is the layouts of R32, rebuilt byte
-for byte by R33 from a clean checkout. They have a buffer of its own at
-every tile port and the top's scan ports beside their chains. Their whole
-sign-off runs end ``SIGNOFF PASS`` at the tile (27 checks) and at the top
-(29 checks, including the check that the tile passed on the same GDS and
-RTL), and their release runs end ``SIGNOFF PASS`` at both levels (28 and
-30 checks). Every project check passes on them, and both checks of the
-hand-off views pass. In the one ``make signoff`` invocation of R33 the
-tile's run read ``SIGNOFF OPEN``, because sign-off's prover ran out of
-time on one mutant that the project's longer proof shows equivalent, and
-the top's run read the tile as open. R34 saw the same miss in the
-invocation's tile run on an otherwise quiet machine and in one of two
-tile runs alone. R35, one ``make signoff`` from a clean checkout of
-``9438531`` with the tile's sign-off alone ahead of the top's build,
-rebuilt the same layouts byte for byte and ends ``SIGNOFF PASS`` at both
-levels (tile 28 checks, top 30), with every check it runs passing. On release 1.0 (``e13045e``, R27 and
-R28) the two items below were open, and R29 to R31 close them.
+Release 1.1 is the layouts of R40. Their sign-off runs end
+``SIGNOFF PASS`` at the tile (28 checks) and at the top (30 checks,
+including the check that the tile passed its release run). The tile's
+release run also ends ``SIGNOFF PASS`` (28 checks). The top's release run
+is not reported in this datasheet. Every project check on the layouts
+passes (``make checks-layout`` and ``make checks-signoff``), and both
+checks of the hand-off views pass. The two checks that judge the
+hierarchical views are listed below.
 
 ===============================  ==============  ==============================================
 Item                             Result          Figure
 ===============================  ==============  ==============================================
-Project check, flat timing       pass (R31)      The whole block flat has no negative slack on
-                                                 any side (worst +29.7 ps setup at SS, +7.5 ps
+Project check, flat timing       pass (R40)      The whole block flat has no negative slack on
+                                                 any side (worst +30.6 ps setup at SS, +7.9 ps
                                                  hold at FF). On the side each tile view is
                                                  built for, every tile port path agrees with
-                                                 flat timing within 4.3 ps (R28: 16.6 ps on
-                                                 the configuration chain). On SS hold, TT setup
-                                                 and FF setup the views are up to 23.6 ps
-                                                 optimistic, a limit of the sign-off command
-                                                 (one view a corner, one clock-to-output arc a
-                                                 view); there the flat slack stands in.
-Hand-off Liberty of the top      pass (R30)      Every port group within 6.6 ps on the side
-                                                 each view is built for; ``scan_out`` 0.1 ps at
-                                                 SS setup (R28: 10.3 ps).
+                                                 flat timing within 6.6 ps. On SS hold, TT
+                                                 setup and FF setup the views are up to
+                                                 21.3 ps optimistic, a limit of the sign-off
+                                                 command (one view a corner, one
+                                                 clock-to-output arc a view). There the flat
+                                                 slack stands in.
+Hand-off Liberty of the top      pass (R40)      Every port group within 6.7 ps on the side
+                                                 each view is built for, and ``scan_out``
+                                                 within 0.1 ps at SS setup.
 ===============================  ==============  ==============================================
 
-The rest of this datasheet gives the figures of R32 unless it names
-another run. Against R27, the tile has gained 885 port buffers and holds
-36,397 cells with 751 hold cells (12.22 mW), and the top holds 30,405
-cells with 928 hold cells.
+Against release 1.0.1, the tile holds 34,915 cells with 880 hold cells
+and draws 11.09 mW (R40), against 36,397 cells, 751 hold cells and
+12.22 mW (R32).
 
 
 3 Physical data
@@ -100,14 +84,18 @@ Its sizes are listed below.
 =============================  ==========================  =====
 Quantity                       Value                       Run
 =============================  ==========================  =====
-Die                            1018.656 x 194.400 um       R32
-Die area                       198,026.7 um2               R32
-Core (inset 2.16 um)           1014.336 x 190.080 um       R32
-Tile die                       122.094 x 82.080 um         R32
-Tile pitch, channel            127.4 um, 5.35 um           R32
-Placed standard cells, top     30,405                      R32
-Macros                         8 tiles, 24 memories        R32
+Die                            998.352 x 194.400 um        R40
+Die area                       194,079.6 um2               R40
+Core                           993.762 x 190.080 um        R40
+Tile die                       119.826 x 80.730 um         R40
+Tile pitch, channel            124.848 um, 5.022 um        R40
+Placed standard cells, top     30,018                      R40
+Placed standard cells, tile    34,915                      R40
+Macros                         8 tiles, 24 memories        R40
 =============================  ==========================  =====
+
+The core is inset 2.16 um from the south and north edges, and 2.16 um and
+2.43 um from the two side edges (R40, derived).
 
 3.2 Pins
 --------
@@ -115,22 +103,22 @@ Macros                         8 tiles, 24 memories        R32
 Every signal pin of the top is on the south edge, at the die boundary
 (y = 0), and alternates between M3 (0.018 x 0.24 um) and M5
 (0.024 x 0.24 um) tracks. The ports of lane ``j`` lie under tile ``j`` in
-a span of 19.2 um that starts at x = 53.61 + 127.44 j um. Top scan chain
+a span of 19.22 um that starts at x = 52.46 + 124.85 j um. Top scan chain
 ``c`` serves lanes ``2c`` and ``2c+1``: its ``scan_in`` pin ends the span
 of lane ``2c`` and its ``scan_out`` pin starts the span of lane ``2c+1``.
 The clock, reset and scan enable form one group at the middle of the
-edge. The pins are summarised by group below (R32, derived).
+edge. The pins are summarised by group below (R40, derived).
 
 =====================  =====  =====  ==============  =================  =============================
 Port                   Dir    Pins   Edge            Layers             Position
 =====================  =====  =====  ==============  =================  =============================
-``clk``                in     1      south           M5                 x = 509.24 um
-``rst_n``              in     1      south           M3                 x = 508.76 um
-``scan_en``            in     1      south           M3                 x = 509.73 um
-``scan_in``            in     4      south           M3                 x = 72.80, 327.68, 582.56,
-                                                                        837.44 um
-``scan_out``           out    4      south           M3                 x = 181.05, 435.93, 690.81,
-                                                                        945.69 um
+``clk``                in     1      south           M5                 x = 499.02 um
+``rst_n``              in     1      south           M3                 x = 498.57 um
+``scan_en``            in     1      south           M3                 x = 499.51 um
+``scan_in``            in     4      south           M3                 x = 71.69, 321.38, 571.08,
+                                                                        820.77 um
+``scan_out``           out    4      south           M3                 x = 177.31, 427.00, 676.70,
+                                                                        926.40 um
 ``det_valid``          in     8      south           M3 (4), M5 (4)     one in each lane span
 ``det_llr``            in     48     south           M3 (24), M5 (24)   six in each lane span
 ``ldpc_valid``         out    8      south           M3 (4), M5 (4)     one in each lane span
@@ -139,20 +127,21 @@ Port                   Dir    Pins   Edge            Layers             Position
 ``ldpc_window``        out    64     south           M3 (32), M5 (32)   eight in each lane span
 ``scan_tile_in``       in     64     south           M3 (32), M5 (32)   eight in each lane span
 ``scan_tile_out``      out    64     south           M3 (32), M5 (32)   eight in each lane span
-``VDD``                inout  81     over the die    M9                 full-height straps
-``VSS``                inout  81     over the die    M9                 full-height straps
+``VDD``                inout  79     over the die    M9                 full-height straps
+``VSS``                inout  80     over the die    M9                 full-height straps
 =====================  =====  =====  ==============  =================  =============================
 
 The top has 331 signal pins. The tile's 886 signal pins are internal to
 the block and are placed as the specification's section 9.1 lists, with 784
 memory pins on the north edge (M3, M5), 84 pins on the south edge (M3,
 M5), and the configuration chain on M4 at the west (9) and east (9)
-edges. Its supply pins are its M6 straps (15 for each rail).
+edges. Its supply pins are its M6 straps (15 for each rail). These
+counts are from R40 (derived).
 
 3.3 Routing layers
 ------------------
 
-The routing layers of both levels are listed below (R32, derived).
+The routing layers of both levels are listed below (R40, derived).
 
 =========  =======================================  ===================================
 Layer      Top                                      Tile
@@ -163,7 +152,7 @@ M3, M4     signal wires                             signal wires
 M5         signal wires, grid straps                signal wires, grid straps
 M6         signal wires, grid straps                signal wires, grid straps and supply
                                                     pins, one track in three left free
-M7         signal wires (10,690 um), grid straps    not used
+M7         signal wires (10,723 um), grid straps    not used
 M8         grid straps only                         not used
 M9         grid straps, supply pins, bump sites     not used
 =========  =======================================  ===================================
@@ -176,10 +165,9 @@ edge pins and at the bump sites.
 3.4 Power grid and bump sites
 -----------------------------
 
-The top's grid, built as in R18, is listed below (R32, derived). Over the
-tiles, M7 straps reach down to the tiles' M6 straps. Over the memories,
-M5 to M7 straps at a finer pitch (M5 2.7 um, M7 5.4 um) reach down to
-their M4 supply pins.
+The top's grid is listed below (R40, derived). Over the tiles, M7 straps
+reach down to the tiles' M6 straps. Over the memories, M5 to M7 straps at
+a finer pitch (M5 2.7 um, M7 5.4 um) reach down to their M4 supply pins.
 
 =======  ==========  ===========  ===================  ====================
 Layer    Direction   Width (um)   Pitch per rail (um)  Spacing to the other
@@ -189,21 +177,22 @@ M1, M2   horizontal  0.018        0.54 (cell rows)     n/a
 M5       vertical    0.12         5.4                  0.072
 M6       horizontal  0.288        5.4                  0.096
 M7       vertical    0.544        10.8                 0.544
-M8       horizontal  2.0          12.5                 1.6
+M8       horizontal  2.0 (two     12.5                 1.6
+                     straps 1.0)
 M9       vertical    2.0          12.5                 1.6
 =======  ==========  ===========  ===================  ====================
 
-Each rail has 81 M9 straps. The VDD straps stand at x = 10.76 + 12.5 k um
-and the VSS straps at x = 7.16 + 12.5 k um (k = 0 to 80). The bump sites
+The VDD rail has 79 M9 straps at x = 10.76 + 12.5 k um (k = 0 to 78),
+and the VSS rail 80 at x = 7.16 + 12.5 k um (k = 0 to 79). The bump sites
 are 50 um apart in x and y on each rail, and the VSS columns sit between
 the VDD columns. Each bump lands on 16 um of an M9 strap of its own rail,
 and sign-off feeds each site over that length (8 points of 2 um). The sites
-are listed below (R32, derived).
+are listed below (R40, derived).
 
 ======  =====  =============================  ===============================
 Rail    Sites  Columns, x (um)                Rows, bump centre y (um)
 ======  =====  =============================  ===============================
-VDD     84     21, at 10.76 + 50 k (k 0..20)  4, at 22.2, 72.2, 122.2, 172.2
+VDD     80     20, at 10.76 + 50 k (k 0..19)  4, at 22.2, 72.2, 122.2, 172.2
 VSS     80     20, at 32.16 + 50 k (k 0..19)  4, at 22.2, 72.2, 122.2, 172.2
 ======  =====  =============================  ===============================
 
@@ -220,42 +209,42 @@ each tile has its own tree from its pin. The memories are clocked ahead of
 the registers that drive them, by at least 45 ps at FF, so that their hold
 need is met without hold buffers. Insertion is measured from the ``clk``
 pin of the top on the extracted layout. The figures are listed below (SS
-and FF from the clock check of R32, TT derived from R32).
+and FF from the clock check of R40, TT derived from R40).
 
 ===================================  ===========================  ===========================  ===========================
 Segment                              SS                           TT                           FF
 ===================================  ===========================  ===========================  ===========================
-Top pin to tile ``clk`` pins         226.7 to 243.6 ps            196.0 to 211.8 ps            184.2 to 199.4 ps
-Tile pin to tile registers           261.8 to 294.8 ps,           191.9 to 216.1 ps,           152.1 to 171.6 ps,
-                                     mean 272.4 ps                mean 201.1 ps                mean 160.8 ps
-Tile skew                            33.0 ps                      24.2 ps                      19.5 ps
-Top pin to every register            483.9 to 538.4 ps,           387.4 to 427.9 ps,           336.3 to 371.0 ps,
-                                     mean 506.8 ps                mean 404.7 ps                mean 352.7 ps
-Block skew                           54.6 ps                      40.5 ps                      34.7 ps
-Forward-metric memory clock pins     328.1 to 342.8 ps            277.1 to 290.5 ps            254.5 to 267.1 ps
-Block buffer clock pins              394.7 to 425.4 ps            317.9 to 341.7 ps            280.4 to 299.7 ps
-Memory clock lead, least of 24       74.3 ps                      59.7 ps                      50.3 ps
-                                     (``g_lane[1].u_buffer``)     (``g_lane[0].u_buffer``)     (``g_lane[0].u_buffer``)
+Top pin to tile ``clk`` pins         231.5 to 251.9 ps            199.9 to 218.9 ps            187.6 to 205.5 ps
+Tile pin to tile registers           254.2 to 291.1 ps,           185.4 to 214.1 ps,           146.5 to 170.0 ps,
+                                     mean 268.4 ps                mean 196.9 ps                mean 156.4 ps
+Tile skew                            36.9 ps                      28.7 ps                      23.5 ps
+Top pin to every register            481.8 to 543.0 ps,           383.6 to 433.0 ps,           333.1 to 375.5 ps,
+                                     mean 509.8 ps                mean 406.1 ps                mean 353.0 ps
+Block skew                           61.2 ps                      49.4 ps                      42.4 ps
+Forward-metric memory clock pins     328.0 to 343.2 ps            276.9 to 290.5 ps            254.4 to 266.8 ps
+Block buffer clock pins              387.2 to 409.6 ps            310.1 to 330.6 ps            271.9 to 291.2 ps
+Memory clock lead, least of 24       88.1 ps                      71.0 ps                      60.9 ps
+                                     (``g_lane[4].u_buffer``)     (``g_lane[4].u_buffer``)     (``g_lane[4].u_buffer``)
 ===================================  ===========================  ===========================  ===========================
 
 The limits are 595 ps of insertion and 100 ps of skew over every register
 of the block, and 45 ps of memory clock lead at FF (the specification,
 section 8.1). The arrival at each tile's ``clk`` pin and at each memory's
 clock pin is listed below, with the later of a block buffer's two clock
-pins (SS and FF from R32, TT derived).
+pins (SS and FF from R40, TT derived).
 
 =====  =====================  =====================  =====================  =====================
 Lane   Tile ``clk`` pin       ``u_fmem0``            ``u_fmem1``            ``u_buffer``
        SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)
 =====  =====================  =====================  =====================  =====================
-0      234.3 / 203.1 / 191.3  333.5 / 282.3 / 259.7  332.8 / 281.5 / 259.0  414.7 / 331.9 / 290.6
-1      235.9 / 204.4 / 192.4  332.7 / 281.5 / 259.1  332.1 / 281.0 / 258.5  416.8 / 333.6 / 292.1
-2      243.6 / 211.8 / 199.4  342.8 / 290.5 / 267.1  342.1 / 289.7 / 266.4  425.4 / 341.7 / 299.7
-3      242.0 / 209.9 / 197.4  342.4 / 290.1 / 266.7  341.7 / 289.3 / 266.0  399.8 / 322.1 / 283.7
-4      237.2 / 205.9 / 194.2  337.1 / 285.8 / 263.3  336.3 / 285.0 / 262.5  394.7 / 317.9 / 280.4
-5      237.4 / 206.4 / 194.9  337.1 / 285.9 / 263.3  336.4 / 285.1 / 262.6  419.6 / 336.8 / 295.6
-6      226.7 / 196.0 / 184.2  328.6 / 277.6 / 254.9  328.1 / 277.1 / 254.5  407.1 / 324.8 / 283.5
-7      226.9 / 196.2 / 184.4  329.2 / 278.1 / 255.4  328.5 / 277.3 / 254.6  407.6 / 325.3 / 284.1
+0      241.4 / 208.8 / 196.2  339.9 / 287.7 / 264.5  339.2 / 286.9 / 263.7  396.7 / 318.7 / 280.2
+1      243.8 / 211.1 / 198.3  339.6 / 287.4 / 264.2  338.7 / 286.5 / 263.3  400.2 / 321.8 / 282.9
+2      251.9 / 218.9 / 205.5  343.1 / 290.3 / 266.6  342.8 / 290.0 / 266.3  409.6 / 330.6 / 291.2
+3      245.1 / 212.1 / 198.9  343.2 / 290.5 / 266.8  342.5 / 289.7 / 266.0  401.8 / 323.0 / 283.8
+4      244.7 / 211.2 / 197.8  338.1 / 285.6 / 262.0  337.3 / 284.8 / 261.2  402.9 / 323.1 / 283.4
+5      250.4 / 217.1 / 203.4  337.9 / 285.4 / 261.8  337.1 / 284.6 / 261.0  408.3 / 328.8 / 289.0
+6      231.6 / 200.0 / 187.9  329.4 / 278.3 / 255.7  328.6 / 277.5 / 254.9  387.2 / 310.1 / 272.0
+7      231.5 / 199.9 / 187.6  328.8 / 277.8 / 255.2  328.0 / 276.9 / 254.4  387.3 / 310.1 / 271.9
 =====  =====================  =====================  =====================  =====================
 
 4.2 Reference of the port budgets
@@ -266,20 +255,20 @@ top's 6,693 registers, and not from the ``clk`` pin. The chip must
 therefore know that arrival at each corner. If the chip's own interface
 registers are clocked at that arrival, the budgets of section 5 hold as
 stated. Any difference between the two arrivals comes out of them. The
-arrival, and the largest distance from it of the 199 registers at the
-ports, are listed below (R32, derived).
+arrival, and the largest distance from it of the 200 registers at the
+ports, are listed below (R40, derived).
 
 ================================  ==========  ==========  ==========
 Figure                            SS          TT          FF
 ================================  ==========  ==========  ==========
-Mean arrival, top registers       453.0 ps    362.8 ps    316.9 ps
-Largest distance, port registers  21.9 ps     17.6 ps     14.3 ps
+Mean arrival, top registers       455.5 ps    364.2 ps    317.2 ps
+Largest distance, port registers  25.8 ps     20.3 ps     16.0 ps
 ================================  ==========  ==========  ==========
 
 The sign-off limit on that distance is 53.3 ps (5% of the period) in func
 mode. The tile's own port budgets count from its own mean in the same way
-(253.6 ps at SS, 187.6 ps at TT and 150.2 ps at FF from its ``clk`` pin,
-R32).
+(249.3 ps at SS, 183.2 ps at TT and 145.9 ps at FF from its ``clk`` pin,
+R40).
 
 
 5 Port timing
@@ -307,7 +296,7 @@ Ports                                   Dir       Max (ps)     Min (ps)
 ======================================  ========  ===========  ===========
 
 The SDC gives ``scan_en`` its budget. Func mode holds it constant, and
-shift mode times it from R27 on (section 7). Sign-off times both modes at
+shift mode times it (section 7). Sign-off times both modes at
 SS, TT and FF, with 5% variation on cells and nets, 32 ps of setup and
 8 ps of hold uncertainty (the specification, section 8.3).
 
@@ -315,28 +304,28 @@ SS, TT and FF, with 5% variation on cells and nets, 32 ps of setup and
 ----------------------
 
 The worst slack of each port group against these budgets is listed below
-(R32, derived by grouping sign-off's path slacks by port). Hold slack in
+(R40, derived by grouping sign-off's path slacks by port). Hold slack in
 shift mode equals that of func mode for every group that func mode times,
 since the tree and the minimum budgets are the same. ``scan_en`` is timed
-in shift mode only, with +29.8 ps of hold at FF.
+in shift mode only, with +42.4 ps of hold at FF.
 
 =================================  ===============  ==============  ===============
 Ports                              Setup, func SS   Hold, func FF   Setup, shift SS
 =================================  ===============  ==============  ===============
-``det_valid``, ``det_llr``         +118.1 ps        +18.4 ps        +9051.4 ps
-``rst_n``                          +125.5 ps        +49.4 ps        +9058.8 ps
-``scan_en``                        not timed        not timed       +5344.6 ps
-``scan_in``                        +110.8 ps        +25.2 ps        +9044.1 ps
-``scan_tile_in``                   +88.3 ps         +16.5 ps        +9021.6 ps
-``ldpc_*``                         +316.2 ps        +35.1 ps        +9249.5 ps
-``scan_out``                       +348.9 ps        +40.3 ps        +9282.3 ps
-``scan_tile_out``                  +252.5 ps        +65.8 ps        +9185.9 ps
+``det_valid``, ``det_llr``         +123.8 ps        +16.2 ps        +9057.1 ps
+``rst_n``                          +128.7 ps        +47.0 ps        +9062.0 ps
+``scan_en``                        not timed        not timed       +4972.2 ps
+``scan_in``                        +113.7 ps        +27.7 ps        +9047.0 ps
+``scan_tile_in``                   +118.9 ps        +20.5 ps        +9052.2 ps
+``ldpc_*``                         +316.4 ps        +30.5 ps        +9249.7 ps
+``scan_out``                       +386.8 ps        +28.4 ps        +9320.1 ps
+``scan_tile_out``                  +281.3 ps        +52.5 ps        +9214.7 ps
 =================================  ===============  ==============  ===============
 
-The worst setup slack at a port is on ``scan_tile_in[25]`` (+88.3 ps),
-which is also the worst setup slack of the top. On paths that neither
-start nor end at a port, the worst setup slack is +120.8 ps at SS in func
-mode and the worst hold slack +11.9 ps at FF in both modes (R32, derived).
+The worst setup slack at a port is on ``scan_in[1]`` (+113.7 ps). On
+paths that neither start nor end at a port, the worst setup slack is the
+top's worst, +91.4 ps at SS in func mode, and the worst hold slack at FF
+is +10.4 ps in both modes (R40, derived).
 
 
 6 Operation
@@ -420,46 +409,48 @@ and each tile's registers 8, each chain with its own ports, so the chip
 sees 68 chains. Clock gates are held open in shift by their test enable,
 which is ``scan_en``. Shift runs at 100 MHz (10 ns). The chains are
 stitched by clock leaf after the clock tree, and their lengths differ by
-up to 4% within each set. They are listed below (R32). A chain marked
-inverted returns the complement of the shifted data.
+up to 2.6% within each set. They are listed below (R40, from the scan
+shift check). A chain marked inverted returns the complement of the
+shifted data.
 
 ================================  ======  ===================  ===========================
 Chains                            Count   Flops each           Inverted
 ================================  ======  ===================  ===========================
-``scan_in[c]`` to                 4       1,688 (c = 0),       c = 2
-``scan_out[c]``                           1,666 (c = 1),
-                                          1,675 (c = 2),
+``scan_in[c]`` to                 4       1,688 (c = 0),       c = 1
+``scan_out[c]``                           1,665 (c = 1),
+                                          1,676 (c = 2),
                                           1,664 (c = 3)
-``scan_tile_in[8t+c]`` to         64      707 (c = 0, 1),      c = 0, 1, 3 of every tile
-``scan_tile_out[8t+c]``                   692 (c = 2),
-                                          697 (c = 3),
+``scan_tile_in[8t+c]`` to         64      688 (c = 0, 5),      c = 1, 2, 7 of every tile
+``scan_tile_out[8t+c]``                   705 (c = 1),
+                                          703 (c = 2),
+                                          698 (c = 3),
                                           700 (c = 4),
-                                          720 (c = 5),
-                                          696 (c = 6, 7)
+                                          706 (c = 6),
+                                          691 (c = 7)
 ================================  ======  ===================  ===========================
 
-The block holds 51,613 scan flops (6,693 in the top, 5,615 in each tile).
-The scan shift check of R32 shifts through all 68 chains on the final
-netlists and passes. Each top chain starts 10 or 11 um from its
-``scan_in`` pin and ends 10 to 16 um from its ``scan_out`` pin, which is
-driven by a ``BUFx4_ASAP7_75t_L`` of its own beside the pin (R30). Shift timing is in section 5.2.
+The block holds 51,325 scan flops (6,693 in the top, 5,579 in each tile).
+The scan shift check of R40 shifts through all 68 chains on the final
+netlists and passes. When the top's chains are restitched after the clock
+tree, each starts 10 to 12 um from its ``scan_in`` pin and ends 8 to 13 um
+from its ``scan_out`` pin (R40). Each ``scan_out`` pin is driven by a
+``BUFx4_ASAP7_75t_L`` of its own (R40). Shift timing is in section 5.2.
 
-``scan_en`` drives the SE pin of every scan flop (5,615 in each tile and
-6,693 in the top), the test enable of every clock gate (9 in each tile and
-152 in the top) and, at the top, the ``scan_en`` pin of each tile. Its
-tree has 352 cells in each tile and 443 in the top. In a tile it starts
-with the port's own ``BUFx2_ASAP7_75t_L``, a delay cell and a second
-``BUFx2_ASAP7_75t_L``, and in the top with two delay cells (R32, derived).
-Func mode holds ``scan_en`` at 0 by case analysis. From R27 on, shift mode
-leaves it free and times it from its port budget to every SE and
-clock-gate test pin against the 10 ns clock (the specification, section
-8). The flow repairs its hold and leaves its setup to sign-off. In R32 its
-worst shift setup slack is +5,344.6 ps at SS from the top's port and
-+2,335.5 ps at SS inside a tile, its hold slack at FF is +29.8 ps from the
-top's port and +33.6 ps inside a tile, and its trees meet the slew and
-capacitance limits. In R22 both sign-off modes held it constant and its
-tree was not timed. The equivalence proofs compare the layout with the RTL
-for ``scan_en = 0`` only.
+``scan_en`` drives the SE pin of every scan flop (5,579 in each tile and
+6,693 in the top), the test enable of every clock gate (17 in each tile
+and 152 in the top) and, at the top, the ``scan_en`` pin of each tile. Its
+tree has 126 cells in each tile and 156 in the top. In a tile it starts
+with the port's own ``BUFx2_ASAP7_75t_L``, a delay cell and a
+``BUFx16f_ASAP7_75t_L``, and in the top with two delay cells and a
+``BUFx12f_ASAP7_75t_L`` (R40, derived). Func mode holds ``scan_en`` at 0
+by case analysis. Shift mode leaves it free and times it from its port
+budget to every SE and clock-gate test pin against the 10 ns clock (the
+specification, section 8). The flow repairs its hold and leaves its setup
+to sign-off. In R40 its worst shift setup slack is +4,972.2 ps at SS from
+the top's port and +2,182.0 ps at SS inside a tile, its hold slack at FF
+is +42.4 ps from the top's port and +36.3 ps inside a tile, and its trees
+meet the slew and capacitance limits. The equivalence proofs compare the
+layout with the RTL for ``scan_en = 0`` only.
 
 
 8 Power
@@ -473,21 +464,21 @@ percentages are of the TT supply, 0.7 V.
 The static drop limit of 3% per rail is split between the levels, 0.5% to
 the tile and 2.5% to the top (the specification, section 9.3). Sign-off
 computes the drop at TT with the power of section 8.2 and ideal supplies
-at the bump sites. The results are listed below.
+at the bump sites. The results are listed below (R40, derived).
 
 ===========  ==================  ==================  =======  =====
 Level        VDD                 VSS                 Limit    Run
 ===========  ==================  ==================  =======  =====
-Tile         0.241% (1.68 mV)    0.251% (1.76 mV)    0.5%     R32
-Top          1.661% (11.6 mV)    1.588% (11.1 mV)    2.5%     R32
-Sum          1.901%              1.839%              3%       R32
+Tile         0.204% (1.43 mV)    0.198% (1.39 mV)    0.5%     R40
+Top          1.550% (10.9 mV)    1.515% (10.6 mV)    2.5%     R40
+Sum          1.754%              1.713%              3%       R40
 ===========  ==================  ==================  =======  =====
 
-The worst points of the top are the block LLR buffers (``g_lane[4]`` on
-VDD, ``g_lane[3]`` on VSS). Of the block's 3%, 1.099% on VDD and 1.161% on
+The worst points of the top are the block LLR buffers (``g_lane[6]`` on
+VDD, ``g_lane[5]`` on VSS). Of the block's 3%, 1.246% on VDD and 1.287% on
 VSS are unused. The drop from the chip's supply to the bump sites is
 outside these figures and is left to the chip, which must hold the rails
-at every one of the 164 sites. Dynamic drop and current density were not
+at every one of the 160 sites. Dynamic drop and current density were not
 measured.
 
 8.2 Power by part
@@ -495,32 +486,30 @@ measured.
 
 Power is computed at TT on the ``workload`` bench run in func mode, with
 the activity of the final netlist and extracted parasitics. Each tile is
-counted at its own run's 12.22 mW, measured on the tile of lane 0 on the
+counted at its own run's 11.09 mW, measured on the tile of lane 0 on the
 same bench run. The memories are counted at their Liberty power plus the
 allowance of the sign-off limits (6.0 mW for each forward-metric memory,
 2.0 mW for each block buffer), so their rows are estimates on abstract,
-typical-only models. The split is listed below (R32, derived).
+typical-only models. The split is listed below (R40, derived).
 
 ================================  ============  ============  ============
 Part                              Top (mW)      Tiles, 8      Block (mW)
                                                 (mW)
 ================================  ============  ============  ============
-Logic                             3.95          76.37         80.32
-Clock tree                        3.72          20.82         24.54
-Hold buffers                      0.03          0.58          0.61
-Forward-metric memories, 16       140.41 (est)  n/a           140.41 (est)
+Logic                             3.99          68.45         72.44
+Clock tree                        3.65          19.54         23.20
+Hold buffers                      0.03          0.70          0.73
+Forward-metric memories, 16       140.43 (est)  n/a           140.43 (est)
 Block LLR buffers, 8              57.46 (est)   n/a           57.46 (est)
-Total                             205.57        97.77         303.34
+Total                             205.57        88.69         294.26
 ================================  ============  ============  ============
 
-The sign-off total is 303.3 mW, about 0.43 A at 0.7 V (R32, derived).
+The sign-off total is 294.3 mW, about 0.42 A at 0.7 V (R40, derived).
 Leakage is 3.14 mW in the top, most of it in the memories' views, and
-0.04 mW in each tile (R32). Glitch power is not counted, since the
+0.04 mW in each tile (R40). Glitch power is not counted, since the
 activity comes from a simulation without cell delays. The hold buffers
-are the 928 of the top, all from repair, and the 751 of each tile (R32;
-R22: 5,016 and 3,862, with 2.74 mW between them). All but one are
-``HB4xp67_ASAP7_75t_L`` delay cells, and the one is a
-``BUFx2_ASAP7_75t_L`` on the tile's ``scan_en`` tree.
+are the 894 of the top, all from repair, and the 880 of each tile, and
+every one is an ``HB4xp67_ASAP7_75t_L`` delay cell (R40, derived).
 
 
 9 Hand-off views
@@ -528,28 +517,26 @@ R22: 5,016 and 3,862, with 2.74 mW between them). All but one are
 
 The views are written by ``make handoff`` into the hand-off folder of the
 build, from the routed databases that sign-off judged. Each is listed
-below with the check that judged it or its source, which R32 ran on
-these layouts unless another run is named. The top's LEF against its
-GDS passes (333 pin names, 493 pin shapes in layer and position, the M8
-and M9 supply pins and the outline). The top's Liberty against its
-routed timing at its ports passes: on the side each view is built for,
-every port group agrees within 6.6 ps, and ``scan_out``, whose chains now
-end beside their pins, within 0.1 ps at SS setup (R30; R28: 10.3 ps).
+below with the check that judged it or its source, which R40 ran on
+these layouts. The top's LEF against its GDS passes (333 pin names, 490
+pin shapes in layer and position, the M8 and M9 supply pins and the
+outline). The top's Liberty against its routed timing at its ports passes
+with the figures of section 2.
 
 ===========================  ======  ==============  ======================================  ========
 View                         Level   Corners, modes  Check on the view or its source         Result
 ===========================  ======  ==============  ======================================  ========
-GDS                          top     n/a             DRC on 408 of 2,040 windows of 10 um,   pass
+GDS                          top     n/a             DRC on 400 of 2,000 windows of 10 um,   pass
                                                      LVS by tracing metal to cell pins. The
                                                      tile is merged in and the memory cells
                                                      are empty.
-GDS                          tile    n/a             DRC on 36 of 117 windows, LVS by        pass
+GDS                          tile    n/a             DRC on 36 of 108 windows, LVS by        pass
                                                      tracing
-LEF abstract                 top     n/a             LEF against GDS (R28, R32)              pass
+LEF abstract                 top     n/a             LEF against GDS                         pass
 LEF abstract                 tile    n/a             macro check, no difference from the     pass
                                                      layout
-Liberty                      top     SS, TT, FF      Liberty against the routed top (R30)    pass
-Liberty                      tile    SS, TT, FF      flat timing check (R31): within 4.3 ps  pass
+Liberty                      top     SS, TT, FF      Liberty against the routed top          pass
+Liberty                      tile    SS, TT, FF      flat timing check: within 6.6 ps        pass
                                                      on the side each view is built for;
                                                      the other sides are a limit of the
                                                      sign-off command (section 2)
@@ -563,9 +550,10 @@ SDC                          both    func, shift     read by sign-off in both mo
 ===========================  ======  ==============  ======================================  ========
 
 ASAP7 has one set of extraction rules, so the three SPEF corners hold the
-same parasitics, and sign-off's own extraction finds 82.51 pF of wire
-capacitance at every corner (R32). The committed top SDC finds its
-reference register through a procedure of the sign-off tool (section 4.2).
+same parasitics, and sign-off's own extraction finds 82.21 pF of wire
+capacitance in the top at every corner (R40). The committed top SDC finds
+its reference register through a procedure of the sign-off tool
+(section 4.2).
 A handed-off SDC must carry the resolved reference instead, because the
 chip's tools do not have that procedure.
 
@@ -573,12 +561,12 @@ chip's tools do not have that procedure.
 10 Not checked
 ==============
 
-The items below were not checked in R32, and no figure of this
+The items below were not checked in R40, and no figure of this
 datasheet covers them.
 
 * Real memories, with their layout, timing at SS and FF, power and drop.
 * DRC outside the sampled windows, and 15 rules that stock blocks break
-  (281,723 markers at the top, not judged).
+  (275,855 markers at the top, not judged).
 * LVS with device extraction, since ASAP7 has no LVS deck.
 * Antenna rules, since the kit has none.
 * Dynamic drop, current density and electromigration.

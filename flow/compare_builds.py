@@ -56,6 +56,8 @@ def part_of(name, master):
         return "registers"
     if master.startswith("fake"):
         return "memories"
+    if master == "siso_tile":
+        return "tiles"
     if name.startswith("hold"):
         return "hold cells"
     if name.startswith("port"):
@@ -65,7 +67,7 @@ def part_of(name, master):
     return "logic"
 
 
-PARTS = ["registers", "clock tree", "clock gates", "logic", "repair buffers", "port buffers", "hold cells", "memories"]
+PARTS = ["registers", "clock tree", "clock gates", "logic", "repair buffers", "port buffers", "hold cells", "memories", "tiles"]
 
 
 def power(path):
