@@ -413,7 +413,8 @@ change with concrete cases (R1 to R4).
        (section 3.8 of the specification proves the order), and the
        stage-1 column registers that duplicated four backward metrics go.
      - R37: tile synthesis 4.3% smaller; bench, coverage and the
-       four-state reset simulation pass; fault case ``column_order``
+       four-state reset simulation pass; fault case ``column_order``,
+       again on the release build (R40)
    * - G3
      - There is no breakdown of cells, area and power by unit at either
        level.
@@ -451,7 +452,7 @@ change with concrete cases (R1 to R4).
        is 1018.656 x 194.400 um (R32).
      - moderate
      - Baseline and target restated as die width, from the R32 layout.
-     - R39
+     - R39, R40
    * - R1
      - Before the first reset edge, ``step_valid`` is a random start value
        in a two-state simulation with random initial values, and the

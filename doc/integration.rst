@@ -41,9 +41,8 @@ are empty in the GDS. Every figure that depends on them is an estimate.
 
 Release 1.1 is the layouts of R40. Their sign-off runs end
 ``SIGNOFF PASS`` at the tile (28 checks) and at the top (30 checks,
-including the check that the tile passed its release run). The tile's
-release run also ends ``SIGNOFF PASS`` (28 checks). The top's release run
-is not reported in this datasheet. Every project check on the layouts
+including the check that the tile passed its release run). Both release
+runs (``signoff run --release``) end ``SIGNOFF PASS`` as well. Every project check on the layouts
 passes (``make checks-layout`` and ``make checks-signoff``), and both
 checks of the hand-off views pass. The two checks that judge the
 hierarchical views are listed below.

@@ -58,6 +58,7 @@ R36   1.0.1 breakdown by unit          report       n/a       n/a      n/a     n
 R37   tile without backward trees      final        +41.7     0        +8.5    0         n/a     n/a
 R38   tile vector clock gates          sign-off     +30.6     0        +7.9    0         pass    4,986
 R39   top on the 1.1 tile              sign-off     +91.4     0        +10.4   0         pass    4,778
+R40   make signoff, release 1.1        release      +91.4     0        +10.4   0         pass    4,778
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records
