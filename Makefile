@@ -5,6 +5,20 @@
 THREADS  ?= 8
 CORNERS  ?= SS TT FF
 
+# Speed grade: release 1.1's 937.5 MHz by default, 1000 MHz with GRADE=1000.
+# Each grade builds into folders of its own and signs off under names of its
+# own (siso_tile_1000, magnesite_siso_1000), so both build from one checkout.
+# The flow's scripts and the functional SDC read GRADE from the environment.
+GRADE ?=
+ifeq ($(GRADE),)
+SUFFIX :=
+else ifeq ($(GRADE),1000)
+SUFFIX := _1000
+else
+$(error GRADE is 1000 or empty, not '$(GRADE)')
+endif
+export GRADE
+
 export THREADS
 export TMPDIR := /tmp
 
@@ -22,8 +36,11 @@ OPENROAD_magnesite_siso := openroad -no_init -no_splash -threads $(THREADS_magne
 OPENDB    := openroad -no_init -no_splash -python -exit
 STAMP     := python3 flow/stamp.py
 
-TILE      := build/siso_tile
-TOP       := build/magnesite_siso
+TILE_NAME := siso_tile$(SUFFIX)
+TOP_NAME  := magnesite_siso$(SUFFIX)
+TILE      := build/$(TILE_NAME)
+TOP       := build/$(TOP_NAME)
+SIGNOFF_DIR := build/signoff
 
 TILE_FILES  ?= $(shell python3 flow/design_files.py designs/siso_tile.json files)
 TOP_FILES   ?= $(shell python3 flow/design_files.py designs/magnesite_siso.json files)
@@ -257,8 +274,8 @@ $(eval $(call back_end,$(TOP),magnesite_siso,$(TOP_SDC),$(TILE_VIEWS) $(TILE)/fi
 
 # Constraints and taps before routing: the placed tile, the top's netlist
 early: $(TILE)/stitch.odb abstract-tile $(TOP)/synth.v
-	signoff run signoff/siso_tile.toml --early $(TILE)/stitch.odb
-	signoff run signoff/magnesite_siso.toml --early $(TOP)/synth.v
+	signoff run signoff/$(TILE_NAME).toml --early $(TILE)/stitch.odb
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP)/synth.v
 
 check-floorplan: $(TILE)/stitch.odb
 	$(OPENDB) flow/check_floorplan.py siso_tile $(TILE)/stitch.odb
@@ -269,11 +286,11 @@ ci:
 	bash flow/ci_checks.sh
 
 # Pictures of the routed levels for the run records
-pictures: runs/siso_tile_routed.png runs/magnesite_siso_routed.png
+pictures: runs/$(TILE_NAME)_routed.png runs/$(TOP_NAME)_routed.png
 
 runs/%_routed.png: build/%/final.gds flow/routed_picture.py
 	klayout -b -r flow/routed_picture.py -rd gds_file=$< -rd layer_file=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-	    -rd picture=$@ -rd width=$(if $(filter siso_tile,$*),700,1400)
+	    -rd picture=$@ -rd width=$(if $(filter siso_tile%,$*),700,1400)
 
 # ============================================================================
 # Project checks
@@ -354,10 +371,10 @@ check-faults:
 # (flat timing, drop, the mutant proof) after it.
 signoff: views
 	@status=0; \
-	signoff run signoff/siso_tile.toml -j $(SIGNOFF_JOBS_siso_tile) || status=1; \
+	signoff run signoff/$(TILE_NAME).toml -j $(SIGNOFF_JOBS_siso_tile) || status=1; \
 	$(MAKE) --no-print-directory gds-top || status=1; \
 	if [ -f $(TOP)/final.gds ]; then \
-	    signoff run signoff/magnesite_siso.toml -j $(SIGNOFF_JOBS_magnesite_siso) > $(TOP)/signoff_run.log 2>&1 & top=$$!; \
+	    signoff run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS_magnesite_siso) > $(TOP)/signoff_run.log 2>&1 & top=$$!; \
 	    $(MAKE) --no-print-directory checks-layout || status=1; \
 	    wait $$top || status=1; \
 	    cat $(TOP)/signoff_run.log; \
@@ -376,7 +393,7 @@ signoff: views
 # a file of the flow, which would let make rebuild the routed levels. Each
 # stamp hashes the inputs that its sessions read instead, and a missing one
 # stops the stamp.
-HANDOFF       ?= build/handoff
+HANDOFF       ?= build/handoff$(SUFFIX)
 HANDOFF_RUN   := HANDOFF=$(HANDOFF) CORNERS="$(CORNERS)" $(OPENROAD) flow/handoff.tcl
 HANDOFF_MODES := func shift
 PYTHON_EXE    ?= python3
@@ -389,23 +406,23 @@ comma         := ,
 # $(call handoff_level,LEVEL,EXTRA INPUTS,SDC FILES)
 define handoff_level
 $(HANDOFF)/$(1)/netlist.stamp: FORCE
-	@$$(STAMP) $$@ build/$(1)/final.odb flow/handoff.tcl $$(LOADING) $(2) value:$$(subst $$(space),$$(comma),$$(CORNERS))
+	@$$(STAMP) $$@ build/$(1)$(SUFFIX)/final.odb flow/handoff.tcl $$(LOADING) $(2) value:$$(subst $$(space),$$(comma),$$(CORNERS))
 
 # The netlist session also writes $(1).pg.v and the parasitics of every corner.
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/netlist.stamp
 	LEVEL=$(1) VIEW=netlist $$(HANDOFF_RUN) > $(HANDOFF)/$(1)/netlist.log 2>&1 || (tail -20 $(HANDOFF)/$(1)/netlist.log; exit 1)
 
 $(HANDOFF)/$(1)/sdc.stamp: FORCE
-	@$$(STAMP) $$@ build/$(1)/final.odb build/$(1)/final.spef flow/handoff.tcl $$(LOADING) $(2) $(3)
+	@$$(STAMP) $$@ build/$(1)$(SUFFIX)/final.odb build/$(1)$(SUFFIX)/final.spef flow/handoff.tcl $$(LOADING) $(2) $(3)
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/sdc.stamp
 	LEVEL=$(1) VIEW=sdc MODE=$$* $$(HANDOFF_RUN) > $(HANDOFF)/$(1)/sdc_$$*.log 2>&1 || (tail -20 $(HANDOFF)/$(1)/sdc_$$*.log; exit 1)
 
 $(HANDOFF)/$(1)/copy.stamp: FORCE
-	@$$(STAMP) $$@ build/$(1)/final.gds
+	@$$(STAMP) $$@ build/$(1)$(SUFFIX)/final.gds
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/copy.stamp
-	cp build/$(1)/final.gds $$@
+	cp build/$(1)$(SUFFIX)/final.gds $$@
 
 handoff-views: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 endef

@@ -7,8 +7,20 @@ source $platform_dir/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
 set level  $::env(LEVEL)
-set build  build/$level
-set tile   build/siso_tile
+# Each speed grade builds into folders of its own: build/siso_tile and
+# build/magnesite_siso at 937.5 MHz, build/siso_tile_1000 and
+# build/magnesite_siso_1000 at 1000 MHz (GRADE=1000).
+set grade ""
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+switch -- $grade {
+    ""      { set grade_suffix "" }
+    1000    { set grade_suffix _1000 }
+    default { error "load.tcl: GRADE is 1000 or empty, not '$grade'" }
+}
+set build  build/$level$grade_suffix
+set tile   build/siso_tile$grade_suffix
 
 # ----------------------------------------------------------------------------
 # Physical views

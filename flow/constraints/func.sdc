@@ -6,7 +6,17 @@
 # Clock clk
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 1066.67 [get_ports clk]
+# Speed grade: release 1.1's 937.5 MHz unless GRADE is 1000, which the flow
+# sets for make GRADE=1000 and sign-off for the grade's configurations. Any
+# other value stops, so that no run of a grade takes the wrong period.
+if {![info exists ::env(GRADE)] || $::env(GRADE) eq ""} {
+    set grade_period_ps 1066.67
+} elseif {$::env(GRADE) eq "1000"} {
+    set grade_period_ps 1000.0
+} else {
+    error "func.sdc: GRADE is 1000 or empty, not '$::env(GRADE)'"
+}
+create_clock -name clk -period $grade_period_ps [get_ports clk]
 set_clock_uncertainty -setup 32 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
