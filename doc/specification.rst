@@ -617,13 +617,15 @@ are ignored. ``slot_start`` is high at most once in 64 cycles.
 
 There is one clock, ``clk``. The modes are listed below.
 
-========  ============  ====================================================
-Mode      Period        ``scan_en``
-========  ============  ====================================================
-func      1066.67 ps    held at 0 by case analysis
-shift     10 ns         timed as an input, from its port budget, to every
-                        scan register and clock-gate test pin
-========  ============  ====================================================
+========  ======================  ==========================================
+Mode      Period                  ``scan_en``
+========  ======================  ==========================================
+func      1066.67 ps (1000 ps in  held at 0 by case analysis
+          the 1000 MHz grade)
+shift     10 ns                   timed as an input, from its port budget,
+                                  to every scan register and clock-gate
+                                  test pin
+========  ======================  ==========================================
 
 In shift mode the functional paths are timed at 10 ns as well, so shift
 mode also covers the enable's edges into and out of a shift sequence.
@@ -682,6 +684,46 @@ Setup is signed off at SS (0.63 V, 100 C) and hold at FF and SS, each with
 5% OCV on cells and nets, a setup uncertainty of 32 ps and a hold
 uncertainty of 8 ps. LVT is the main flavour. SLVT is allowed on at most
 28% of the cells.
+
+8.4 Speed grades
+----------------
+
+The block is built in two speed grades from the same RTL and the same
+synthesis. Release 1.1's grade runs at 937.5 MHz. The 1000 MHz grade
+carries four tracks at 250 Mb/s in each tile, 8 Gb/s for the block, in the
+same tile outline, pins and die, so that its tile drops into the same top
+floorplan. ``make GRADE=1000`` builds it into folders of its own, and the
+functional SDC takes its period from ``GRADE``. It is signed off as
+``siso_tile_1000`` and ``magnesite_siso_1000``.
+
+=============================  ====================  ====================
+Quantity                       937.5 MHz             1000 MHz
+=============================  ====================  ====================
+Period in func                 1066.67 ps            1000 ps
+Tile port budget, top's side   640 ps (60%)          600 ps (60%)
+Top input delay (``det_*``)    480 ps                480 ps
+Top output delay (``ldpc_*``)  530 ps                530 ps
+Block throughput               7,500 Mb/s            8,000 Mb/s
+Tile power at TT, limit        none of its own       12.22 mW
+SRAM power in the drop         6.0 and 2.0 mW        6.4 and 2.14 mW
+SLVT share, limit              28%                   28%
+=============================  ====================  ====================
+
+The top's port budgets stay in picoseconds, so the top's port paths lose
+the whole 66.7 ps. Uncertainty, derates, corners, scan shift at 100 MHz,
+the clock targets of section 8.1 and the latency bound of 900 cycles are
+the same in both grades. The bench states throughput at 937.5 MHz
+(eight bits a cycle), so the grade's figure is the bench's scaled by
+1000/937.5. Dynamic power scales with the clock, which takes the tile's
+11.09 mW to about 11.83 mW, and the grade holds the tile to release
+1.0.1's 12.22 mW.
+
+SLVT is planned for setup-critical cells only, before any upsizing, since
+an SLVT cell has the footprint of its LVT twin and costs no area. It is
+never put on hold-critical short paths. The plan allowed about 15% of the
+cells. Growth at placement has a budget of about 150 um2, so that the
+stitched tile stays within 52 +- 2% utilisation. The first build met the
+period with the release 1.1 settings (R41), so neither budget was spent.
 
 
 9 Floorplan

@@ -29,3 +29,18 @@ siso_tile,setup_slack_ns,0.030577
 siso_tile,synth_cells,33807
 siso_tile,timed_endpoints,28558
 siso_tile,wire_length_um,170785
+siso_tile_1000,bench_cycles,11049
+siso_tile_1000,bench_latency_cycles,840
+siso_tile_1000,bench_throughput_mbps,7500
+siso_tile_1000,cell_area_um2,4997.67
+siso_tile_1000,core_area_um2,9245.02
+siso_tile_1000,die_area_um2,9673.55
+siso_tile_1000,excepted_endpoints,0
+siso_tile_1000,exceptions,1
+siso_tile_1000,hold_slack_ns,0.004177
+siso_tile_1000,period_ns,1
+siso_tile_1000,power_mw,11.8197
+siso_tile_1000,setup_slack_ns,0.024852
+siso_tile_1000,synth_cells,33807
+siso_tile_1000,timed_endpoints,28558
+siso_tile_1000,wire_length_um,170451

@@ -58,6 +58,15 @@ driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bench clocks every run at the design's 1.06667 ns unless told
+# otherwise, so the workload that gives power runs at the grade's period.
+[power]
+workload = "test=workload +period_ns=1.0"
+
+# ----------------------------------------------------------------------------
 # Hardened tile and memories
 # ----------------------------------------------------------------------------
 

@@ -31,6 +31,11 @@ vars = { GRADE = "1000" }
 # Power
 # ----------------------------------------------------------------------------
 
+# The bench clocks every run at the design's 1.06667 ns unless told
+# otherwise, so the workload that gives power runs at the grade's period.
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # The grade's tile power at TT on the workload stays at or under release
 # 1.0.1's 12.22 mW at the slower clock: 11.09 mW scaled to 1000 MHz leaves
 # about 0.34 mW for sizing and SLVT leakage.
