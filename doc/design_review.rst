@@ -486,3 +486,60 @@ change with concrete cases (R1 to R4).
      - Section 10 names the new freeze commit and its reason; the
        survivor table and the pending row follow the release 1.1 draw.
      - R37, R39
+
+
+8 Findings for release 1.2
+==========================
+
+The plan of the 1000 MHz speed grade was reviewed by one reviewer given
+only the requirements and that plan. No serious fault was shown. The
+reviewer confirmed that the bench computes throughput from outputs a
+cycle at a fixed 937.5 MHz, so the grade's rescaled goal gives exactly
+8,000 Mb/s, and recomputed the top's port groups at 1000 ps (+47.0 ps on
+``scan_in`` to +320.1 ps on ``scan_out``, scaled from the 1.1 layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Once the grade's limits are locked, every locked file needs its
+       copy in the project, so a checkout of release 1.1 (``68fa421``)
+       or 1.0.1 fails the lock check, and the 937.5 MHz grade's sign-off
+       can no longer be repeated at any earlier commit.
+     - moderate
+     - Release 1.2 signs off both grades from its own commit, one
+       ``make signoff`` each, and the README names that commit.
+     - both ``make signoff`` invocations and both grades' release runs
+   * - S2
+     - The tile power target of the grade had no check, so sizing could
+       spend the 0.34 mW left under 12.22 mW unseen.
+     - moderate
+     - A goal on ``power_mw`` of at most 12.22 in the grade's own tile
+       configuration, outside the locked limits.
+     - goals check of ``siso_tile_1000`` (R41: 11.82 mW)
+   * - S3
+     - A die-area bound does not hold the outline: ``die_area_um2 <=
+       9700`` also passes a 118.0 x 82.2 um die, which changes the pitch
+       and the SRAM fit.
+     - moderate
+     - The grade's limits hold the die width and height of release 1.1
+       at both levels.
+     - goals check at both levels of the grade (R41 tile: 119.83 x
+       80.73 um)
+   * - S4
+     - Utilisation is judged on the stitched tile, 4,799.5 um2 of scan
+       netlist in a 9,245.0 um2 core against a 54% ceiling, so placement
+       can grow by only about 150 um2 while the grade was expected to
+       start 36 ps short.
+     - moderate
+     - SLVT before any upsizing, a placement growth budget of about
+       150 um2, and the floorplan check on the grade's stitched tile in
+       CI.
+     - CI steps for the grade's placement, early sign-off and floorplan
+       check; R41: growth 17.0 um2, 51.8%, SLVT 0.2%
