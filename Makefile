@@ -278,8 +278,8 @@ early: $(TILE)/stitch.odb abstract-tile $(TOP)/synth.v
 	signoff run signoff/$(TOP_NAME).toml --early $(TOP)/synth.v
 
 check-floorplan: $(TILE)/stitch.odb
-	$(OPENDB) flow/check_floorplan.py siso_tile $(TILE)/stitch.odb
-	@if [ -f $(TOP)/stitch.odb ]; then $(OPENDB) flow/check_floorplan.py magnesite_siso $(TOP)/stitch.odb; \
+	$(OPENDB) flow/check_floorplan.py siso_tile $(TILE)/stitch.odb --grade=$(GRADE)
+	@if [ -f $(TOP)/stitch.odb ]; then $(OPENDB) flow/check_floorplan.py magnesite_siso $(TOP)/stitch.odb --grade=$(GRADE); \
 	else echo "check-floorplan: magnesite_siso is not stitched, so only siso_tile was checked"; fi
 
 ci:
@@ -299,6 +299,9 @@ runs/%_routed.png: build/%/final.gds flow/routed_picture.py
 # Each check reads the latest database of a level, and fails when an input is
 # missing. The clock check needs a built tree, flat timing and IR need the
 # sign-off runs of both levels, and the mutant proof the tile's run.
+# Every check is given the grade, reads that grade's folders and runs, and
+# works in build/checks$(SUFFIX). The checks that time confirm that their
+# sessions took the func period of the grade's locked limits.
 TILE_LATEST  = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb $(TILE)/cts.odb) $(TILE)/stitch.odb)
 TOP_LATEST   = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb $(TOP)/cts.odb) $(TOP)/stitch.odb)
 TILE_TREE    = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb) $(TILE)/cts.odb)
@@ -311,19 +314,19 @@ CHECKS         := $(CHECKS_LAYOUT) $(CHECKS_SIGNOFF)
 
 check-scan-shift:
 	@status=0; \
-	python3 flow/checks/scan_shift.py siso_tile $(TILE_LATEST) || status=1; \
-	python3 flow/checks/scan_shift.py magnesite_siso $(TILE_LATEST) $(TOP_LATEST) || status=1; \
+	python3 flow/checks/scan_shift.py siso_tile $(TILE_LATEST) --grade=$(GRADE) || status=1; \
+	python3 flow/checks/scan_shift.py magnesite_siso $(TILE_LATEST) $(TOP_LATEST) --grade=$(GRADE) || status=1; \
 	exit $$status
 
 check-reset-x:
-	python3 flow/checks/reset_x.py
+	python3 flow/checks/reset_x.py --grade=$(GRADE)
 
 # Utilisation, outline, channels and chains are placement targets, which
 # check-floorplan holds on the stitched levels.
 check-targets:
 	@status=0; \
-	$(OPENDB) flow/check_floorplan.py siso_tile $(TILE)/stitch.odb || status=1; \
-	$(OPENDB) flow/check_floorplan.py magnesite_siso $(TOP)/stitch.odb || status=1; \
+	$(OPENDB) flow/check_floorplan.py siso_tile $(TILE)/stitch.odb --grade=$(GRADE) || status=1; \
+	$(OPENDB) flow/check_floorplan.py magnesite_siso $(TOP)/stitch.odb --grade=$(GRADE) || status=1; \
 	$(OPENDB) flow/checks/targets.py siso_tile $(TILE_LATEST) || status=1; \
 	$(OPENDB) flow/checks/targets.py magnesite_siso $(TOP_LATEST) $(TILE_LATEST) || status=1; \
 	exit $$status
@@ -331,18 +334,18 @@ check-targets:
 # ASAP7 has one set of extraction rules, so a final database has one SPEF
 # for every corner.
 check-clock:
-	python3 flow/checks/clock.py magnesite_siso --tile-db $(TILE_TREE) --top-db $(TOP_TREE) \
+	python3 flow/checks/clock.py magnesite_siso --grade=$(GRADE) --tile-db $(TILE_TREE) --top-db $(TOP_TREE) \
 	    $(if $(filter %/final.odb,$(TILE_TREE)),--tile-spef $(TILE)/final.spef) \
 	    $(if $(filter %/final.odb,$(TOP_TREE)),--top-spef $(TOP)/final.spef)
 
 check-flat-timing:
-	python3 flow/checks/flat_timing.py
+	python3 flow/checks/flat_timing.py --grade=$(GRADE)
 
 check-mutant-proof:
-	python3 flow/checks/mutant_proof.py siso_tile
+	python3 flow/checks/mutant_proof.py siso_tile --grade=$(GRADE)
 
 check-ir:
-	python3 flow/checks/ir.py build/signoff/siso_tile/report.json build/signoff/magnesite_siso/report.json
+	python3 flow/checks/ir.py $(SIGNOFF_DIR)/$(TILE_NAME)/report.json $(SIGNOFF_DIR)/$(TOP_NAME)/report.json --grade=$(GRADE)
 
 # Every check runs, whatever an earlier one found. The layout checks read
 # only the built levels; the others read the sign-off runs of both levels.
@@ -356,7 +359,7 @@ checks checks-layout checks-signoff:
 
 # Each check seen to fail on an input made bad on purpose
 check-faults:
-	python3 tests/faults/run_faults.py
+	python3 tests/faults/run_faults.py --grade=$(GRADE)
 
 # ============================================================================
 # Sign-off of both levels
@@ -465,8 +468,8 @@ handoff-views: $(HANDOFF)/siso_tile/siso_tile.lef $(HANDOFF)/magnesite_siso/magn
 # Both checks run, whatever the first found, and keep their reports.
 handoff: handoff-views
 	@status=0; \
-	python3 flow/checks/handoff_liberty.py --work $(HANDOFF)/checks/liberty \
-	    --netlist $(HANDOFF)/magnesite_siso/magnesite_siso.v \
+	python3 flow/checks/handoff_liberty.py --grade=$(GRADE) --work $(HANDOFF)/checks/liberty \
+	    --netlist $(HANDOFF)/magnesite_siso/magnesite_siso.v --tile-liberty $(TILE)/siso_tile_CORNER.lib \
 	    --spef $(HANDOFF)/magnesite_siso/magnesite_siso_CORNER.spef \
 	    --model $(HANDOFF)/magnesite_siso/magnesite_siso_CORNER.lib > $(HANDOFF)/handoff_liberty.rpt 2>&1 || status=1; \
 	cat $(HANDOFF)/handoff_liberty.rpt; \

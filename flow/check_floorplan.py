@@ -2,13 +2,23 @@
 # check_floorplan.py    placed design against floorplan and scan targets
 # ============================================================================
 
+import argparse
 import re
 import sys
+from pathlib import Path
 
 import odb
 from openroad import Design, Tech
 
-level, path = sys.argv[1:3]
+sys.path.insert(0, str(Path(__file__).parent / "checks"))
+import grade
+
+parser = argparse.ArgumentParser()
+parser.add_argument("level", choices=["siso_tile", "magnesite_siso"])
+parser.add_argument("path")
+grade.add_option(parser)
+arguments = parser.parse_args()
+level, path = arguments.level, arguments.path
 
 tech = Tech()
 design = Design(tech)
@@ -137,6 +147,19 @@ else:
     balanced = lengths and min(lengths) > 0 and max(lengths) <= 1.1 * min(lengths)
     check("scan_chains", len(starts) == chains and sum(lengths) == len(registers) and balanced,
           f"{len(starts)} chains of {sorted(lengths)} flops, {len(registers)} flops, target {chains} within 10%")
+
+# ----------------------------------------------------------------------------
+# Die of the speed grade
+# ----------------------------------------------------------------------------
+
+# The 1000 MHz grade keeps release 1.1's die at both levels, so that its
+# tile drops into the same top floorplan.
+DIES = {"1000": {"siso_tile": (119.826, 80.730), "magnesite_siso": (998.352, 194.400)}}
+if arguments.grade in DIES:
+    width, height = DIES[arguments.grade][level]
+    die_width, die_height = microns(die.dx()), microns(die.dy())
+    check("die", abs(die_width - width) < 0.0005 and abs(die_height - height) < 0.0005,
+          f"die {die_width:.3f} x {die_height:.3f} um, target {width:.3f} x {height:.3f} as in release 1.1")
 
 # ============================================================================
 # siso_tile

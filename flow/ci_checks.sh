@@ -68,6 +68,13 @@ step_background checks_magnesite_siso signoff run signoff/magnesite_siso.toml -j
 # Tile through placement, top netlist
 # ----------------------------------------------------------------------------
 
+# The 1000 MHz grade's tile is placed beside the release tile on 4 threads,
+# which with the tile's 8 and the top's 3 sign-off jobs fills the 15 cores.
+# Its thread count is set here, because load.tcl takes THREADS and the
+# Makefile fixes THREADS_siso_tile at 8.
+step_background place_tile_1000 make GRADE=1000 THREADS=4 THREADS_siso_tile=4 place-tile stitch-tile
+grade_placement=$!
+
 step place_tile make place-tile stitch-tile
 step synth_top make synth-top
 
@@ -79,8 +86,16 @@ step early_siso_tile signoff run signoff/siso_tile.toml --early build/siso_tile/
 step early_magnesite_siso signoff run signoff/magnesite_siso.toml --early build/magnesite_siso/synth.v
 step check_floorplan make check-floorplan
 
+# ----------------------------------------------------------------------------
+# 1000 MHz grade: early sign-off and outline of the placed tile
+# ----------------------------------------------------------------------------
+
+wait "$grade_placement"
+step early_siso_tile_1000 signoff run signoff/siso_tile_1000.toml --early build/siso_tile_1000/stitch.odb
+step check_floorplan_1000 make GRADE=1000 check-floorplan
+
 wait
-for name in checks_siso_tile checks_magnesite_siso; do
+for name in checks_siso_tile checks_magnesite_siso place_tile_1000; do
     status=$(cat "build/ci/$name.status" 2> /dev/null || echo 1)
     if [ "$status" -eq 0 ]; then
         echo "ci: $name passed"

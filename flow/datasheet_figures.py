@@ -160,6 +160,8 @@ def arrivals(level, corner, lines, source):
         try:
             if words[0] == "parasitics":
                 facts["parasitics"] = words[1]
+            elif words[0] == "period":
+                facts["period"] = float(words[1])
             elif words[0] == "unannotated":
                 facts["unannotated"] = int(words[1])
             elif words[0] == "root_loads":

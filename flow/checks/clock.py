@@ -8,17 +8,20 @@ import re
 import subprocess
 from pathlib import Path
 
+import grade
 from table import Table
 
 parser = argparse.ArgumentParser()
 parser.add_argument("level", choices=["siso_tile", "magnesite_siso"])
+grade.add_option(parser)
 parser.add_argument("--tile-db", required=True)
 parser.add_argument("--top-db")
 parser.add_argument("--tile-spef", default="", help="SPEF of the tile, CORNER standing for the corner")
 parser.add_argument("--top-spef", default="", help="SPEF of the top, CORNER standing for the corner")
 arguments = parser.parse_args()
 
-work = Path(os.environ.get("CHECK_WORK", "build/checks/clock"))
+work = Path(os.environ.get("CHECK_WORK", grade.checks(arguments.grade) / "clock"))
+tile_liberty = str(grade.build("siso_tile", arguments.grade) / "siso_tile_CORNER.lib")
 work.mkdir(parents=True, exist_ok=True)
 table = Table(f"check-clock {arguments.level}", ["item", "corner", "measured", "limit", "target"])
 script = Path(__file__).with_name("clock.tcl")
@@ -42,7 +45,7 @@ def session(level, corner, database, spef):
     """Arrivals of one level at one corner, in a session of its own."""
     result = work / f"{level}_{corner}.txt"
     result.unlink(missing_ok=True)
-    for name in [database] + ([f"build/siso_tile/siso_tile_{corner}.lib"] if level == "magnesite_siso" else []):
+    for name in [database] + ([tile_liberty.replace("CORNER", corner)] if level == "magnesite_siso" else []):
         if not Path(name).is_file():
             table.fail(f"{level} {corner}", f"{name} is missing")
             return None
@@ -51,8 +54,8 @@ def session(level, corner, database, spef):
     if spef and not Path(spef).is_file():
         table.fail(f"{level} {corner}", f"{spef} is missing")
         return None
-    environment = dict(os.environ, LEVEL=level, CORNER=corner, DATABASE=database, RESULT=str(result), SPEF=spef,
-                       TILE_LIBERTY=f"build/siso_tile/siso_tile_{corner}.lib")
+    environment = grade.session_environment(arguments.grade, LEVEL=level, CORNER=corner, DATABASE=database,
+                                            RESULT=str(result), SPEF=spef, TILE_LIBERTY=tile_liberty.replace("CORNER", corner))
     environment.setdefault("THREADS", "8")
     with open(work / f"{level}_{corner}.log", "w") as log:
         done = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", environment["THREADS"], "-exit", str(script)],
@@ -62,12 +65,14 @@ def session(level, corner, database, spef):
         table.fail(f"{level} {corner}", f"the session stopped, see {work / (level + '_' + corner + '.log')}")
         return None
 
-    facts = {"unannotated": 0, "registers": [], "memory_drivers": [], "tiles": {}, "memory_clocks": {}, "memory_launches": {}}
+    facts = {"period": None, "unannotated": 0, "registers": [], "memory_drivers": [], "tiles": {}, "memory_clocks": {}, "memory_launches": {}}
     for line in lines[:-1]:
         words = line.split()
         try:
             if words[0] == "parasitics":
                 facts["parasitics"] = words[1]
+            elif words[0] == "period":
+                facts["period"] = float(words[1])
             elif words[0] == "unannotated":
                 facts["unannotated"] = int(words[1])
             elif words[0] == "root_loads":
@@ -90,6 +95,11 @@ def session(level, corner, database, spef):
     if not facts["registers"]:
         table.fail(f"{level} {corner}", "no register clock pin was found")
         return None
+
+    # The period that clk took must be the one of the level's limits, so that
+    # a session given the other grade's constraints fails here.
+    passed, measured, limit = grade.judge_period(level, arguments.grade, facts["period"])
+    table.row(passed, f"{level} period", corner, measured, limit, "func clock of the limits")
     return facts
 
 

@@ -29,6 +29,7 @@ if {$level eq "magnesite_siso"} {
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/$level.sdc
+puts $result "period [get_property [get_clocks clk] period]"
 
 # Without extracted parasitics, the tree is estimated as the flow builds it,
 # on M5 rather than at the platform's 51 ohm/um.

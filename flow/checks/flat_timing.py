@@ -10,20 +10,37 @@ import subprocess
 import sys
 from pathlib import Path
 
+import grade
 from table import Table
 
+# The defaults follow the grade: its sign-off runs, its tile views and a
+# work folder of its own.
 parser = argparse.ArgumentParser()
-parser.add_argument("--tile-netlist", default="build/signoff/siso_tile/layout/final.v")
-parser.add_argument("--top-netlist", default="build/signoff/magnesite_siso/layout/final.v")
-parser.add_argument("--tile-spef", default="build/signoff/siso_tile/parasitics/CORNER.spef")
-parser.add_argument("--top-spef", default="build/signoff/magnesite_siso/parasitics/CORNER.spef")
-parser.add_argument("--tile-liberty",
-                    default=os.path.join(os.environ.get("TILE_VIEW_FOLDER", "build/siso_tile"), "siso_tile_CORNER.lib"))
+grade.add_option(parser)
+parser.add_argument("--tile-netlist")
+parser.add_argument("--top-netlist")
+parser.add_argument("--tile-spef")
+parser.add_argument("--top-spef")
+parser.add_argument("--tile-liberty")
 parser.add_argument("--corners", default="SS:setup,SS:hold,TT:setup,TT:hold,FF:setup,FF:hold")
-parser.add_argument("--work", default=os.environ.get("CHECK_WORK", "build/checks/flat"))
+parser.add_argument("--work")
 parser.add_argument("--report-through", default="",
                     help="a tile pin (g_lane[1].u_tile/cfg_in_valid): its worst path is written in full beside each result")
 arguments = parser.parse_args()
+
+tile_run = grade.signoff_run("siso_tile", arguments.grade)
+top_run = grade.signoff_run("magnesite_siso", arguments.grade)
+defaults = {
+    "tile_netlist": tile_run / "layout/final.v",
+    "top_netlist":  top_run / "layout/final.v",
+    "tile_spef":    tile_run / "parasitics/CORNER.spef",
+    "top_spef":     top_run / "parasitics/CORNER.spef",
+    "tile_liberty": Path(os.environ.get("TILE_VIEW_FOLDER", grade.build("siso_tile", arguments.grade))) / "siso_tile_CORNER.lib",
+    "work":         os.environ.get("CHECK_WORK", grade.checks(arguments.grade) / "flat"),
+}
+for key, value in defaults.items():
+    if getattr(arguments, key) is None:
+        setattr(arguments, key, str(value))
 
 work = Path(arguments.work)
 work.mkdir(parents=True, exist_ok=True)
@@ -94,9 +111,9 @@ def start(view, corner, analysis, flat_spef):
     reference = work / f"reference_{corner}_{analysis}.txt"
     if view == "model":
         reference.unlink(missing_ok=True)
-    environment = dict(os.environ, VIEW=view, CORNER=corner, ANALYSIS=analysis, RESULT=str(result),
-                       REPORT_THROUGH=arguments.report_through,
-                       FLAT_SPEF=flat_spef or "", REFERENCE=str(reference), **files)
+    environment = grade.session_environment(arguments.grade, VIEW=view, CORNER=corner, ANALYSIS=analysis,
+                                            RESULT=str(result), REPORT_THROUGH=arguments.report_through,
+                                            FLAT_SPEF=flat_spef or "", REFERENCE=str(reference), **files)
     log = open(work / f"{view}_{corner}_{analysis}.log", "w")
     threads = os.environ.get("THREADS", "8")
     process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", threads, "-exit", str(script)],
@@ -119,7 +136,7 @@ def read(view, corner, analysis, started):
     if process.returncode != 0 or not lines or lines[-1] != "end":
         table.row(False, f"{view} view", corner, "", "", f"the session stopped, see {work / f'{view}_{corner}_{analysis}.log'}")
         return None
-    slacks, tiles, unannotated, worst_read, reference = {}, 0, None, False, None
+    slacks, tiles, unannotated, worst_read, reference, period = {}, 0, None, False, None, None
     worst, worst_words, near = None, "", None
     for line in lines[:-1]:
         if view == "flat" and (match := re.fullmatch(r"worst (none|-?\d+\.\d+)(?: (\S+))?", line)):
@@ -134,6 +151,8 @@ def read(view, corner, analysis, started):
             unannotated = match[1]
         elif match := re.fullmatch(r"reference (\S+)", line):
             reference = match[1]
+        elif match := re.fullmatch(r"period (\d+(?:\.\d+)?)", line):
+            period = float(match[1])
         elif match := re.fullmatch(r"port (\S+) (\S+) (input|output) (\d+) (\S+)", line):
             slacks[(match[1], match[2])] = None if match[5] == "none" else float(match[5])
         else:
@@ -147,7 +166,7 @@ def read(view, corner, analysis, started):
                   f"the block's worst path, flat; {near} endpoints under 10 ps")
     table.row(tiles == 8 and unannotated == "0", f"{view} view", corner, len(slacks), "",
               f"{tiles} tiles, {unannotated} loaded nets without parasitics")
-    return slacks, reference
+    return slacks, reference, period
 
 
 # ----------------------------------------------------------------------------
@@ -158,9 +177,14 @@ def compare(corner, analysis, started):
     model, flat = (read(view, corner, analysis, started[view]) for view in ("model", "flat"))
     if flat is None or model is None:
         return
-    (flat, flat_reference), (model, model_reference) = flat, model
+    (flat, flat_reference, flat_period), (model, model_reference, model_period) = flat, model
     table.row(flat_reference is not None and flat_reference == model_reference, f"{analysis} reference", corner,
               "", "", f"port budgets from {flat_reference} flat, {model_reference} with the model")
+
+    # Both sessions must have timed at the period of the grade's limits.
+    judged = [grade.judge_period("magnesite_siso", arguments.grade, period) for period in (flat_period, model_period)]
+    table.row(all(passed for passed, _, _ in judged), f"{analysis} period", corner, "",
+              f"{judged[0][1]} flat, {judged[1][1]} with the model", f"limit {judged[0][2]}")
 
     # ------------------------------------------------------------------------
     # Port by port

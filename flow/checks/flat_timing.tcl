@@ -70,6 +70,7 @@ if {$view eq "flat"} {
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/magnesite_siso.sdc
+puts $result "period [get_property [get_clocks clk] period]"
 
 set chosen [get_full_name [dict get $::clock_reference -reference_pin]]
 puts $result "reference $chosen"

@@ -8,18 +8,33 @@ import re
 import subprocess
 from pathlib import Path
 
+import grade
 from table import Table
 
+# The defaults follow the grade: its hand-off folder and its tile views.
 parser = argparse.ArgumentParser()
+grade.add_option(parser)
 parser.add_argument("--design", default="magnesite_siso")
-parser.add_argument("--netlist", default="build/handoff/magnesite_siso/magnesite_siso.v")
-parser.add_argument("--spef", default="build/handoff/magnesite_siso/magnesite_siso_CORNER.spef")
-parser.add_argument("--model", default="build/handoff/magnesite_siso/magnesite_siso_CORNER.lib")
-parser.add_argument("--tile-liberty", default="build/siso_tile/siso_tile_CORNER.lib")
+parser.add_argument("--netlist")
+parser.add_argument("--spef")
+parser.add_argument("--model")
+parser.add_argument("--tile-liberty")
 parser.add_argument("--corners", default="SS:setup,TT:hold,FF:hold")
 parser.add_argument("--jobs", type=int, default=int(os.environ.get("THREADS", "4")))
-parser.add_argument("--work", default=os.environ.get("CHECK_WORK", "build/handoff/checks/liberty"))
+parser.add_argument("--work")
 arguments = parser.parse_args()
+
+handoff = grade.handoff(arguments.grade)
+defaults = {
+    "netlist":      handoff / "magnesite_siso/magnesite_siso.v",
+    "spef":         handoff / "magnesite_siso/magnesite_siso_CORNER.spef",
+    "model":        handoff / "magnesite_siso/magnesite_siso_CORNER.lib",
+    "tile_liberty": grade.build("siso_tile", arguments.grade) / "siso_tile_CORNER.lib",
+    "work":         os.environ.get("CHECK_WORK", handoff / "checks/liberty"),
+}
+for key, value in defaults.items():
+    if getattr(arguments, key) is None:
+        setattr(arguments, key, str(value))
 
 work = Path(arguments.work)
 work.mkdir(parents=True, exist_ok=True)
@@ -76,8 +91,8 @@ while pending or running:
         if missing:
             results[(view, corner)] = f"{' '.join(missing)} missing"
             continue
-        environment = dict(os.environ, VIEW=view, CORNER=corner, RESULT=str(result), DESIGN=arguments.design,
-                           CONTEXT=str(context), **inputs)
+        environment = grade.session_environment(arguments.grade, VIEW=view, CORNER=corner, RESULT=str(result),
+                                                DESIGN=arguments.design, CONTEXT=str(context), **inputs)
         log = open(work / f"{view}_{corner}.log", "w")
         process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
                                    env=environment, stdout=log, stderr=subprocess.STDOUT)
@@ -90,17 +105,19 @@ while pending or running:
     if process.returncode != 0 or not lines or lines[-1] != "end":
         results[(view, corner)] = f"the session stopped, see {work / f'{view}_{corner}.log'}"
         continue
-    slacks, slew = {}, None
+    slacks, slew, period = {}, None, None
     for line in lines[:-1]:
         if match := re.fullmatch(r"clock_slew (\S+)", line):
             slew = match[1]
+        elif match := re.fullmatch(r"period (\d+(?:\.\d+)?)", line):
+            period = float(match[1])
         elif match := re.fullmatch(r"port (\S+) (input|output) (\S+) (\S+)", line):
             slacks[match[1]] = tuple(None if value == "none" else float(value) for value in match.group(3, 4))
         else:
             results[(view, corner)] = f"unread line in {result}: {line[:50]}"
             break
     else:
-        results[(view, corner)] = (slacks, slew)
+        results[(view, corner)] = (slacks, slew, period)
 
 # ----------------------------------------------------------------------------
 # Port groups
@@ -116,7 +133,12 @@ for corner, analysis in corners:
             table.fail(f"{view} view", found)
     if isinstance(netlist_view, str) or isinstance(model_view, str):
         continue
-    (routed, routed_slew), (model, model_slew) = netlist_view, model_view
+    (routed, routed_slew, routed_period), (model, model_slew, model_period) = netlist_view, model_view
+
+    # Both views must have been timed at the period of the grade's limits.
+    judged = [grade.judge_period("magnesite_siso", arguments.grade, period) for period in (routed_period, model_period)]
+    table.row(all(passed for passed, _, _ in judged), "period", corner, "",
+              f"{judged[0][1]} routed, {judged[1][1]} at the model", "", f"limit {judged[0][2]}")
     table.row(set(routed) == set(model), "ports", corner, len(routed), "", "",
               f"clk slew {routed_slew} ps routed, {model_slew} ps at the model")
     if set(routed) != set(model):

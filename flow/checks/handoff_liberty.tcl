@@ -38,6 +38,7 @@ if {$view eq "netlist"} {
 # clk instead, so that a slack differs only by what the model gets wrong.
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
+puts $result "period [get_property [get_clocks clk] period]"
 set memories [get_lib_cells -quiet {*/fakeram7_64x256 */fakeregfile_128x64}]
 if {[llength $memories]} {
     set_timing_derate -early -cell_delay 0.90 $memories

@@ -2,17 +2,22 @@
 # ir.py    static drop of both levels added per rail
 # ============================================================================
 
+import argparse
 import json
 import re
-import sys
 from pathlib import Path
 
+import grade
 from table import Table
 
 TOTAL = 3.0
 SHARES = {"siso_tile": 0.5, "magnesite_siso": 2.5}
 
-tile_report, top_report = (Path(name) for name in sys.argv[1:3])
+parser = argparse.ArgumentParser()
+parser.add_argument("tile_report", type=Path)
+parser.add_argument("top_report", type=Path)
+grade.add_option(parser)
+arguments = parser.parse_args()
 table = Table("check-ir", ["rail", "siso_tile", "magnesite_siso", "sum", "limit"])
 
 
@@ -40,8 +45,16 @@ def drops(level, path):
     return found
 
 
-tile = drops("siso_tile", tile_report)
-top = drops("magnesite_siso", top_report)
+tile = drops("siso_tile", arguments.tile_report)
+top = drops("magnesite_siso", arguments.top_report)
+
+# Power, and so the drop, follows the clock, so each run must be the grade's
+# own, signed off at the period of its limits.
+if tile is not None and top is not None:
+    judged = [grade.judge_run(level, arguments.grade, path) for level, path in
+              (("siso_tile", arguments.tile_report), ("magnesite_siso", arguments.top_report))]
+    table.row(all(passed for passed, _, _ in judged), "sign-off runs", judged[0][1], judged[1][1], "",
+              f"{judged[0][2]}, {judged[1][2]}")
 
 # ----------------------------------------------------------------------------
 # Sum per rail

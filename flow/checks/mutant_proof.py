@@ -9,13 +9,15 @@
 # proof.aig of the level's last run) with a limit of 300 CPU seconds, and
 # passes only when the prover prints that the networks are equivalent.
 #
-#     python3 flow/checks/mutant_proof.py LEVEL [NUMBER ...]
+#     python3 flow/checks/mutant_proof.py LEVEL [NUMBER ...] [--grade=GRADE]
 #
 # With no numbers, it proves the mutants whose change text is listed in
 # MUTANTS for the level. A number given on the command line is proved
 # whatever its verdict was, which is how the check is seen to fail on a
-# mutant that a test catches.
+# mutant that a test catches. The grade picks the level's sign-off run
+# (build/signoff/siso_tile_1000 for GRADE=1000).
 
+import argparse
 import csv
 import os
 import re
@@ -24,6 +26,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
+import grade
 from table import Table
 
 CPU_SECONDS = 300
@@ -33,11 +36,15 @@ MUTANTS = {
 SCRIPT = ("read_blif {blif}; strash; miter proof.aig; scleanup; &get; &lcorr; &scl; "
           "&scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500")
 
-level = sys.argv[1] if len(sys.argv) > 1 else "siso_tile"
-numbers = sys.argv[2:]
-folder = Path(os.environ.get("SIGNOFF_FOLDER", f"build/signoff/{level}")) / "mutants"
+parser = argparse.ArgumentParser()
+parser.add_argument("level", nargs="?", default="siso_tile")
+parser.add_argument("numbers", nargs="*")
+grade.add_option(parser)
+arguments = parser.parse_args()
+level, numbers = arguments.level, arguments.numbers
+folder = Path(os.environ.get("SIGNOFF_FOLDER", grade.signoff_run(level, arguments.grade))) / "mutants"
 proofs = folder / "proofs"
-work = Path(os.environ.get("CHECK_WORK", f"build/checks/mutant_proof/{level}"))
+work = Path(os.environ.get("CHECK_WORK", grade.checks(arguments.grade) / "mutant_proof" / level))
 work.mkdir(parents=True, exist_ok=True)
 table = Table("check-mutant-proof", ["mutant", "verdict in sign-off", "CPU s", "result"])
 

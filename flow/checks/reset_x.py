@@ -2,18 +2,23 @@
 # reset_x.py    four-state reset simulation of the top RTL
 # ============================================================================
 
+import argparse
 import glob
 import json
 import os
 import re
 import subprocess
-import sys
 from pathlib import Path
 
+import grade
 from table import Table
 
-root = Path(sys.argv[1] if len(sys.argv) > 1 else ".")
-work = Path(os.environ.get("CHECK_WORK", "build/checks/reset_x"))
+parser = argparse.ArgumentParser()
+parser.add_argument("root", nargs="?", default=".", type=Path)
+grade.add_option(parser)
+arguments = parser.parse_args()
+root = arguments.root
+work = Path(os.environ.get("CHECK_WORK", grade.checks(arguments.grade) / "reset_x"))
 work.mkdir(parents=True, exist_ok=True)
 table = Table("check-reset-x", ["signal", "X in reset", "X after release", "first X cycle", "result"])
 

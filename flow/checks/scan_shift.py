@@ -2,6 +2,7 @@
 # scan_shift.py    shift simulation through every scan chain
 # ============================================================================
 
+import argparse
 import glob
 import gzip
 import json
@@ -9,14 +10,19 @@ import os
 import random
 import re
 import subprocess
-import sys
 from pathlib import Path
 
+import grade
 from table import Table
 
-level, tile_database = sys.argv[1:3]
-top_database = sys.argv[3] if len(sys.argv) > 3 else None
-work = Path(os.environ.get("CHECK_WORK", f"build/checks/scan_{level}"))
+parser = argparse.ArgumentParser()
+parser.add_argument("level", choices=["siso_tile", "magnesite_siso"])
+parser.add_argument("tile_database")
+parser.add_argument("top_database", nargs="?")
+grade.add_option(parser)
+arguments = parser.parse_args()
+level, tile_database, top_database = arguments.level, arguments.tile_database, arguments.top_database
+work = Path(os.environ.get("CHECK_WORK", grade.checks(arguments.grade) / f"scan_{level}"))
 work.mkdir(parents=True, exist_ok=True)
 table = Table(f"check-scan-shift {level}", ["chain", "flops", "inverted", "measured", "result"])
 threads = os.environ.get("THREADS", "8")
@@ -25,7 +31,8 @@ opendb = ["openroad", "-no_init", "-no_splash", "-threads", threads, "-python", 
 
 def run(command, log):
     with open(work / log, "w") as stream:
-        done = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
+        done = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT,
+                              env=grade.session_environment(arguments.grade))
     if done.returncode != 0:
         print("".join(open(work / log).readlines()[-15:]))
         table.fail(log, f"{command[0]} stopped, see {work / log}")

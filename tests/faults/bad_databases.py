@@ -59,6 +59,15 @@ elif kind == "clock":
             moved += 1
     print(f"bad database: {moved} registers on the clk port net")
 
+# ----------------------------------------------------------------------------
+# Die one micron wider
+# ----------------------------------------------------------------------------
+
+elif kind == "die":
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + block.getDbUnitsPerMicron(), die.yMax()))
+    print(f"bad database: die {die.dx() / block.getDbUnitsPerMicron() + 1:.3f} um wide")
+
 else:
     raise SystemExit(f"unknown fault {kind}")
 

@@ -2,6 +2,7 @@
 # run_faults.py    project checks run on inputs broken on purpose
 # ============================================================================
 
+import argparse
 import json
 import os
 import re
@@ -11,26 +12,40 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, "flow/checks")
+import grade
 from table import Table
 
-work = Path("build/checks/faults")
+# Each grade breaks the inputs of its own build and runs its checks as the
+# grade, in build/checks/faults or build/checks_1000/faults.
+parser = argparse.ArgumentParser()
+parser.add_argument("cases", nargs="*")
+grade.add_option(parser)
+arguments = parser.parse_args()
+wanted = arguments.cases
+option = f"--grade={arguments.grade}"
+tile_build = grade.build("siso_tile", arguments.grade)
+top_build = grade.build("magnesite_siso", arguments.grade)
+tile_run = grade.signoff_run("siso_tile", arguments.grade)
+
+work = grade.checks(arguments.grade) / "faults"
 work.mkdir(parents=True, exist_ok=True)
 table = Table("check-faults", ["fault", "check", "exit", "expected row", "seen"])
 opendb = ["openroad", "-no_init", "-no_splash", "-python", "-exit"]
 builder = "tests/faults/bad_databases.py"
-wanted = sys.argv[1:]
 
 
-def latest(level, stages):
-    found = [Path(f"build/{level}/{stage}.odb") for stage in stages if Path(f"build/{level}/{stage}.odb").is_file()]
-    return str(found[0]) if found else f"build/{level}/{stages[-1]}.odb"
+def latest(build, stages):
+    found = [build / f"{stage}.odb" for stage in stages if (build / f"{stage}.odb").is_file()]
+    return str(found[0]) if found else str(build / f"{stages[-1]}.odb")
 
 
-def expect(fault, check, command, row, folder):
+def expect(fault, check, command, row, folder, cwd=None):
     """The check must exit 1 and print the FAIL row that names the fault."""
     log = folder / "check.log"
+    check_work = (folder / "work").resolve() if cwd else folder / "work"
     with open(log, "w") as stream:
-        done = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=dict(os.environ, CHECK_WORK=str(folder / "work")))
+        done = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd,
+                              env=grade.session_environment(arguments.grade, CHECK_WORK=str(check_work)))
     text = log.read_text()
     rows = row if isinstance(row, list) else [row]
     seen = all(re.search(rf"^FAIL\s+{re.escape(name)}", text, re.M) is not None for name in rows)
@@ -41,7 +56,8 @@ def expect(fault, check, command, row, folder):
 
 def build(command, folder):
     with open(folder / "build.log", "w") as stream:
-        return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT).returncode == 0
+        return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT,
+                              env=grade.session_environment(arguments.grade)).returncode == 0
 
 
 def folder_for(name):
@@ -57,9 +73,9 @@ def folder_for(name):
 
 if not wanted or "scan" in wanted:
     folder = folder_for("scan_enable")
-    if build(opendb + [builder, "scan_enable", "build/siso_tile/stitch.odb", str(folder / "bad.odb")], folder):
-        expect("SE tied low", "check-scan-shift", ["python3", "flow/checks/scan_shift.py", "siso_tile", str(folder / "bad.odb")],
-               "scan_in[3]", folder)
+    if build(opendb + [builder, "scan_enable", str(tile_build / "stitch.odb"), str(folder / "bad.odb")], folder):
+        expect("SE tied low", "check-scan-shift",
+               ["python3", "flow/checks/scan_shift.py", "siso_tile", str(folder / "bad.odb"), option], "scan_in[3]", folder)
     else:
         table.fail("SE tied low", f"no bad database, see {folder / 'build.log'}")
 
@@ -80,7 +96,8 @@ if not wanted or "reset" in wanted:
         table.fail("counter without reset", "the reset of since_marker was not found in lane_feeder.sv")
     else:
         feeder.write_text(text.replace(reset, ""))
-        expect("counter without reset", "check-reset-x", ["python3", "flow/checks/reset_x.py", str(folder)], "cfg_out_valid", folder)
+        expect("counter without reset", "check-reset-x", ["python3", "flow/checks/reset_x.py", str(folder), option],
+               "cfg_out_valid", folder)
 
 # ----------------------------------------------------------------------------
 # Targets: a third of the cells in SLVT
@@ -88,11 +105,31 @@ if not wanted or "reset" in wanted:
 
 if not wanted or "targets" in wanted:
     folder = folder_for("slvt")
-    if build(opendb + [builder, "slvt", "build/siso_tile/stitch.odb", str(folder / "bad.odb")], folder):
+    if build(opendb + [builder, "slvt", str(tile_build / "stitch.odb"), str(folder / "bad.odb")], folder):
         expect("SLVT share", "check-targets", opendb + ["flow/checks/targets.py", "siso_tile", str(folder / "bad.odb")],
                "siso_tile cells", folder)
     else:
         table.fail("SLVT share", f"no bad database, see {folder / 'build.log'}")
+
+# ----------------------------------------------------------------------------
+# Floorplan: the tile's die one micron wider
+# ----------------------------------------------------------------------------
+
+# Only the 1000 MHz grade holds the die, so the floorplan check runs as that
+# grade whichever grade is broken here.
+if not wanted or "die" in wanted:
+    folder = folder_for("die_width")
+    if build(opendb + [builder, "die", str(tile_build / "stitch.odb"), str(folder / "bad.odb")], folder):
+        log = folder / "check.log"
+        with open(log, "w") as stream:
+            done = subprocess.run(opendb + ["flow/check_floorplan.py", "siso_tile", str(folder / "bad.odb"), "--grade=1000"],
+                                  stdout=stream, stderr=subprocess.STDOUT, env=grade.session_environment("1000"))
+        text = log.read_text()
+        fired = re.search(r"^FAIL\s+die\s", text, re.M) is not None and "floorplan check failed" in text
+        table.row(done.returncode == 1 and fired, "die 1 um wider", "check-floorplan", done.returncode, "die",
+                  "yes" if fired else f"no, see {log}")
+    else:
+        table.fail("die 1 um wider", f"no bad database, see {folder / 'build.log'}")
 
 # ----------------------------------------------------------------------------
 # Clock: forty registers off the tree
@@ -100,10 +137,10 @@ if not wanted or "targets" in wanted:
 
 if not wanted or "clock" in wanted:
     folder = folder_for("clock_skew")
-    source = latest("siso_tile", ["final", "route", "cts"])
+    source = latest(tile_build, ["final", "route", "cts"])
     if build(opendb + [builder, "clock", source, str(folder / "bad.odb")], folder):
-        expect("registers off the tree", "check-clock", ["python3", "flow/checks/clock.py", "siso_tile", "--tile-db", str(folder / "bad.odb")],
-               "siso_tile skew", folder)
+        expect("registers off the tree", "check-clock",
+               ["python3", "flow/checks/clock.py", "siso_tile", option, "--tile-db", str(folder / "bad.odb")], "siso_tile skew", folder)
     else:
         table.fail("registers off the tree", f"no bad database from {source}, see {folder / 'build.log'}")
 
@@ -116,10 +153,10 @@ if not wanted or "clock" in wanted:
 if not wanted or "flat" in wanted:
     folder = folder_for("flat_model")
     trace = ["flow/checks/scan_trace.py"]
-    if (build(opendb + trace + ["build/siso_tile/stitch.odb", str(folder / "siso_tile.v"), str(folder / "siso_tile.json")], folder)
-            and build(opendb + trace + ["build/magnesite_siso/stitch.odb", str(folder / "magnesite_siso.v"), str(folder / "top.json")], folder)):
+    if (build(opendb + trace + [str(tile_build / "stitch.odb"), str(folder / "siso_tile.v"), str(folder / "siso_tile.json")], folder)
+            and build(opendb + trace + [str(top_build / "stitch.odb"), str(folder / "magnesite_siso.v"), str(folder / "top.json")], folder)):
         expect("tile netlist without tree", "check-flat-timing",
-               ["python3", "flow/checks/flat_timing.py", "--corners", "SS:setup", "--tile-netlist", str(folder / "siso_tile.v"),
+               ["python3", "flow/checks/flat_timing.py", option, "--corners", "SS:setup", "--tile-netlist", str(folder / "siso_tile.v"),
                 "--top-netlist", str(folder / "magnesite_siso.v"), "--tile-spef", "none", "--top-spef", "none"],
                ["setup slack", "setup flat worst"], folder)
     else:
@@ -134,11 +171,11 @@ if not wanted or "flat" in wanted:
 # read as they are. Only the side that the slow view is built for runs.
 if not wanted or "flat_arc" in wanted:
     folder = folder_for("flat_arc")
-    view = Path(os.environ.get("TILE_VIEW_FOLDER", "build/siso_tile")) / "siso_tile_SS.lib"
+    view = Path(os.environ.get("TILE_VIEW_FOLDER", tile_build)) / "siso_tile_SS.lib"
     bad = folder / "siso_tile_SS.lib"
     if build(["python3", "tests/faults/shift_arc.py", str(view), str(bad), "cfg_in_valid", "setup_rising", "15"], folder):
         expect("one arc moved by 15 ps", "check-flat-timing",
-               ["python3", "flow/checks/flat_timing.py", "--corners", "SS:setup", "--tile-liberty", str(bad)],
+               ["python3", "flow/checks/flat_timing.py", option, "--corners", "SS:setup", "--tile-liberty", str(bad)],
                ["setup slack"], folder)
     else:
         table.fail("one arc moved by 15 ps", f"no shifted view from {view}, see {folder / 'build.log'}")
@@ -172,8 +209,9 @@ if not wanted or "column_order" in wanted:
                  "-o", "bench", str(folder / "tb/magnesite_siso_tb.sv")] + sources
         if build(bench, folder):
             log = folder / "simulation.log"
+            period, _ = grade.limit_ps("siso_tile", arguments.grade)
             with open(log, "w") as stream:
-                done = subprocess.run([str(folder / "obj/bench"), "+test=workload", "+period_ns=1.06667"],
+                done = subprocess.run([str(folder / "obj/bench"), "+test=workload", f"+period_ns={period / 1000:g}"],
                                       stdout=stream, stderr=subprocess.STDOUT, timeout=1800)
             fired = re.search(r"combiner: backward state \(\d, 1\) is ahead of \(0, 1\)", log.read_text()) is not None
             table.row(done.returncode != 0 and fired, "backward state (3, 1) raised", "bench, workload", done.returncode,
@@ -191,15 +229,15 @@ if not wanted or "mutant" in wanted:
     folder = folder_for("mutant_caught")
     caught = []
     try:
-        with open("build/signoff/siso_tile/mutants/mutants.csv") as stream:
+        with open(tile_run / "mutants/mutants.csv") as stream:
             caught = [line.split(",")[0] for line in stream if ",caught," in line]
     except OSError:
         pass
     if caught:
         expect("caught mutant", "check-mutant-proof",
-               ["python3", "flow/checks/mutant_proof.py", "siso_tile", caught[0]], f"{caught[0]} ", folder)
+               ["python3", "flow/checks/mutant_proof.py", "siso_tile", caught[0], option], f"{caught[0]} ", folder)
     else:
-        table.fail("caught mutant", "no caught mutant in build/signoff/siso_tile/mutants/mutants.csv")
+        table.fail("caught mutant", f"no caught mutant in {tile_run / 'mutants/mutants.csv'}")
 
 # ----------------------------------------------------------------------------
 # IR: two levels that each look fair and add up to too much
@@ -208,18 +246,58 @@ if not wanted or "mutant" in wanted:
 if not wanted or "ir" in wanted:
     folder = folder_for("ir_sum")
 
-    def report(path, drops):
+    # Each report is the grade's own run at the period of its limits, so
+    # that only the sum fails, unless another grade is named.
+    def report(path, level, drops, run_grade=arguments.grade):
         items = [{"name": f"drop/{rail}", "status": "pass", "text": f"{value:.5g} % (at most 5), 1 mV at cell (1, 1)"}
                  for rail, value in drops.items()]
-        path.write_text(json.dumps({"verdict": "PASS", "checks": {"ir": {"status": "pass", "items": items}}}))
+        period, _ = grade.limit_ps(level, run_grade)
+        path.write_text(json.dumps({"name": grade.name(level, run_grade), "verdict": "PASS",
+                                    "figures": {"period_ns": period / 1000},
+                                    "checks": {"ir": {"status": "pass", "items": items}}}))
 
-    report(folder / "siso_tile.json", {"VDD": 0.45, "VSS": 0.40})
-    report(folder / "magnesite_siso.json", {"VDD": 2.60, "VSS": 2.40})
+    report(folder / "siso_tile.json", "siso_tile", {"VDD": 0.45, "VSS": 0.40})
+    report(folder / "magnesite_siso.json", "magnesite_siso", {"VDD": 2.60, "VSS": 2.40})
     expect("drops over 3% together", "check-ir",
-           ["python3", "flow/checks/ir.py", str(folder / "siso_tile.json"), str(folder / "magnesite_siso.json")], "VDD", folder)
+           ["python3", "flow/checks/ir.py", str(folder / "siso_tile.json"), str(folder / "magnesite_siso.json"), option],
+           "VDD", folder)
 
     (folder / "empty.json").write_text(json.dumps({"verdict": "FAIL", "checks": {}}))
     expect("no ir figures", "check-ir",
-           ["python3", "flow/checks/ir.py", str(folder / "empty.json"), str(folder / "magnesite_siso.json")], "siso_tile", folder)
+           ["python3", "flow/checks/ir.py", str(folder / "empty.json"), str(folder / "magnesite_siso.json"), option],
+           "siso_tile", folder)
+
+    other_grade = {"": "1000", "1000": ""}[arguments.grade]
+    report(folder / "siso_tile_other.json", "siso_tile", {"VDD": 0.20, "VSS": 0.20}, other_grade)
+    report(folder / "magnesite_siso_other.json", "magnesite_siso", {"VDD": 1.50, "VSS": 1.50}, other_grade)
+    expect("runs of the other grade", "check-ir",
+           ["python3", "flow/checks/ir.py", str(folder / "siso_tile_other.json"), str(folder / "magnesite_siso_other.json"),
+            option], "sign-off runs", folder)
+
+# ----------------------------------------------------------------------------
+# Period: the clock check on constraints that ignore the grade
+# ----------------------------------------------------------------------------
+
+# A copy of the flow whose func.sdc ignores GRADE and keeps the other
+# grade's period, as a 1000 MHz check on release 1.1's constraints would.
+# The tile's sessions then time at a period other than the limits' one.
+if not wanted or "period" in wanted:
+    folder = folder_for("other_period")
+    tree = folder / "tree"
+    shutil.copytree("flow", tree / "flow")
+    (tree / "signoff").symlink_to(Path("signoff").resolve())
+    other_period = {"": 1000.0, "1000": 1066.67}[arguments.grade]
+    sdc = tree / "flow/constraints/func.sdc"
+    text = sdc.read_text()
+    clock = "create_clock -name clk -period $grade_period_ps [get_ports clk]\n"
+    source = Path(latest(tile_build, ["final", "route", "cts"])).resolve()
+    spef = source.with_suffix(".spef") if source.name == "final.odb" else None
+    if text.count(clock) != 1:
+        table.fail("other grade's period", "the create_clock of clk was not found in func.sdc")
+    else:
+        sdc.write_text(text.replace(clock, f"create_clock -name clk -period {other_period} [get_ports clk]\n"))
+        expect("other grade's period", "check-clock",
+               ["python3", str((tree / "flow/checks/clock.py").resolve()), "siso_tile", option, "--tile-db", str(source)]
+               + (["--tile-spef", str(spef)] if spef else []), "siso_tile period", folder, cwd=tree)
 
 table.finish()

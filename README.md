@@ -92,13 +92,21 @@ project's sign-off and which the project needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check |
+| `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check, and the last three for the 1000 MHz tile |
 | `make views gds-top` | both levels to GDS (in R40 the tile 18 minutes on 8 threads, the top 56 minutes on 12) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 37 min in R40, largest process 22.7 GB) |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, summed drop, mutant proof |
 | `make check-faults` | each project check on an input broken on purpose |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) into `build/handoff`, with two checks of them |
 | `python3 flow/compare_signoff.py` | sign-off figures of several runs side by side |
+
+Every target also takes `GRADE=1000`, the 1000 MHz speed grade built from
+the same RTL into the same outline. The grade builds into
+`build/siso_tile_1000` and `build/magnesite_siso_1000`, signs off as
+`siso_tile_1000` and `magnesite_siso_1000`, hands off into
+`build/handoff_1000`, and its project checks work in `build/checks_1000`.
+A check that times fails when its sessions took a clock period other than
+the func period of the grade's locked limits.
 
 `build/` holds every generated file and is never committed. The history of
 the project's runs is in `runs/runs.rst` and the records beside it.
