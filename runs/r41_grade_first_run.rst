@@ -111,7 +111,7 @@ The 1000 MHz tile shows the same path at both corners::
     port in                    188.0       0.0       0       0       0       0  acq_llr[4] -> acq_llr_reg[4]$_DFF_P_/D
     port out                   201.6       0.0       0       0       0       0  cfg_out_data[1]$_DFF_P_/QN -> cfg_out_data[1]
 
-In release 1.1 (``final.odb`` of R40 at TT) this path carries two hold
+In release 1.1 (``final.odb`` of R40 at TT, from the flow's timing) this path carries two hold
 cells (52.8 and 91.6 ps) behind the port buffer, and its register is
 clocked 13.1 ps ahead of the tile's mean arrival, from which the port
 budget counts::
@@ -123,12 +123,50 @@ budget counts::
     181.0 1247.7   clock network delay (propagated)
           163.3    slack (MET)
 
-Its hold at FF is the tile's tightest in sign-off as well (``hold/func/FF
-0.004177 ns, fmem1_rdata[28] to stored_metric[28]``). The hold cells are
-sized at FF, where the input's earliest arrival is the mean clock arrival,
-and cost their full delay at TT and FF setup, where the slow corner's
-margin does not apply. The release 1.0.1 database was not rebuilt for this
-record, so the same path there is not read; see R42 for that comparison.
+The release 1.0.1 tile was built again from ``9438531`` on 8 threads for
+this comparison (``make eco-tile``, final report as R32: +29.7 ps at SS,
++176.7 ps at TT in the flow's report). Its worst TT path is the same
+class, with less delay in its hold cells::
+
+    path classes at TT, period 1066.67 ps, endpoints with slack under 250 ps
+    class                   worst_ps    tns_ps      <0     <10     <20     <30  worst path
+    SRAM read bus in           174.4       0.0       0       0       0       0  fmem1_rdata[64] -> stored_metric[64]$_DFF_P_/D
+
+    199.3  199.3   clock network delay (propagated)
+    640.0  839.3 v input external delay
+     55.2  913.9 v hold2428/Y (HB4xp67_ASAP7_75t_L)
+     78.3 1023.1 v hold2429/Y (HB4xp67_ASAP7_75t_L)
+    180.8 1247.5   clock network delay (propagated)
+          174.4    slack (MET)
+
+The path inside the tile is 17.3 ps longer in release 1.1 (hold cells
++10.9 ps, the AND-OR gate between them +4.1 ps), and its register is
+clocked 5.4 ps later against the mean, which gives back part of it. The
+hold cells are sized at FF, where the earliest input arrival is the
+tile's mean clock arrival. There the gates moved the mean and left the
+stored vector's registers where they were (``flow/register_arrivals.tcl``
+on the final databases and SPEF of 1.0.1, 1.1 and this run)::
+
+    1.0.1  FF all               5615 registers  min  152.1  mean  160.8  max  171.6 ps
+    1.0.1  FF stored_metric*     256 registers  min  157.8  mean  165.2  max  171.1 ps
+    1.0.1  hold cells on stored_metric* inputs: 217
+    1.1    FF all               5579 registers  min  146.5  mean  156.4  max  170.0 ps
+    1.1    FF stored_metric*     256 registers  min  161.8  mean  165.5  max  170.0 ps
+    1.1    hold cells on stored_metric* inputs: 260
+    R41    FF all               5579 registers  min  149.4  mean  162.7  max  174.6 ps
+    R41    FF stored_metric*     256 registers  min  158.6  mean  162.2  max  166.7 ps
+    R41    hold cells on stored_metric* inputs: 201
+
+The stored vector's registers sit 9.1 ps after the mean at FF in release
+1.1 against 4.4 ps in 1.0.1, so hold repair put 260 hold cells on their D
+pins against 217, and the longest of these paths loses at TT and FF
+setup what it gained in hold. In this run the stored vector's registers
+lie at the mean, and 201 hold cells serve them. SS, which sets the clock, is not affected,
+because its worst paths lie inside the tile. The tightest hold in
+sign-off is the same bus at FF (``hold/func/FF 0.004177 ns,
+fmem1_rdata[28] to stored_metric[28]``). At the top these inputs come
+from an SRAM's clock-to-output, so the tile's budget, which counts from
+the mean, is the stricter side.
 
 Clock and hold cells
 --------------------
@@ -148,9 +186,15 @@ release 1.1 reads the same way (727 and 98 of 829)::
     free     gated               40
 
 Of the 5,579 registers, 4,793 are gated. Their clocks spread over 39.3 ps
-at SS (253.8 to 293.1 ps) and 25.2 ps at FF, against 14.8 and 13.5 ps for
-the 786 free registers, because the tree builder balances the gated
-branches coarsely. That spread, not the gate delay, is what the hold
+at SS and 25.2 ps at FF, against 14.8 and 13.5 ps for the 786 free
+registers, because the tree builder balances the gated branches
+coarsely::
+
+    SS gated             4793 registers  min  253.8  mean  272.9  max  293.1 ps
+    SS free               786 registers  min  271.2  mean  278.8  max  286.0 ps
+    FF gated             4793 registers  min  149.4  mean  161.9  max  174.6 ps
+    FF free               786 registers  min  160.1  mean  167.0  max  173.6 ps
+ That spread, not the gate delay, is what the hold
 cells pay for. Tighter balancing of the gated branches was not tried.
 
 Sign-off
