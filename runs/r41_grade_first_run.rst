@@ -194,8 +194,8 @@ coarsely::
     SS free               786 registers  min  271.2  mean  278.8  max  286.0 ps
     FF gated             4793 registers  min  149.4  mean  161.9  max  174.6 ps
     FF free               786 registers  min  160.1  mean  167.0  max  173.6 ps
- That spread, not the gate delay, is what the hold
-cells pay for. Tighter balancing of the gated branches was not tried.
+
+That spread, not the gate delay, is what the hold cells pay for. Tighter balancing of the gated branches was not tried.
 
 Sign-off
 --------
