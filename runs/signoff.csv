@@ -14,6 +14,22 @@ magnesite_siso,setup_slack_ns,0.091384
 magnesite_siso,synth_cells,26721
 magnesite_siso,timed_endpoints,54209
 magnesite_siso,wire_length_um,503940
+magnesite_siso_1000,bench_cycles,11049
+magnesite_siso_1000,bench_latency_cycles,840
+magnesite_siso_1000,bench_throughput_mbps,7500
+magnesite_siso_1000,cell_area_um2,4784.78
+magnesite_siso_1000,core_area_um2,188894
+magnesite_siso_1000,die_area_um2,194080
+magnesite_siso_1000,excepted_endpoints,0
+magnesite_siso_1000,exceptions,1
+magnesite_siso_1000,hold_slack_ns,0.011348
+magnesite_siso_1000,period_ns,1
+magnesite_siso_1000,power_mw,313.668
+magnesite_siso_1000,setup_slack_ns,0.021594
+magnesite_siso_1000,synth_cells,26721
+magnesite_siso_1000,throughput_1000_mbps,8000
+magnesite_siso_1000,timed_endpoints,54209
+magnesite_siso_1000,wire_length_um,504454
 siso_tile,bench_cycles,11049
 siso_tile,bench_latency_cycles,840
 siso_tile,bench_throughput_mbps,7500
