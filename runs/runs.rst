@@ -59,6 +59,8 @@ R37   tile without backward trees      final        +41.7     0        +8.5    0
 R38   tile vector clock gates          sign-off     +30.6     0        +7.9    0         pass    4,986
 R39   top on the 1.1 tile              sign-off     +91.4     0        +10.4   0         pass    4,778
 R40   make signoff, release 1.1        release      +91.4     0        +10.4   0         pass    4,778
+R41   1000 MHz tile, 1.1 settings      sign-off     +24.9     0        +4.2    0         pass    4,998
+R42   1000 MHz top on its tile         sign-off     +21.6     0        +11.3   0         pass    4,785
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records
