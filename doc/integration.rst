@@ -18,7 +18,9 @@ holds the feeders, 8 block LLR buffers (``fakeregfile_128x64``) and 16
 forward-metric memories (``fakeram7_64x256``). Its function, formats and
 cycle behaviour are defined in the specification and the interface
 document. This datasheet gives what the chip needs to place, supply,
-clock, time and test the block.
+clock, time and test the block. A second speed grade runs the same
+design at 1000 MHz (1000 ps) in the same outline (the specification,
+section 8.4), and its figures are given beside release 1.1's.
 
 Figures name the run that produced them, as (R40). R40 built release 1.1
 by one ``make signoff`` from a clean checkout of commit ``68fa421`` with an
@@ -28,7 +30,10 @@ of R40 by ``flow/datasheet_figures.py``, in the way that section 11
 states. Release 1.1 differs from release 1.0.1 in the tile, which lost
 dead logic and gained clock gates, and in the smaller outlines that
 follow. Release 1.0.1 (R32, commit ``9438531``) remains buildable from its
-commit.
+commit. The 1000 MHz grade is built by ``make GRADE=1000`` from the same
+RTL into release 1.1's outlines. Its tile is that of R41 and its top that
+of R42, and its derived figures were computed from the databases and
+reports of R42 and R41 in the same way.
 
 The 24 memories are abstract models. They have a typical-only timing view,
 which sign-off derates by 10% at every corner, their power is what their
@@ -42,10 +47,10 @@ are empty in the GDS. Every figure that depends on them is an estimate.
 Release 1.1 is the layouts of R40. Their sign-off runs end
 ``SIGNOFF PASS`` at the tile (28 checks) and at the top (30 checks,
 including the check that the tile passed its release run). Both release
-runs (``signoff run --release``) end ``SIGNOFF PASS`` as well. Every project check on the layouts
-passes (``make checks-layout`` and ``make checks-signoff``), and both
-checks of the hand-off views pass. The two checks that judge the
-hierarchical views are listed below.
+runs (``signoff run --release``) end ``SIGNOFF PASS`` as well. Every
+project check on the layouts passes (``make checks-layout`` and
+``make checks-signoff``), and both checks of the hand-off views pass. The
+two checks that judge the hierarchical views are listed below.
 
 ===============================  ==============  ==============================================
 Item                             Result          Figure
@@ -68,6 +73,16 @@ Hand-off Liberty of the top      pass (R40)      Every port group within 6.7 ps 
 Against release 1.0.1, the tile holds 34,915 cells with 880 hold cells
 and draws 11.09 mW (R40), against 36,397 cells, 751 hold cells and
 12.22 mW (R32).
+
+The 1000 MHz grade is the tile of R41 and the top of R42, signed off as
+``siso_tile_1000`` and ``magnesite_siso_1000`` at a func period of
+1000 ps. Both runs end ``SIGNOFF PASS``, the tile's with 27 checks and
+the top's with 29. Every project check of the grade passes on these
+layouts (``make GRADE=1000 checks-layout``, flat timing with the views
+within 5.3 ps on their sides, summed drop 1.956% and 1.834%, mutant
+proof), and the grade's clock figures (section 4) are from its clock
+check. The grade's release runs and hand-off views are not made yet. The grade's tile holds 35,083 cells with 827
+hold cells and draws 11.82 mW of its 12.22 mW limit (R41).
 
 
 3 Physical data
@@ -226,11 +241,32 @@ Memory clock lead, least of 24       88.1 ps                      71.0 ps       
                                      (``g_lane[4].u_buffer``)     (``g_lane[4].u_buffer``)     (``g_lane[4].u_buffer``)
 ===================================  ===========================  ===========================  ===========================
 
+The 1000 MHz grade's top has a tree of its own, built by the same flow
+around the grade's tile. Its figures are listed below (SS and FF from the
+clock check on the layouts of R42, TT derived from R42).
+
+===================================  ===========================  ===========================  ===========================
+Segment, 1000 MHz grade              SS                           TT                           FF
+===================================  ===========================  ===========================  ===========================
+Top pin to tile ``clk`` pins         229.5 to 256.2 ps            198.2 to 223.0 ps            186.2 to 208.8 ps
+Tile pin to tile registers           253.8 to 293.1 ps,           187.5 to 217.7 ps,           149.4 to 174.6 ps,
+                                     mean 273.7 ps                mean 202.9 ps                mean 162.7 ps
+Tile skew                            39.3 ps                      30.2 ps                      25.3 ps
+Top pin to every register            483.3 to 549.3 ps,           385.7 to 440.7 ps,           335.6 to 383.5 ps,
+                                     mean 516.5 ps                mean 413.6 ps                mean 360.5 ps
+Block skew                           66.0 ps                      55.0 ps                      47.9 ps
+Forward-metric memory clock pins     329.5 to 350.8 ps            278.2 to 297.3 ps            255.5 to 272.3 ps
+Block buffer clock pins              395.2 to 434.5 ps            318.8 to 350.5 ps            281.0 to 307.2 ps
+Memory clock lead, least of 24       75.3 ps                      59.8 ps                      50.8 ps
+                                     (``g_lane[1].u_buffer``)     (``g_lane[1].u_buffer``)     (``g_lane[1].u_buffer``)
+===================================  ===========================  ===========================  ===========================
+
 The limits are 595 ps of insertion and 100 ps of skew over every register
-of the block, and 45 ps of memory clock lead at FF (the specification,
-section 8.1). The arrival at each tile's ``clk`` pin and at each memory's
-clock pin is listed below, with the later of a block buffer's two clock
-pins (SS and FF from R40, TT derived).
+of the block, and 45 ps of memory clock lead at FF, in both speed grades
+(the specification, section 8.1). The arrival at each tile's ``clk`` pin
+and at each memory's clock pin in release 1.1 is listed below, with the
+later of a block buffer's two clock pins (SS and FF from R40, TT
+derived).
 
 =====  =====================  =====================  =====================  =====================
 Lane   Tile ``clk`` pin       ``u_fmem0``            ``u_fmem1``            ``u_buffer``
@@ -254,20 +290,23 @@ top's 6,693 registers, and not from the ``clk`` pin. The chip must
 therefore know that arrival at each corner. If the chip's own interface
 registers are clocked at that arrival, the budgets of section 5 hold as
 stated. Any difference between the two arrivals comes out of them. The
-arrival, and the largest distance from it of the 200 registers at the
-ports, are listed below (R40, derived).
+arrival, and the largest distance from it of the registers at the ports
+(200 in R40, 197 in R42), are listed below for both grades (derived).
 
-================================  ==========  ==========  ==========
-Figure                            SS          TT          FF
-================================  ==========  ==========  ==========
-Mean arrival, top registers       455.5 ps    364.2 ps    317.2 ps
-Largest distance, port registers  25.8 ps     20.3 ps     16.0 ps
-================================  ==========  ==========  ==========
+================================  =====  ==========  ==========  ==========
+Figure                            Run    SS          TT          FF
+================================  =====  ==========  ==========  ==========
+Mean arrival, top registers       R40    455.5 ps    364.2 ps    317.2 ps
+Largest distance, port registers  R40    25.8 ps     20.3 ps     16.0 ps
+Mean arrival, 1000 MHz grade      R42    460.0 ps    368.9 ps    322.0 ps
+Largest distance, 1000 MHz grade  R42    25.9 ps     20.8 ps     16.8 ps
+================================  =====  ==========  ==========  ==========
 
-The sign-off limit on that distance is 53.3 ps (5% of the period) in func
-mode. The tile's own port budgets count from its own mean in the same way
-(249.3 ps at SS, 183.2 ps at TT and 145.9 ps at FF from its ``clk`` pin,
-R40).
+The sign-off limit on that distance is 5% of the period in func mode,
+53.3 ps in release 1.1 and 50.0 ps in the 1000 MHz grade. The tile's own
+port budgets count from its own mean in the same way (249.3 ps at SS,
+183.2 ps at TT and 145.9 ps at FF from its ``clk`` pin in R40, and
+254.7 ps, 189.2 ps and 151.9 ps in the 1000 MHz grade, R41).
 
 
 5 Port timing
@@ -277,11 +316,14 @@ R40).
 -----------
 
 The same budgets apply in both modes, func at 1066.67 ps and shift at
-10 ns. Each input is driven by a ``BUFx2_ASAP7_75t_L`` (the clock too) and
-each output drives 4 fF. An input delay is the time, after the reference
-edge of section 4.2, at which the chip's data reaches the pin, and an
-output delay is the time that the chip needs after the pin before the next
-reference edge. The budgets are listed below.
+10 ns. The 1000 MHz grade times func at 1000 ps against the same budgets
+in picoseconds, so its port paths lose the whole 66.7 ps of the shorter
+period (the specification, section 8.4). Each input is driven by a
+``BUFx2_ASAP7_75t_L`` (the clock too) and each output drives 4 fF. An
+input delay is the time, after the reference edge of section 4.2, at
+which the chip's data reaches the pin, and an output delay is the time
+that the chip needs after the pin before the next reference edge. The
+budgets are listed below.
 
 ======================================  ========  ===========  ===========
 Ports                                   Dir       Max (ps)     Min (ps)
@@ -325,6 +367,29 @@ The worst setup slack at a port is on ``scan_in[1]`` (+113.7 ps). On
 paths that neither start nor end at a port, the worst setup slack is the
 top's worst, +91.4 ps at SS in func mode, and the worst hold slack at FF
 is +10.4 ps in both modes (R40, derived).
+
+In the 1000 MHz grade the budgets are the same at a period of 1000 ps.
+The worst slack of each port group is listed below (R42, derived), and
+every group keeps positive slack.
+
+=================================  ===============  ==============  ===============
+Ports, 1000 MHz grade              Setup, func SS   Hold, func FF   Setup, shift SS
+=================================  ===============  ==============  ===============
+``det_valid``, ``det_llr``         +55.5 ps         +16.5 ps        +9055.5 ps
+``rst_n``                          +53.5 ps         +51.0 ps        +9053.5 ps
+``scan_en``                        not timed        not timed       +5079.6 ps
+``scan_in``                        +49.7 ps         +20.1 ps        +9049.7 ps
+``scan_tile_in``                   +21.6 ps         +13.1 ps        +9021.6 ps
+``ldpc_*``                         +241.3 ps        +30.4 ps        +9241.3 ps
+``scan_out``                       +291.6 ps        +27.2 ps        +9291.6 ps
+``scan_tile_out``                  +181.1 ps        +60.6 ps        +9181.1 ps
+=================================  ===============  ==============  ===============
+
+The grade's worst setup slack at a port is on ``scan_tile_in[25]``
+(+21.6 ps), and ``scan_en`` has +20.2 ps of hold at FF in shift mode. On
+paths that neither start nor end at a port, the worst setup slack is
++96.2 ps at SS in func mode, and the worst hold slack at FF is +11.3 ps
+in both modes (R42, derived).
 
 
 6 Operation
@@ -510,6 +575,27 @@ activity comes from a simulation without cell delays. The hold buffers
 are the 894 of the top, all from repair, and the 880 of each tile, and
 every one is an ``HB4xp67_ASAP7_75t_L`` delay cell (R40, derived).
 
+In the 1000 MHz grade the workload runs at the grade's period of 1000 ps,
+each tile is counted at its own run's 11.82 mW (R41), and the memory
+allowances are 6.4 mW for each forward-metric memory and 2.14 mW for each
+block buffer. The grade's split is listed below (R42, derived).
+
+================================  ============  ============  ============
+Part, 1000 MHz grade              Top (mW)      Tiles, 8      Block (mW)
+                                                (mW)
+================================  ============  ============  ============
+Logic                             4.25          73.18         77.43
+Clock tree                        3.96          20.80         24.76
+Hold buffers                      0.04          0.58          0.61
+Forward-metric memories, 16       149.62 (est)  n/a           149.62 (est)
+Block LLR buffers, 8              61.25 (est)   n/a           61.25 (est)
+Total                             219.11        94.56         313.67
+================================  ============  ============  ============
+
+The grade's sign-off total is 313.7 mW, about 0.45 A at 0.7 V (R42,
+derived). Leakage is 3.14 mW in the top and 0.04 mW in each tile, as in
+release 1.1 (R42, R41).
+
 
 9 Hand-off views
 ================
@@ -560,12 +646,12 @@ chip's tools do not have that procedure.
 10 Not checked
 ==============
 
-The items below were not checked in R40, and no figure of this
-datasheet covers them.
+The items below were not checked in R40 or in the runs of the 1000 MHz
+grade (R41, R42), and no figure of this datasheet covers them.
 
 * Real memories, with their layout, timing at SS and FF, power and drop.
 * DRC outside the sampled windows, and 15 rules that stock blocks break
-  (275,855 markers at the top, not judged).
+  (275,855 markers at the top in R40, not judged).
 * LVS with device extraction, since ASAP7 has no LVS deck.
 * Antenna rules, since the kit has none.
 * Dynamic drop, current density and electromigration.
@@ -580,9 +666,16 @@ datasheet covers them.
 Figures marked "derived" were computed for this datasheet by
 ``flow/datasheet_figures.py``, which reads the databases and reports of a
 build folder and of its sign-off runs without changing them
-(``python3 flow/datasheet_figures.py build``). It stops with a message
-when an input or a report section is missing or cannot be read. Its
-methods are stated below.
+(``python3 flow/datasheet_figures.py build``). The figures of the
+1000 MHz grade were derived by
+``python3 flow/datasheet_figures.py build --grade 1000``, which reads the
+grade's build folders, sign-off runs and clock check results and the
+grade's top configuration with the files it includes, and gives every
+session it starts the grade. The script stops with a message when an
+input or a report section is missing or cannot be read, and when a
+sign-off run or a clock check result belongs to the other grade by its
+name or its func period. Its methods are stated below, and are the same in
+both grades.
 
 * Outline and cells. The final database of each level was read for the
   die and core outlines, the tile placements and the standard cells,
@@ -592,8 +685,9 @@ methods are stated below.
   layer and position, and for the straps of each rail. A layer's pitch is
   the distance between neighbouring straps of one rail, and its spacing
   the gap to the nearest strap of the other rail beside it. The bump
-  sites are those of the top's sign-off configuration, and every one of
-  their points was found on an M9 strap of its own rail.
+  sites are those of the top's sign-off configuration, read with the
+  files it includes as sign-off reads them, and every one of their points
+  was found on an M9 strap of its own rail.
 * Wire length. The routed segments of every signal net in the final DEF
   were summed by layer, as sign-off sums them. The sums equal sign-off's
   routing figures.

@@ -3,8 +3,8 @@
 # ============================================================================
 
 import argparse
+import contextlib
 import json
-import os
 import re
 import shutil
 import subprocess
@@ -16,6 +16,9 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow/checks"))
+import grade  # noqa: E402
+
 LEVELS = ("siso_tile", "magnesite_siso")
 CORNERS = ("SS", "TT", "FF")
 SUPPLY = 0.7
@@ -23,12 +26,16 @@ SUPPLY = 0.7
 parser = argparse.ArgumentParser()
 parser.add_argument("build", nargs="?", default="build")
 parser.add_argument("--signoff", help="sign-off runs, BUILD/signoff unless given")
-parser.add_argument("--config", default=str(ROOT / "signoff"), help="sign-off configuration of the top")
+parser.add_argument("--config", default=str(ROOT / "signoff"),
+                    help="folder of the sign-off configurations in a checkout, whose includes start at the checkout")
 parser.add_argument("--threads", type=int, default=2)
+grade.add_option(parser)
 arguments = parser.parse_args()
 
 build = Path(arguments.build).resolve()
 signoff = Path(arguments.signoff).resolve() if arguments.signoff else build / "signoff"
+configs = Path(arguments.config).resolve()
+clock_results = build / grade.checks(arguments.grade).name / "clock"
 threads = str(min(arguments.threads, 2))
 started = time.time()
 
@@ -68,22 +75,39 @@ def span(values):
     return f"{min(values):.1f} to {max(values):.1f}"
 
 
+def folder(level):
+    return build / grade.name(level, arguments.grade)
+
+
+def run(level):
+    return signoff / grade.name(level, arguments.grade)
+
+
+def judged(judge, level, value):
+    """A grade helper's verdict, taken in the checkout whose locked limits the helpers read"""
+    with contextlib.chdir(ROOT):
+        return judge(level, arguments.grade, value)
+
+
 # ----------------------------------------------------------------------------
 # Sign-off reports
 # ----------------------------------------------------------------------------
 
 reports = {}
 for level in LEVELS:
-    report = json.loads(need(signoff / level / "report.json").read_text())
+    report = json.loads(need(run(level) / "report.json").read_text())
     if report.get("verdict") != "PASS":
         fail(f"the sign-off run of {level} ends {report.get('verdict')}, not PASS")
+    passed, measured, due = judged(grade.judge_run, level, run(level) / "report.json")
+    if not passed:
+        fail(f"{run(level)} is the run of {measured}, {due} due")
     reports[level] = report
 
 
 def figure(level, name):
     value = reports[level].get("figures", {}).get(name)
     if value is None:
-        fail(f"{signoff / level / 'report.json'} holds no figure {name}")
+        fail(f"{run(level) / 'report.json'} holds no figure {name}")
     return value
 
 
@@ -93,7 +117,7 @@ def item(level, check, name):
             if entry["status"] == "error":
                 break
             return entry.get("text", "")
-    fail(f"{signoff / level / 'report.json'} holds no {check} item {name}")
+    fail(f"{run(level) / 'report.json'} holds no {check} item {name}")
 
 
 # ----------------------------------------------------------------------------
@@ -102,14 +126,14 @@ def item(level, check, name):
 
 for level in LEVELS:
     for name in ("final.odb", "final.spef", "final.def"):
-        need(build / level / name)
+        need(folder(level) / name)
     for corner in ("SS", "FF"):
-        need(build / "checks/clock" / f"{level}_{corner}.txt")
+        need(clock_results / f"{level}_{corner}.txt")
     for mode in ("func", "shift"):
         for corner in ("SS", "FF"):
-            need(signoff / level / "timing" / mode / corner / "sta.tsv")
+            need(run(level) / "timing" / mode / corner / "sta.tsv")
     for name in ("instances.tsv", "clocks.log"):
-        need(signoff / level / "power" / name)
+        need(run(level) / "power" / name)
     for name in ["die_area_um2", "placed_cells", "cell_area_um2", "wire_length_um", "power_mw", "clock_power_mw",
                  "leakage_power_mw"] + [f"wire_length_M{number}_um" for number in range(1, 10)] + \
             [f"{kind}_{corner}_{unit}" for corner in CORNERS
@@ -118,9 +142,42 @@ for level in LEVELS:
     for check, name in [("slack", "setup/shift/SS"), ("ir", "drop/VDD"), ("ir", "drop/VSS")] + \
             [("clocks", f"port_skew/func/{corner}/clk") for corner in CORNERS]:
         item(level, check, name)
-need(build / "siso_tile/siso_tile_TT.lib")
-for name in ("magnesite_siso.toml", "magnesite_siso.limits.toml"):
-    need(Path(arguments.config) / name)
+need(folder("siso_tile") / "siso_tile_TT.lib")
+
+
+def merge(into, other, source, prefix=""):
+    """Tables and arrays of tables add up, as sign-off merges its includes."""
+    for key, value in other.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(value, dict) and isinstance(into[key], dict):
+            merge(into[key], value, source, f"{prefix}{key}.")
+        elif isinstance(value, list) and isinstance(into[key], list) and \
+                all(isinstance(entry, dict) for entry in value + into[key]):
+            into[key] = into[key] + value
+        elif value != into[key]:
+            fail(f"{source} sets {prefix}{key} to another value than an included file")
+    return into
+
+
+def configuration_of(path, parents=()):
+    """A sign-off configuration with its includes, which name files from the checkout's root."""
+    if path.resolve() in parents:
+        fail(f"{path} includes itself")
+    try:
+        own = tomllib.loads(need(path).read_text())
+    except tomllib.TOMLDecodeError as error:
+        fail(f"{path} unread: {error}")
+    includes = own.pop("include", [])
+    whole = {}
+    for other in [includes] if isinstance(includes, str) else includes:
+        merge(whole, configuration_of(configs.parent / other, (*parents, path.resolve())), other)
+    return merge(whole, own, path)
+
+
+top_name = grade.name("magnesite_siso", arguments.grade)
+configuration = configuration_of(configs / f"{top_name}.toml")
+limits = tomllib.loads(need(configs / f"{top_name}.limits.toml").read_text())
 
 # ----------------------------------------------------------------------------
 # OpenROAD sessions, one at a time
@@ -132,7 +189,7 @@ work = Path(tempfile.mkdtemp(prefix="datasheet_figures."))
 def session(script, result, **settings):
     """Runs one script; its result file must end with the line 'end'."""
     log = result.with_suffix(".log")
-    environment = dict(os.environ, THREADS=threads, RESULT=str(result), **settings)
+    environment = grade.session_environment(arguments.grade, THREADS=threads, RESULT=str(result), **settings)
     with open(log, "w") as stream:
         done = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", threads, "-exit", str(script)],
                               cwd=ROOT, env=environment, stdout=stream, stderr=subprocess.STDOUT)
@@ -145,7 +202,7 @@ def session(script, result, **settings):
 def database(level):
     facts = defaultdict(list)
     for words in session(ROOT / "flow/datasheet_figures.tcl", work / f"{level}_database.txt",
-                         DATABASE=str(need(build / level / "final.odb"))):
+                         DATABASE=str(need(folder(level) / "final.odb"))):
         facts[words[0]].append(words[1:])
     for key in ("die", "core", "cells", "hold", "port_buffers", "pin", "strap", "enable_cell", "enable_sink"):
         if not facts[key]:
@@ -180,6 +237,12 @@ def arrivals(level, corner, lines, source):
                 raise ValueError
         except (ValueError, IndexError):
             fail(f"unread line in {source}: {' '.join(words)[:60]}")
+    # Release 1.1's clock check wrote no period line, so a missing one fails
+    # only in the speed grade, whose check always writes it.
+    if "period" in facts or arguments.grade:
+        passed, measured, due = judged(grade.judge_period, level, facts.get("period"))
+        if not passed:
+            fail(f"{source} was timed at {measured}, the limits give {due}")
     if facts.get("parasitics") != "extracted" or facts.get("unannotated") != 0:
         fail(f"{source} was not timed on fully annotated extracted parasitics")
     if not facts["registers"]:
@@ -193,10 +256,10 @@ def arrivals(level, corner, lines, source):
 
 def clock_check(level, corner):
     """SS and FF are the clock check's own results; TT is timed here."""
-    odb = need(build / level / "final.odb")
-    spef = need(build / level / "final.spef")
+    odb = need(folder(level) / "final.odb")
+    spef = need(folder(level) / "final.spef")
     if corner != "TT":
-        result = need(build / "checks/clock" / f"{level}_{corner}.txt")
+        result = need(clock_results / f"{level}_{corner}.txt")
         if result.stat().st_mtime < max(odb.stat().st_mtime, spef.stat().st_mtime):
             fail(f"{result} is older than the database or parasitics of {level}")
         lines = [line.split() for line in result.read_text().splitlines()]
@@ -205,7 +268,7 @@ def clock_check(level, corner):
         return arrivals(level, corner, lines[:-1], result)
     result = work / f"{level}_{corner}.txt"
     lines = session(ROOT / "flow/checks/clock.tcl", result, LEVEL=level, CORNER=corner, DATABASE=str(odb),
-                    SPEF=str(spef), TILE_LIBERTY=str(need(build / "siso_tile" / f"siso_tile_{corner}.lib")))
+                    SPEF=str(spef), TILE_LIBERTY=str(need(folder("siso_tile") / f"siso_tile_{corner}.lib")))
     return arrivals(level, corner, lines, result)
 
 
@@ -363,7 +426,7 @@ def wire_lengths(path):
 
 
 rows = []
-lengths = {level: wire_lengths(build / level / "final.def") for level in LEVELS}
+lengths = {level: wire_lengths(folder(level) / "final.def") for level in LEVELS}
 for layer in [f"M{number}" for number in range(1, 10)]:
     row = [layer]
     for level in LEVELS:
@@ -427,8 +490,6 @@ for net in ("VDD", "VSS"):
     rows.append([net, len(columns), f"{columns[0]:.2f}", ", ".join(f"{value:g}" for value in sorted({round(b - a, 3) for a, b in zip(columns, columns[1:])}))])
 show("M9 straps of the top (3.4)", ["rail", "straps", "first x (um)", "step (um)"], rows)
 
-configuration = tomllib.loads(need(Path(arguments.config) / "magnesite_siso.toml").read_text())
-limits = tomllib.loads(need(Path(arguments.config) / "magnesite_siso.limits.toml").read_text())
 sources = configuration.get("power", {}).get("sources", {})
 rows = []
 for net in ("VDD", "VSS"):
@@ -540,7 +601,7 @@ show("Mean clock arrival and port registers, sign-off func mode (4.2)",
 
 def slacks(level, mode, corner):
     """Sign-off's worst path to each endpoint, as (side, slack ps, start, end)."""
-    path = need(signoff / level / "timing" / mode / corner / "sta.tsv")
+    path = need(run(level) / "timing" / mode / corner / "sta.tsv")
     found = []
     ended = False
     with open(path) as stream:
@@ -659,16 +720,16 @@ show("Static drop at TT (8.1)", ["level", "VDD", "VSS", "limit"], rows)
 def parts(level):
     """Sign-off's instance power, mW, by part; the clock part is the cells that sign-off's clock group lists."""
     clock = set()
-    for line in need(signoff / level / "power/clocks.log").read_text().splitlines():
+    for line in need(run(level) / "power/clocks.log").read_text().splitlines():
         words = line.split()
         if len(words) == 3 and words[:2] == ["GROUP", "clock"]:
             clock.add(words[2])
     if not clock:
-        fail(f"no clock group in {signoff / level / 'power/clocks.log'}")
+        fail(f"no clock group in {run(level) / 'power/clocks.log'}")
     found = Counter()
-    with open(need(signoff / level / "power/instances.tsv")) as stream:
+    with open(need(run(level) / "power/instances.tsv")) as stream:
         if next(stream).split() != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            fail(f"unread header in {signoff / level / 'power/instances.tsv'}")
+            fail(f"unread header in {run(level) / 'power/instances.tsv'}")
         for line in stream:
             name, cell, _, _, leakage, total = line.rstrip("\n").split("\t")
             found["leakage"] += 1000 * float(leakage)
@@ -729,4 +790,5 @@ show("Wire capacitance of sign-off's extraction, pF (9)", ["level"] + list(CORNE
      [[level] + [f"{figure(level, f'wire_capacitance_{corner}_pf'):.2f}" for corner in CORNERS] for level in LEVELS])
 
 shutil.rmtree(work)
-print(f"\n{build}: every figure derived in {time.time() - started:.0f} s")
+label = f"{build}, {arguments.grade} MHz grade" if arguments.grade else str(build)
+print(f"\n{label}: every figure derived in {time.time() - started:.0f} s")

@@ -6,7 +6,9 @@ parity syndrome, takes eight lanes of 6-bit channel LLRs from the detectors
 and hands eight lanes of 6-bit extrinsic LLRs to the LDPC decoder at
 7.5 Gb/s. It is built in ASAP7 at 937.5 MHz as eight copies of a hardened
 tile (`siso_tile`) under a top level (`magnesite_siso`) that holds the
-feeders, 8 block LLR buffers and 16 forward-metric memories.
+feeders, 8 block LLR buffers and 16 forward-metric memories. A second
+speed grade runs the same RTL at 1000 MHz (8 Gb/s) in the same tile
+outline, pins and die (`make GRADE=1000`).
 
 ![Routed magnesite_siso](runs/magnesite_siso_routed.png)
 
@@ -18,30 +20,33 @@ south, under the M7 to M9 grid.
 
 Release 1.1 is the layouts of R40: one `make signoff` from a clean clone
 of `68fa421` (RTL frozen at `bbc70d9`) with an empty build folder. Its
-figures equal those of the development runs R38 (tile) and R39 (top), which
-the last column also names; records are in `runs/`. Release 1.0.1 figures
-are from R32 and R35 (commit `9438531`).
+figures equal those of the development runs R38 (tile) and R39 (top).
+The 1000 MHz grade's figures are from its development build, R41 (tile)
+and R42 (top), at commit `dc648b2` and earlier, built from the same RTL.
+Release 1.0.1 figures are in the run records R32 and R35 (commit
+`9438531`). Records are in `runs/`.
 
-| Target | Limit | Release 1.1 | Release 1.0.1 | Run |
-|---|---|---|---|---|
-| Clock | 937.5 MHz (1066.67 ps) | tile: setup +30.6 ps at SS, hold +7.9 ps at FF; top: setup +91.4 ps at SS, hold +10.4 ps at FF; whole block flat: +30.6 ps, +7.9 ps | tile +29.7 / +7.4 ps; top +88.3 / +11.9 ps | R40 |
-| Throughput, latency | 7500 Mb/s, 900 cycles | 7500 Mb/s, 840 cycles (899 at the gap limit) | same | R40 (bench) |
-| Tile cell area at synthesis | at least 3% below 1.0.1 | 4,392.8 um2, 4.1% below | 4,579.3 um2 | R38, R40 |
-| Tile power, TT, workload | at least 5% below 12.22 mW | 11.086 mW, 9.3% below | 12.221 mW | R38, R40 (sign-off) |
-| Tile cells | limit 48,000 | 33,807 synthesised, 34,915 routed (880 hold cells) | 35,446, 36,397 (751) | R40 |
-| Tile outline | 3:2, wide side north, 52% | core 117.666 x 78.570 um, die 119.826 x 80.730 um | core 119.934 x 79.920 um | R38, R40 |
-| Die | narrower than 1018.656 um | 998.352 x 194.400 um | 1018.656 x 194.400 um | R39, R40 |
-| Top own cells | limit 28,000 | 26,753 synthesised with 32 macros, 30,018 routed (894 hold cells) | 26,753, 30,405 (928) | R40 |
-| Block cells | first estimate about 206,000 | 308,591 logic cells (8 tiles and the top, routed, taps and fill left out) | 321,572 | R40 (check-targets) |
-| Channels between tiles | at most 10 um | 5.02 um | 5.35 um | R40 |
-| SLVT share | at most 28% | tile 0.1%, top 1.1% | same | R40 (check-targets) |
-| Scan chains | 8 a tile, 4 at the top, within 10% | 8 of 688 to 706, 4 of 1,673 to 1,674; shift simulation through all 68 chains passes | same counts | R40 (check-scan-shift) |
-| Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | up to 291.1 ps, mean 268.4 ps, skew 36.9 ps at SS, extracted | up to 294.8 ps, skew 33.0 ps | R40 (check-clock) |
-| Block insertion and skew | 595 ps, 100 ps (target 560, 80) | up to 543.0 ps (mean 509.8 ps), skew 61.2 ps at SS; top pin to tile pin 231.5 to 251.9 ps (budget about 240) | up to 538.4 ps, skew 54.6 ps | R40 (check-clock) |
-| SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 60.9 ps at FF, 88.1 ps at SS at worst, none of 24 short | 50.3 ps, 74.3 ps | R40 (check-clock) |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.204% (VDD), 0.198% (VSS); top 1.550%, 1.515%; summed 1.754%, 1.713% | tile 0.241%, 0.251%; top 1.661%, 1.588%; summed 1.901%, 1.839% | R40 (check-ir) |
-| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 28 checks, in `make signoff` and in the release run; mutants 30 of 30 | `SIGNOFF PASS`, 28 checks | R40 |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks, in `make signoff` and in the release run; mutants 30 of 30 | `SIGNOFF PASS`, 30 checks | R40 |
+| Target | Limit | 937.5 MHz, release 1.1 (R40) | 1000 MHz grade (R41, R42) |
+|---|---|---|---|
+| Clock | 937.5 MHz (1066.67 ps); 1000 MHz (1000 ps) | tile: setup +30.6 ps at SS, hold +7.9 ps at FF; top: +91.4 ps, +10.4 ps; whole block flat: +30.6 ps, +7.9 ps | tile: +24.9 ps, +4.2 ps; top: +21.6 ps, +11.3 ps; whole block flat: +23.9 ps, +9.3 ps |
+| Throughput, latency | 7500 or 8000 Mb/s, 900 cycles | 7500 Mb/s, 840 cycles (899 at the gap limit) | 8000 Mb/s, 840 cycles |
+| Tile cell area at synthesis | at least 3% below 1.0.1 (4,579.3 um2) | 4,392.8 um2, 4.1% below | the same synthesis |
+| Tile power, TT, workload | 1.1: 5% below 12.22 mW; grade: at most 12.22 mW | 11.086 mW, 9.3% below | 11.82 mW |
+| Tile cells | limit 48,000 | 33,807 synthesised, 34,915 routed (880 hold cells) | 33,807, 35,083 (827) |
+| Tile outline | 3:2, wide side north, 52 +- 2%; the grade holds 1.1's die | core 117.666 x 78.570 um, die 119.826 x 80.730 um, 51.6% | the same die, 51.8% |
+| Die | 1.1: narrower than 1018.656 um; grade: 1.1's | 998.352 x 194.400 um | 998.352 x 194.400 um |
+| Top own cells | limit 28,000 | 26,753 synthesised with 32 macros, 30,018 routed (894 hold cells) | 26,753, 30,063 (903) |
+| Block cells | first estimate about 206,000 | 308,591 logic cells (routed, taps and fill left out) | 310,718 |
+| Channels between tiles | at most 10 um | 5.02 um | 5.02 um |
+| SLVT share | at most 28% | tile 0.1%, top 1.1% | tile 0.2%, top 1.2% |
+| Scan chains | 8 a tile, 4 at the top, within 10% | 8 a tile, 4 of 1,673 to 1,674; shift simulation through all 68 chains passes | the same |
+| Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | up to 291.1 ps, mean 268.4 ps, skew 36.9 ps at SS, extracted | up to 293.1 ps, mean 273.7 ps, skew 39.3 ps |
+| Block insertion and skew | 595 ps, 100 ps (target 560, 80) | up to 543.0 ps, skew 61.2 ps at SS; top pin to tile pin 231.5 to 251.9 ps | up to 549.3 ps, skew 66.0 ps; 229.5 to 256.2 ps |
+| SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 60.9 ps at FF, 88.1 ps at SS at worst | 50.8 ps, 75.3 ps |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.204% (VDD), 0.198% (VSS); top 1.550%, 1.515%; summed 1.754%, 1.713% | tile 0.303%, 0.220%; top 1.653%, 1.615%; summed 1.956%, 1.834% |
+| Tile views against flat timing | within 10 ps on their sides | 6.6 ps | 5.3 ps |
+| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 28 checks, in `make signoff` and in the release run | `SIGNOFF PASS` (`siso_tile_1000`), 27 checks on the development build |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks, in `make signoff` and in the release run | `SIGNOFF PASS` (`magnesite_siso_1000`), 29 checks on the development build |
 
 ## Status
 
@@ -58,23 +63,40 @@ passed (scan shift through all 68 chains, four-state reset, targets,
 clock, flat timing by side, summed drop, mutant proof). Both release runs
 (`signoff run --release`) end `SIGNOFF PASS`, `make handoff` passed both
 of its checks, and `make check-faults` saw every project check fail on
-its broken input. The locked testbench passes unchanged. A CI dry run
-(`make ci` through `.ci/run`, empty HOME) passed 12 of 12 in 738 s on
-`a6c2d5e`. The four tile mutants that no test could catch left with the
-trees (R37). The integration datasheet gives the R40 figures.
+its broken input. The locked testbench passes unchanged. The integration
+datasheet gives the R40 figures.
 
-Open and noticed:
+Release 1.2 adds the 1000 MHz grade. Its limits are locked beside 1.1's,
+so a checkout of `68fa421` no longer passes the lock check, and release
+1.2 signs off both grades again from one commit of its own. The grade
+met its period with the release 1.1 settings (R41), so no SLVT swap,
+sizing or clock change was made for it: the flow's own repair works to
+its margin at whatever period it is given, and the plan's estimate of
+-36 ps came from scaling the 1.1 layout. Both levels of the grade pass
+sign-off and every project check on the development build (R41, R42).
+Release 1.2 is not signed off yet. Still open:
 
-- The clock gates added 189 tile hold cells (R38: 880 against R37's
-  691; release 1.0.1 had 751), on short paths from free-running registers
-  into gated stages. A tree that balances the gated branches more closely
-  was not tried.
-- Tile setup slack at TT and FF is 11 ps lower than in 1.0.1 (R40), while
-  SS, which sets the clock, gained 0.9 ps. The cause was not traced.
+- one `make signoff GRADE=1000` and one `make signoff` from a clean
+  checkout of the release commit, each with `SIGNOFF PASS` at both levels
+  and the project checks passing;
+- `signoff run --release` at both levels of both grades, `make handoff
+  GRADE=1000` and `make check-faults` on the grade's build.
+
+Noticed and not changed:
+
+- The clock gates added 189 tile hold cells in release 1.1 (880 against
+  R37's 691; release 1.0.1 had 751). The gated registers' clocks spread
+  over 39 ps at SS against 15 ps for the free ones, and 676 of the grade
+  tile's 778 hold chains serve gated registers (R41). A tree that
+  balances the gated branches more closely was not tried.
+- Release 1.1's tile lost 11 ps of setup at TT and FF against 1.0.1 on
+  the SRAM read bus into the stored forward vector: the gates moved the
+  tile's mean clock arrival at FF, from which that bus's hold budget
+  counts, and hold repair put 260 hold cells on it against 217 (R41).
+  SS, which sets the clock, is not affected.
 
 Release 1.0.1 (layouts of R32, rebuilt byte for byte by R33 from
-`ff3bad8` and by R35 from `9438531`) stays signed off and builds from
-those commits.
+`ff3bad8` and by R35 from `9438531`) builds from those commits.
 
 ## Tool limits
 
@@ -94,7 +116,7 @@ project's sign-off and which the project needs.
 |---|---|
 | `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check, and the last three for the 1000 MHz tile |
 | `make views gds-top` | both levels to GDS (in R40 the tile 18 minutes on 8 threads, the top 56 minutes on 12) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 37 min in R40, largest process 22.7 GB) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 37 min in R40, largest process 22.7 GB); `make signoff GRADE=1000` does the same for the 1000 MHz grade |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, summed drop, mutant proof |
 | `make check-faults` | each project check on an input broken on purpose |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) into `build/handoff`, with two checks of them |
