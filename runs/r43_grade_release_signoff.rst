@@ -44,6 +44,40 @@ report are byte-identical to R42's (GDS SHA-256 prefix
 ``daa56c2439801a27``); its final report differs only in the patch
 stage's run time (534 s against 494 s).
 
+The top's sign-off run on 8 jobs, with ``make checks-layout`` beside it,
+read the invocation's own tile run in its levels check::
+
+    PASS  mutants      2 of 2 items passed, 439 s
+    PASS  power        3 of 3 items passed, 1015 s
+    PASS  ir           2 of 2 items passed, 1939 s
+    PASS  slack        36 of 36 items passed, 2439 s
+    PASS  drc          3 of 3 items passed, 3456 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS magnesite_siso_1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    levels siso_tile build/signoff/siso_tile_1000/report.json says PASS
+
+Its figures equal R42's: setup +21.6 ps, hold +11.3 ps, 313.7 mW, drop
+1.653% and 1.615%, 8000 Mb/s. ``make checks-layout`` passed.
+
+``make checks-signoff`` then passed with R42's figures::
+
+    PASS  setup flat worst  SS      0      23.9 ps at g_lane[3].u_tile/u_history.gen_bank[1].state[186]$_DFF_P_/SI
+    PASS  setup slack       SS      7063   5.3 ps at g_lane[5].u_tile/fmem_wdata[218] (414.2 flat, 419.4 model)
+    PASS  hold flat worst   FF      8      9.3 ps at g_lane[0].u_tile/u_acquisition.metric_now[215]$_SDFF_PP0_/SI
+    PASS  hold slack        FF      7063   2.7 ps at g_lane[5].u_tile/scan_in[7] (52.0 flat, 54.7 model)
+    check-flat-timing: PASS
+    PASS  VDD            0.303% of 0.5                 1.653% of 2.5                      1.956%  3.0%
+    PASS  VSS            0.220% of 0.5                 1.615% of 2.5                      1.834%  3.0%
+    check-ir: PASS
+    PASS  13 rtl/tile/slot_control.sv:98: u_control.forward_track[0] inve  equivalent           6.9    equivalent
+    check-mutant-proof: PASS
+
+The invocation exited with status 0 after 2 h 53 min, with a largest
+process of 23.2 GB.
+
 Hand-off
 --------
 
@@ -75,3 +109,12 @@ passed 13 of 13 cases, among them the three that guard the grade::
     PASS  runs of the other grade       check-ir            1     sign-off runs                  yes
     PASS  other grade's period          check-clock         1     siso_tile period               yes
     check-faults: PASS
+
+Not run
+-------
+
+The top's release run of the grade, and the 937.5 MHz grade's ``make
+signoff`` and release runs from ``dc648b2``, did not fit in this session
+after the invocation. A top release run beside the invocation's top
+sign-off would have needed about 44 GB of the machine's 47 GB. Release
+1.2 is signed off only once they pass.

@@ -61,6 +61,7 @@ R39   top on the 1.1 tile              sign-off     +91.4     0        +10.4   0
 R40   make signoff, release 1.1        release      +91.4     0        +10.4   0         pass    4,778
 R41   1000 MHz tile, 1.1 settings      sign-off     +24.9     0        +4.2    0         pass    4,998
 R42   1000 MHz top on its tile         sign-off     +21.6     0        +11.3   0         pass    4,785
+R43   make signoff GRADE=1000          sign-off     +21.6     0        +11.3   0         pass    4,785
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records

@@ -21,12 +21,13 @@ south, under the M7 to M9 grid.
 Release 1.1 is the layouts of R40: one `make signoff` from a clean clone
 of `68fa421` (RTL frozen at `bbc70d9`) with an empty build folder. Its
 figures equal those of the development runs R38 (tile) and R39 (top).
-The 1000 MHz grade's figures are from its development build, R41 (tile)
-and R42 (top), at commit `dc648b2` and earlier, built from the same RTL.
+The 1000 MHz grade's figures are those of R43, one `make signoff
+GRADE=1000` from a clean clone of `dc648b2`, whose layouts are
+byte-identical to the development runs R41 (tile) and R42 (top).
 Release 1.0.1 figures are in the run records R32 and R35 (commit
 `9438531`). Records are in `runs/`.
 
-| Target | Limit | 937.5 MHz, release 1.1 (R40) | 1000 MHz grade (R41, R42) |
+| Target | Limit | 937.5 MHz, release 1.1 (R40) | 1000 MHz grade (R43) |
 |---|---|---|---|
 | Clock | 937.5 MHz (1066.67 ps); 1000 MHz (1000 ps) | tile: setup +30.6 ps at SS, hold +7.9 ps at FF; top: +91.4 ps, +10.4 ps; whole block flat: +30.6 ps, +7.9 ps | tile: +24.9 ps, +4.2 ps; top: +21.6 ps, +11.3 ps; whole block flat: +23.9 ps, +9.3 ps |
 | Throughput, latency | 7500 or 8000 Mb/s, 900 cycles | 7500 Mb/s, 840 cycles (899 at the gap limit) | 8000 Mb/s, 840 cycles |
@@ -45,8 +46,8 @@ Release 1.0.1 figures are in the run records R32 and R35 (commit
 | SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 60.9 ps at FF, 88.1 ps at SS at worst | 50.8 ps, 75.3 ps |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.204% (VDD), 0.198% (VSS); top 1.550%, 1.515%; summed 1.754%, 1.713% | tile 0.303%, 0.220%; top 1.653%, 1.615%; summed 1.956%, 1.834% |
 | Tile views against flat timing | within 10 ps on their sides | 6.6 ps | 5.3 ps |
-| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 28 checks, in `make signoff` and in the release run | `SIGNOFF PASS` (`siso_tile_1000`), 27 checks on the development build |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks, in `make signoff` and in the release run | `SIGNOFF PASS` (`magnesite_siso_1000`), 29 checks on the development build |
+| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 28 checks, in `make signoff` and in the release run | `SIGNOFF PASS` (`siso_tile_1000`), 28 checks, in `make signoff GRADE=1000` and in the release run |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks, in `make signoff` and in the release run | `SIGNOFF PASS` (`magnesite_siso_1000`), 30 checks, in `make signoff GRADE=1000`; release run not made yet |
 
 ## Status
 
@@ -72,15 +73,22 @@ so a checkout of `68fa421` no longer passes the lock check, and release
 met its period with the release 1.1 settings (R41), so no SLVT swap,
 sizing or clock change was made for it: the flow's own repair works to
 its margin at whatever period it is given, and the plan's estimate of
--36 ps came from scaling the 1.1 layout. Both levels of the grade pass
-sign-off and every project check on the development build (R41, R42).
+-36 ps came from scaling the 1.1 layout. One `make signoff GRADE=1000`
+from a clean checkout of `dc648b2` gave `SIGNOFF PASS` at both levels of
+the grade, and every project check passed (R43, 2 h 53 min, largest
+process 23.2 GB). The tile's release run
+passed, `make GRADE=1000 handoff` passed both of its checks with the
+abstracts equal to release 1.1's in outline and pins, and `make
+GRADE=1000 check-faults` passed 13 of 13. A CI dry run of `dc648b2`
+(`.ci/run`, empty HOME) passed 15 of 15 in 792 s, with the grade's
+placement, early sign-off and floorplan check.
+
 Release 1.2 is not signed off yet. Still open:
 
-- one `make signoff GRADE=1000` and one `make signoff` from a clean
-  checkout of the release commit, each with `SIGNOFF PASS` at both levels
-  and the project checks passing;
-- `signoff run --release` at both levels of both grades, `make handoff
-  GRADE=1000` and `make check-faults` on the grade's build.
+- one `make signoff` (937.5 MHz) from a clean checkout of `dc648b2`, with
+  `SIGNOFF PASS` at both levels and the project checks passing;
+- `signoff run --release` of the grade's top and at both levels of the
+  937.5 MHz grade.
 
 Noticed and not changed:
 
