@@ -101,7 +101,11 @@ while {[violations] > 0 && $rounds < $max_rounds} {
         dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
     }
 
+    # The tile's reroute keeps off the M6 tracks that belong to the top
     remove_fillers
+    if {$level eq "siso_tile"} {
+        source flow/tile_tracks.tcl
+    }
     global_route -start_incremental
     repair_timing -setup -setup_margin 2 -skip_pin_swap
     unset_dont_use [get_lib_cells $hold_cells]
@@ -134,6 +138,13 @@ while {[violations] > 0 && $rounds < $max_rounds} {
     detailed_route \
         -output_drc $build/eco_drc.rpt \
         -verbose 1
+    if {$level eq "siso_tile"} {
+        foreach obstruction [[ord::get_db_block] getObstructions] {
+            if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+                odb::dbObstruction_destroy $obstruction
+            }
+        }
+    }
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
     write_final

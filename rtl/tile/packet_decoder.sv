@@ -103,7 +103,7 @@ module packet_decoder (
         logic [15:0] pattern_reg;
         logic [7:0]  offset_reg;
 
-        assign write = complete & (packet_set[0] == 1'(b));
+        assign write = complete & (packet_set[0] == 1'(b)) & (accept | (tag_reg == packet_set));
 
         clock_gate u_gate (
             .clk         (clk),
@@ -112,10 +112,11 @@ module packet_decoder (
             .gated_clk   (gated_clk)
         );
 
-        // Every complete packet rewrites its bank, and a dropped one leaves it
-        // invalid. Tags repeat every four data sets, so a bank left as it was
-        // would match again four data sets later. The gate only opens for a
-        // write or for reset.
+        // A good packet rewrites its bank. Tags repeat every four data sets,
+        // so a dropped packet clears the bank where it still holds the tag of
+        // the data set four before. A bank that holds the data set two before
+        // is kept, since that data set can still be decoding. The gate only
+        // opens for a write or for reset.
         always_ff @(posedge gated_clk) begin
             valid_reg   <= accept & ~rst;
             tag_reg     <= packet_set;

@@ -170,6 +170,7 @@ module siso_tile #(
         .slot_track             (slot_track_reg),
         .slot_window            (slot_window_reg),
         .slot_set               (slot_set_reg),
+        .slot_first             (slot_first_reg),
         .slot_fwd_steps         (slot_fwd_steps_reg),
         .slot_fwd_last          (slot_fwd_last_reg),
         .slot_acq_steps         (slot_acq_steps_reg),

@@ -9,6 +9,7 @@ module slot_control (
     input  logic [1:0]       slot_track,
     input  logic [7:0]       slot_window,
     input  logic [1:0]       slot_set,
+    input  logic             slot_first,
     input  logic [6:0]       slot_fwd_steps,
     input  logic             slot_fwd_last,
     input  logic [6:0]       slot_acq_steps,
@@ -90,10 +91,17 @@ module slot_control (
     logic        forward_bank;
     logic        forward_has_steps;
     logic        forward_enable;
+    logic        set_configured;
+    logic        bank_match;
     logic [7:0]  forward_length;
     logic [7:0]  forward_last_position;
     logic [15:0] forward_pattern;
     logic [7:0]  forward_offset;
+
+    // The configuration is taken from its bank in the slots of a data set's
+    // first window and kept for the rest of the data set. The next packet for
+    // that bank can arrive while a delayed data set still has slots to run.
+    assign bank_match = bank_valid[slot_set[0]] & (bank_tag[slot_set[0]] == slot_set);
 
     always_ff @(posedge clk) begin
         if (slot_start) begin
@@ -105,8 +113,13 @@ module slot_control (
             forward_acq_last      <= slot_acq_last;
             forward_bank          <= slot_track[0];
             forward_has_steps     <= slot_fwd_steps != 7'd0;
-            forward_enable        <= (slot_fwd_steps != 7'd0) & bank_valid[slot_set[0]]
-                                   & (bank_tag[slot_set[0]] == slot_set);
+            forward_enable        <= (slot_fwd_steps != 7'd0) & (slot_first ? bank_match : set_configured);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (slot_start && slot_first) begin
+            set_configured        <= bank_match;
             forward_length        <= bank_length[slot_set[0]];
             forward_last_position <= bank_length[slot_set[0]] - 8'd1;
             forward_pattern       <= bank_pattern[slot_set[0]];

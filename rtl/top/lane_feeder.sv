@@ -63,7 +63,7 @@ module lane_feeder #(
     logic [1:0]      set_count;
     logic [1:0]      next_set_count;
     logic [2:0]      payload_left;
-    logic            forwarding;
+    logic            early_packet;
     logic [10:0]     since_marker;
     logic [2:0]      write_bay;
     logic [4:0]      write_word;
@@ -259,13 +259,13 @@ module lane_feeder #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             payload_left <= 3'd0;
-            forwarding   <= 1'b0;
+            early_packet <= 1'b0;
             since_marker <= MARKER_SPACING;
             cfg_valid    <= 1'b0;
         end else begin
             if (marker && PACKET_LANE) begin
                 payload_left <= 3'(PAYLOAD);
-                forwarding   <= !early;
+                early_packet <= early;
             end else if (payload_symbol) begin
                 payload_left <= payload_left - 3'd1;
             end
@@ -276,12 +276,15 @@ module lane_feeder #(
                 since_marker <= since_marker + 11'd1;
             end
 
-            cfg_valid <= PACKET_LANE && ((marker && !early) || (payload_symbol && forwarding));
+            cfg_valid <= PACKET_LANE && (marker || payload_symbol);
         end
     end
 
+    // The packet of an early marker is sent with bit 5 set in every payload
+    // symbol, so each tile drops it as malformed. The drop clears a bank
+    // that still holds the data set four before, whose tag matches.
     always_ff @(posedge clk) begin
-        cfg_data <= in_llr;
+        cfg_data <= {in_llr[5] | early_packet, in_llr[4:0]};
         cfg_set  <= marker ? next_set_count : set_count;
     end
 

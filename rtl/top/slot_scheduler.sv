@@ -53,6 +53,7 @@ module slot_scheduler (
     logic [2:0] next_bay;
     logic [1:0] next_track;
     logic [7:0] next_number;
+    logic       next_first;
     logic       next_flush;
     logic [3:0] previous_fwd_window;
     logic [2:0] previous_fwd_bay;
@@ -103,7 +104,7 @@ module slot_scheduler (
                       && write_track == next_track;
 
     assign data_ready    = next_flush || (written_a && (last_a || last_b || closed || closing_now));
-    assign bwd_needed    = next_flush || next_number != 8'd0 || next_track != 2'd0;
+    assign bwd_needed    = next_flush || !next_first || next_track != 2'd0;
     assign streams_ready = (next_flush || (fwd_ready && acq_ready)) && (!bwd_needed || bwd_ready);
     assign slot_free     = !slot_start && (!running || step >= 6'd62);
     assign start         = slot_free && data_ready && streams_ready;
@@ -148,7 +149,7 @@ module slot_scheduler (
         slot_track     <= next_flush ? 2'd0 : next_track;
         slot_window    <= next_flush ? next_number + 8'd1 : next_number;
         slot_set       <= window_set[next_bay];
-        slot_first     <= !next_flush && next_number == 8'd0;
+        slot_first     <= !next_flush && next_first;
         slot_fwd_steps <= next_flush ? 7'd0 : fwd_steps;
         slot_fwd_last  <= !next_flush && fwd_steps != 7'd0 && acq_steps == 7'd0;
         slot_acq_steps <= next_flush ? 7'd0 : acq_steps;
@@ -165,12 +166,17 @@ module slot_scheduler (
     // Slot order
     // ========================================================================
 
+    // The window number wraps at 256 and only tags the outputs. A data set's
+    // first window is marked by a flag of its own, because a long data set
+    // has windows 256, 512 and so on, which must not restart the recursion.
+
     always_ff @(posedge start_clk) begin
         if (!rst_n) begin
             next_window         <= 4'd0;
             next_bay            <= 3'd0;
             next_track          <= 2'd0;
             next_number         <= 8'd0;
+            next_first          <= 1'b1;
             next_flush          <= 1'b0;
             previous_fwd_window <= 4'd0;
             previous_fwd_bay    <= 3'd0;
@@ -182,6 +188,7 @@ module slot_scheduler (
                 next_bay    <= after_bay;
                 next_track  <= 2'd0;
                 next_number <= 8'd0;
+                next_first  <= 1'b1;
             end else if (next_track == 2'd3) begin
                 if (last_a) begin
                     next_flush <= 1'b1;
@@ -190,6 +197,7 @@ module slot_scheduler (
                     next_bay    <= after_bay;
                     next_track  <= 2'd0;
                     next_number <= next_number + 8'd1;
+                    next_first  <= 1'b0;
                 end
             end else begin
                 next_track <= next_track + 2'd1;
