@@ -106,15 +106,17 @@ edge of back-to-back slots, never both.
 The backward stream value of step ``63 - j`` is on the port at ``S' + 1 + j``
 and its output at ``S' + 9 + j``, eight edges later. ``out_valid`` is low
 for padded steps, for windows without a forward pass and for data sets
-without a matching configuration bank.
+whose bank did not match when the slots of their first window started
+(specification, section 4).
 
 3.4 Configuration chain
 -----------------------
 
 ``cfg_in_*`` is registered and passed to ``cfg_out_*`` one edge later. The
-lane 0 feeder sends each accepted, non-early marker and its five payload
-symbols, each with ``cfg_in_valid`` high and the data-set count modulo 4
-on ``cfg_in_set``.
+lane 0 feeder sends each accepted marker and its five payload symbols,
+each with ``cfg_in_valid`` high and the data-set count modulo 4 on
+``cfg_in_set``. The payload symbols of an early marker are sent with bit 5
+set.
 
 4 Conflicts and their outcomes
 ==============================
@@ -139,12 +141,19 @@ below with their outcome.
    * - Packet for data set ``d + 1`` while data set ``d`` is decoding
      - The packet writes bank ``(d + 1) mod 2``. Data set ``d`` keeps
        bank ``d mod 2``.
+   * - Packet for data set ``d + 2`` while a delayed data set ``d`` still
+       has slots to run
+     - The packet rewrites bank ``d mod 2``. Data set ``d`` keeps the
+       configuration that its first window's slots took, and every output
+       is sent.
    * - Packet less than 1,024 cycles after the previous lane 0 marker
-     - The marker ends the data set. The packet is not forwarded, so no
-       bank gets the new data set's tag and the data set has no output.
+     - The marker ends the data set. The packet is sent with bit 5 set in
+       its payload and dropped as a malformed packet, so its data set has
+       no output. Every output of the earlier data sets is sent.
    * - Malformed packet (bit 5 set in a payload symbol, or length below 16)
-     - The packet still rewrites its bank, which is left invalid. Its data
-       set has no output.
+     - The packet for data set ``d`` clears bank ``d mod 2`` if the bank
+       holds the tag ``d mod 4``, and leaves the bank of data set
+       ``d - 2`` as it is. Its data set has no output.
    * - Reset and any transfer
      - Reset wins. Symbols are dropped up to edge ``c0 + RESET_DROP``,
        windows in flight are lost, and no output is sent until a new data

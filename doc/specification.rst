@@ -380,15 +380,25 @@ reset and holds unknown metrics for a slot after reset.
 
 The lane 0 feeder parses every accepted marker and its five payload symbols
 and sends them down the configuration chain, tagged with lane 0's data-set
-count modulo 4. Each tile registers the chain, decodes the packet, and
-passes the symbols east to the next tile.
+count modulo 4. The payload of an early marker is sent with bit 5 set in
+every symbol, so that every tile drops the packet. Each tile registers the
+chain, decodes the packet, and passes the symbols east to the next tile.
 
 A tile holds two configuration banks, each with a codeword length, a
 pattern, a 2-bit data-set tag and a valid bit. A complete and well-formed
 packet for data set ``d`` writes bank ``d mod 2`` and sets its tag to
-``d mod 4``. A window of data set ``d`` on the tile's lane is decoded with
-bank ``d mod 2``, and its outputs are sent only if that bank is valid and
-its tag equals ``d mod 4``. Reset clears both valid bits.
+``d mod 4``. A dropped packet for data set ``d`` clears the valid bit of
+bank ``d mod 2`` if the bank's tag is ``d mod 4``, which is a configuration
+left from data set ``d - 4``, and leaves the bank as it is otherwise,
+because data set ``d - 2`` can still be decoding with it. Reset clears both
+valid bits.
+
+The slots of a data set's first window take the configuration from bank
+``d mod 2`` at their start, and the tile keeps it for the rest of the data
+set. The data set's outputs are sent only if that bank was valid with the
+tag ``d mod 4`` when its first window's slots started. A delayed data set
+therefore keeps its configuration when the packet of data set ``d + 2``
+rewrites the bank before its last slot.
 
 Each lane counts its own data sets from 0 at its first accepted marker
 after reset. Sender rule S2 and the arming rule of section 6 keep the
@@ -820,6 +830,17 @@ unit breakdown of R36 pointed to. Nothing that a tile or top port sees is
 changed, and the locked testbench passes unchanged. The RTL of both
 levels is frozen again at commit ``bbc70d9``, the last commit that changed
 it; release 1.0.1 still builds from its own commit.
+
+The RTL was reopened after release 1.1 for three decoding faults, each
+shown by a bench case that failed. A track of more than 256 windows
+restarted its recursion at window 256, because the first window was
+found from the 8-bit window number (case ``lengths``). A packet dropped
+for an early marker left a bank from four data sets before whose tag
+matched (case ``early_packet``). The packet of data set ``d + 2`` could
+rewrite the bank of a delayed data set ``d`` before its last slot (case
+``short_gap``). Section 4 and the slot scheduler's first-window flag give
+the mended behaviour. The tile's ports are unchanged. The RTL of both
+levels is frozen again at commit ``f32f8f9``.
 
 Coverage runs in the test command at both levels (lines and branches at
 90% or more). A later RTL change needs a reason from a report, a review
