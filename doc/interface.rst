@@ -52,14 +52,15 @@ for input.
 
 The latency of an LLR is the number of edges from the edge that samples it
 at the ``det_`` port to the edge at which its output is on the ``ldpc_``
-port. The measured figures are below (``+test=workload`` and
-``+test=gaps`` of the testbench).
+port. The worst figures are below, reached by the case of the
+specification's section 5.4. The full-rate figure is measured by
+``+test=flush_idle`` of the testbench.
 
 ======================================  ================
 Input                                   Worst latency
 ======================================  ================
-valid in every cycle                    840 cycles
-59 invalid cycles in every 900          899 cycles
+valid in every cycle                    841 cycles
+59 invalid cycles in every 900          900 cycles
 bound                                   900 cycles
 ======================================  ================
 

@@ -454,15 +454,18 @@ edge after the symbol that closes window ``n + 1`` of track ``k`` (step
 in every cycle, the first slot of a data set therefore starts
 ``T0 = 513`` edges after the first data symbol. The tile sends the output
 of a backward step eight edges after the step is on its ``bwd_llr`` port,
-and the top registers it once more. The worst LLR is step 0 of track 3,
-because it waits for the longest forward and backward passes, and the
-measured figures are listed below (bench runs ``workload`` and ``gaps``).
+and the top registers it once more. The worst LLR is step ``64(W - 2)``
+of track 3 in a data set of ``256W`` symbols (``W`` at least 2) whose
+marker follows its last symbol. It waits for the longest forward and
+backward passes, and its slot waits for the data-set end, which starts it
+one edge later than a data symbol would. The worst latencies are listed
+below. The full-rate figure is measured by the bench run ``flush_idle``.
 
 ==========================================  ==============
 Input                                       Worst latency
 ==========================================  ==============
-valid in every cycle                        840 cycles
-59 invalid cycles in any 900 (rule S4)      899 cycles
+valid in every cycle                        841 cycles
+59 invalid cycles in any 900 (rule S4)      900 cycles
 bound                                       900 cycles
 ==========================================  ==============
 

@@ -30,7 +30,7 @@ Release 1.0.1 figures are in the run records R32 and R35 (commit
 | Target | Limit | 937.5 MHz, release 1.1 (R40) | 1000 MHz grade (R43) |
 |---|---|---|---|
 | Clock | 937.5 MHz (1066.67 ps); 1000 MHz (1000 ps) | tile: setup +30.6 ps at SS, hold +7.9 ps at FF; top: +91.4 ps, +10.4 ps; whole block flat: +30.6 ps, +7.9 ps | tile: +24.9 ps, +4.2 ps; top: +21.6 ps, +11.3 ps; whole block flat: +23.9 ps, +9.3 ps |
-| Throughput, latency | 7500 or 8000 Mb/s, 900 cycles | 7500 Mb/s, 840 cycles (899 at the gap limit) | 8000 Mb/s, 840 cycles |
+| Throughput, latency | 7500 or 8000 Mb/s, 900 cycles | 7500 Mb/s, 841 cycles (900 at the gap limit) | 8000 Mb/s, 841 cycles |
 | Tile cell area at synthesis | at least 3% below 1.0.1 (4,579.3 um2) | 4,392.8 um2, 4.1% below | the same synthesis |
 | Tile power, TT, workload | 1.1: 5% below 12.22 mW; grade: at most 12.22 mW | 11.086 mW, 9.3% below | 11.82 mW |
 | Tile cells | limit 48,000 | 33,807 synthesised, 34,915 routed (880 hold cells) | 33,807, 35,083 (827) |
