@@ -452,14 +452,17 @@ into the block buffer at the next edge. Slot ``(k, n)`` is started at the
 edge after the symbol that closes window ``n + 1`` of track ``k`` (step
 ``64n + 128``), and its streams begin in the next cycle. With a lane valid
 in every cycle, the first slot of a data set therefore starts
-``T0 = 513`` edges after the first data symbol. The tile sends the output
-of a backward step eight edges after the step is on its ``bwd_llr`` port,
-and the top registers it once more. The worst LLR is step ``64(W - 2)``
-of track 3 in a data set of ``256W`` symbols (``W`` at least 2) whose
-marker follows its last symbol. It waits for the longest forward and
-backward passes, and its slot waits for the data-set end, which starts it
-one edge later than a data symbol would. The worst latencies are listed
-below. The full-rate figure is measured by the bench run ``flush_idle``.
+``T0 = 513`` edges after the first data symbol. The slots that wait for
+a data-set end, and the flush slot, start two to five edges after the edge
+that samples the marker, two when the last window of every track is full.
+The tile sends the output of a backward step eight edges after the step is
+on its ``bwd_llr`` port, and the top registers it once more. The worst
+LLR is step ``64(W - 2)`` of track 3 in a data set of ``256W`` symbols
+(``W`` at least 2) whose marker follows its last symbol. It waits for the
+longest forward and backward passes, and its slot waits for the data-set
+end, which starts it one edge later than a data symbol would. The worst
+latencies are listed below. The full-rate figure is measured by the bench
+run ``flush_idle``.
 
 ==========================================  ==============
 Input                                       Worst latency
