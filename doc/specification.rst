@@ -482,11 +482,16 @@ lane 0's payload, so rule S5 asks for 320.
 
 A lane that sends a shorter gap is still decoded correctly, but the next
 data set's latency grows by the missing cycles, and the delay adds up over
-data sets, because the tile runs at exactly the input rate. If a write
+data sets, because the tile runs at exactly the input rate.
+
+Each lane's block buffer holds five windows of 256 symbols, each with
+window ``n`` of all four tracks. A buffer window is freed when the slot
+after the one that runs its track 3 backward pass starts. If a write
 would reach a buffer window that is not yet freed, the feeder stops
-writing that lane. Its data set ends there, the windows already written
-are decoded as if it had ended, and the rest is dropped until the next
-marker.
+writing that lane. It checks at each window's first symbol, so a data set
+is cut at a multiple of 256 symbols or dropped whole. The windows already
+written are decoded as if the data set had ended there, and the rest is
+dropped until the next marker.
 
 6 Reset
 =======
