@@ -13,8 +13,9 @@ The block has one clock, one synchronous reset and no software-visible
 registers. Its configuration travels in-band on detector lane 0. This
 document states what is seen at the ports of ``magnesite_siso`` and of
 ``siso_tile``, cycle by cycle, fully enough to verify from. Cycles are
-rising edges of ``clk``. Numbers and rules that the specification already
-gives are not repeated here.
+rising edges of ``clk``, and a value is on a port at edge ``e`` when its
+receiver samples it at edge ``e``. Numbers and rules that the
+specification already gives are not repeated here.
 
 2 Top-level ports
 =================
