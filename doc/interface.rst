@@ -99,8 +99,10 @@ The forward pass of a slot that starts at ``S`` writes step ``t`` at edge
 ``S + 3 + t`` to bank ``slot_track[0]``, and only when ``slot_fwd_steps``
 is not 0. The backward pass of the next slot, starting at ``S'``, reads
 address ``63 - j`` of the other bank at edge ``S' + 3 + j`` and samples the
-data one edge later. A bank is therefore either written or read at every
-edge of back-to-back slots, never both.
+data one edge later. Each write and read pass covers all 64 addresses,
+and the words of padded steps are don't-care, since no output uses them.
+A bank is therefore either written or read at every edge of back-to-back
+slots, never both.
 
 3.3 Outputs
 -----------

@@ -429,8 +429,8 @@ Each tile has two single-port 64 x 256 memories. The forward recursion of
 slot ``s`` writes ``A_t`` of step ``t`` of its window to address ``t`` of
 bank ``s mod 2``. The backward recursion of slot ``s + 1`` reads it back in
 reverse order. Each bank is busy in every cycle of a back-to-back run, so
-the read of step ``t`` has the same offset within its slot as the write of
-step ``t``. A word holds the 32 metrics, state ``s`` in bits
+the read of step ``63 - j`` has the offset within its slot of the write of
+step ``j``. A word holds the 32 metrics, state ``s`` in bits
 ``SM_WIDTH * s`` upward. Unused bits are written as 0.
 
 5.3 Slot start
