@@ -124,8 +124,8 @@ S1      LLRs saturate at -31 and +31. A data symbol is never ``100000``.
 S2      The markers that end one data set arrive on all eight lanes within
         128 cycles of each other.
 S3      Markers on one lane are at least 1,024 cycles apart.
-S4      Within a data set, a lane has at most 59 invalid cycles in any span
-        of 900 cycles.
+S4      From a data set's first data symbol to the marker that ends it, a
+        lane has at most 59 invalid cycles in any span of 900 cycles.
 S5      After each marker (after the payload on lane 0) the lane is idle for
         at least the flush gap ``G`` of section 5.4 before its next data
         symbol.
