@@ -80,7 +80,9 @@ tied low.
 The tile's ports are listed in the specification's table of tile ports.
 Every signal port is registered inside the tile, so a value on an input is
 acted on one edge after it is sampled, and an output changes one edge after
-the internal event.
+the internal event. The tile ignores ``slot_start`` and ``cfg_in_valid`` at
+the first edge that samples ``rst_n`` high and takes them from the next
+edge.
 
 3.1 Slot descriptor and streams
 -------------------------------
@@ -118,7 +120,9 @@ without a matching configuration bank.
 ``cfg_in_*`` is registered and passed to ``cfg_out_*`` one edge later. The
 lane 0 feeder sends each accepted, non-early marker and its five payload
 symbols, each with ``cfg_in_valid`` high and the data-set count modulo 4
-on ``cfg_in_set``.
+on ``cfg_in_set``. The last payload symbol of a packet must be sampled at
+``cfg_in_*`` at least 16 edges before the edge that samples ``slot_start``
+for the first slot of its data set.
 
 4 Conflicts and their outcomes
 ==============================

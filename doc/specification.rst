@@ -622,6 +622,10 @@ steps 63 down to 0 of window ``n + 1``, and the backward stream steps 63
 down to 0 of the previous slot's forward window. Values on padded steps
 are ignored. ``slot_start`` is high at most once in 64 cycles.
 
+A slot with ``slot_fwd_steps`` = 0 runs no forward pass, and its other
+descriptor fields are ignored. Each last flag is ignored where its steps
+field is 0.
+
 
 8 Clock, test and implementation
 ================================
