@@ -29,7 +29,7 @@ Release 1.0.1 figures are in the run records R32 and R35 (commit
 
 | Target | Limit | 937.5 MHz, release 1.1 (R40) | 1000 MHz grade (R43) |
 |---|---|---|---|
-| Clock | 937.5 MHz (1066.67 ps); 1000 MHz (1000 ps) | tile: setup +30.6 ps at SS, hold +7.9 ps at FF; top: +91.4 ps, +10.4 ps; whole block flat: +30.6 ps, +7.9 ps | tile: +24.9 ps, +4.2 ps; top: +21.6 ps, +11.3 ps; whole block flat: +23.9 ps, +9.3 ps |
+| Clock | 937.5 MHz (1066.67 ps); 1000 MHz (1000 ps) | tile: setup +30.6 ps at SS, hold +7.9 ps at FF; top: +91.4 ps (est), +10.4 ps (est); whole block flat: +30.6 ps (est), +7.9 ps (est) | tile: +24.9 ps, +4.2 ps; top: +21.6 ps (est), +11.3 ps (est); whole block flat: +23.9 ps (est), +9.3 ps (est) |
 | Throughput, latency | 7500 or 8000 Mb/s, 900 cycles | 7500 Mb/s, 841 cycles (900 at the gap limit) | 8000 Mb/s, 841 cycles |
 | Tile cell area at synthesis | at least 3% below 1.0.1 (4,579.3 um2) | 4,392.8 um2, 4.1% below | the same synthesis |
 | Tile power, TT, workload | 1.1: 5% below 12.22 mW; grade: at most 12.22 mW | 11.086 mW, 9.3% below | 11.82 mW |
@@ -43,11 +43,15 @@ Release 1.0.1 figures are in the run records R32 and R35 (commit
 | Scan chains | 8 a tile, 4 at the top, within 10% | 8 a tile, 4 of 1,673 to 1,674; shift simulation through all 68 chains passes | the same |
 | Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | up to 291.1 ps, mean 268.4 ps, skew 36.9 ps at SS, extracted | up to 293.1 ps, mean 273.7 ps, skew 39.3 ps |
 | Block insertion and skew | 595 ps, 100 ps (target 560, 80) | up to 543.0 ps, skew 61.2 ps at SS; top pin to tile pin 231.5 to 251.9 ps | up to 549.3 ps, skew 66.0 ps; 229.5 to 256.2 ps |
-| SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 60.9 ps at FF, 88.1 ps at SS at worst | 50.8 ps, 75.3 ps |
+| SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 60.9 ps (est) at FF, 88.1 ps (est) at SS at worst | 50.8 ps (est), 75.3 ps (est) |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.204% (VDD), 0.198% (VSS); top 1.550%, 1.515%; summed 1.754%, 1.713% | tile 0.303%, 0.220%; top 1.653%, 1.615%; summed 1.956%, 1.834% |
 | Tile views against flat timing | within 10 ps on their sides | 6.6 ps | 5.3 ps |
 | Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 28 checks, in `make signoff` and in the release run | `SIGNOFF PASS` (`siso_tile_1000`), 28 checks, in `make signoff GRADE=1000` and in the release run |
 | Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks, in `make signoff` and in the release run | `SIGNOFF PASS` (`magnesite_siso_1000`), 30 checks, in `make signoff GRADE=1000`; release run not made yet |
+
+Figures marked (est) are estimates on abstract, typical-only models,
+since their memory paths use the memories' typical-only timing views at
+every corner.
 
 ## Status
 
