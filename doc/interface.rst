@@ -13,8 +13,9 @@ The block has one clock, one synchronous reset and no software-visible
 registers. Its configuration travels in-band on detector lane 0. This
 document states what is seen at the ports of ``magnesite_siso`` and of
 ``siso_tile``, cycle by cycle, fully enough to verify from. Cycles are
-rising edges of ``clk``. Numbers and rules that the specification already
-gives are not repeated here.
+rising edges of ``clk``, and a value is on a port at edge ``e`` when its
+receiver samples it at edge ``e``. Numbers and rules that the
+specification already gives are not repeated here.
 
 2 Top-level ports
 =================
@@ -52,14 +53,15 @@ for input.
 
 The latency of an LLR is the number of edges from the edge that samples it
 at the ``det_`` port to the edge at which its output is on the ``ldpc_``
-port. The measured figures are below (``+test=workload`` and
-``+test=gaps`` of the testbench).
+port. The worst figures are below, reached by the case of the
+specification's section 5.4. The full-rate figure is measured by
+``+test=flush_idle`` of the testbench.
 
 ======================================  ================
 Input                                   Worst latency
 ======================================  ================
-valid in every cycle                    840 cycles
-59 invalid cycles in every 900          899 cycles
+valid in every cycle                    841 cycles
+59 invalid cycles in every 900          900 cycles
 bound                                   900 cycles
 ======================================  ================
 
@@ -78,7 +80,9 @@ tied low.
 The tile's ports are listed in the specification's table of tile ports.
 Every signal port is registered inside the tile, so a value on an input is
 acted on one edge after it is sampled, and an output changes one edge after
-the internal event.
+the internal event. The tile ignores ``slot_start`` and ``cfg_in_valid`` at
+the first edge that samples ``rst_n`` high and takes them from the next
+edge.
 
 3.1 Slot descriptor and streams
 -------------------------------
@@ -97,8 +101,10 @@ The forward pass of a slot that starts at ``S`` writes step ``t`` at edge
 ``S + 3 + t`` to bank ``slot_track[0]``, and only when ``slot_fwd_steps``
 is not 0. The backward pass of the next slot, starting at ``S'``, reads
 address ``63 - j`` of the other bank at edge ``S' + 3 + j`` and samples the
-data one edge later. A bank is therefore either written or read at every
-edge of back-to-back slots, never both.
+data one edge later. Each write and read pass covers all 64 addresses,
+and the words of padded steps are don't-care, since no output uses them.
+A bank is therefore either written or read at every edge of back-to-back
+slots, never both.
 
 3.3 Outputs
 -----------
@@ -116,7 +122,9 @@ whose bank did not match when the slots of their first window started
 lane 0 feeder sends each accepted marker and its five payload symbols,
 each with ``cfg_in_valid`` high and the data-set count modulo 4 on
 ``cfg_in_set``. The payload symbols of an early marker are sent with bit 5
-set.
+set. The last payload symbol of a packet must be sampled at ``cfg_in_*``
+at least 16 edges before the edge that samples ``slot_start`` for the
+first slot of its data set.
 
 4 Conflicts and their outcomes
 ==============================

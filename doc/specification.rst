@@ -124,8 +124,8 @@ S1      LLRs saturate at -31 and +31. A data symbol is never ``100000``.
 S2      The markers that end one data set arrive on all eight lanes within
         128 cycles of each other.
 S3      Markers on one lane are at least 1,024 cycles apart.
-S4      Within a data set, a lane has at most 59 invalid cycles in any span
-        of 900 cycles.
+S4      From a data set's first data symbol to the marker that ends it, a
+        lane has at most 59 invalid cycles in any span of 900 cycles.
 S5      After each marker (after the payload on lane 0) the lane is idle for
         at least the flush gap ``G`` of section 5.4 before its next data
         symbol.
@@ -439,8 +439,8 @@ Each tile has two single-port 64 x 256 memories. The forward recursion of
 slot ``s`` writes ``A_t`` of step ``t`` of its window to address ``t`` of
 bank ``s mod 2``. The backward recursion of slot ``s + 1`` reads it back in
 reverse order. Each bank is busy in every cycle of a back-to-back run, so
-the read of step ``t`` has the same offset within its slot as the write of
-step ``t``. A word holds the 32 metrics, state ``s`` in bits
+the read of step ``63 - j`` has the offset within its slot of the write of
+step ``j``. A word holds the 32 metrics, state ``s`` in bits
 ``SM_WIDTH * s`` upward. Unused bits are written as 0.
 
 5.3 Slot start
@@ -462,17 +462,23 @@ into the block buffer at the next edge. Slot ``(k, n)`` is started at the
 edge after the symbol that closes window ``n + 1`` of track ``k`` (step
 ``64n + 128``), and its streams begin in the next cycle. With a lane valid
 in every cycle, the first slot of a data set therefore starts
-``T0 = 513`` edges after the first data symbol. The tile sends the output
-of a backward step eight edges after the step is on its ``bwd_llr`` port,
-and the top registers it once more. The worst LLR is step 0 of track 3,
-because it waits for the longest forward and backward passes, and the
-measured figures are listed below (bench runs ``workload`` and ``gaps``).
+``T0 = 513`` edges after the first data symbol. The slots that wait for
+a data-set end, and the flush slot, start two to five edges after the edge
+that samples the marker, two when the last window of every track is full.
+The tile sends the output of a backward step eight edges after the step is
+on its ``bwd_llr`` port, and the top registers it once more. The worst
+LLR is step ``64(W - 2)`` of track 3 in a data set of ``256W`` symbols
+(``W`` at least 2) whose marker follows its last symbol. It waits for the
+longest forward and backward passes, and its slot waits for the data-set
+end, which starts it one edge later than a data symbol would. The worst
+latencies are listed below. The full-rate figure is measured by the bench
+run ``flush_idle``.
 
 ==========================================  ==============
 Input                                       Worst latency
 ==========================================  ==============
-valid in every cycle                        840 cycles
-59 invalid cycles in any 900 (rule S4)      899 cycles
+valid in every cycle                        841 cycles
+59 invalid cycles in any 900 (rule S4)      900 cycles
 bound                                       900 cycles
 ==========================================  ==============
 
@@ -486,11 +492,16 @@ lane 0's payload, so rule S5 asks for 320.
 
 A lane that sends a shorter gap is still decoded correctly, but the next
 data set's latency grows by the missing cycles, and the delay adds up over
-data sets, because the tile runs at exactly the input rate. If a write
+data sets, because the tile runs at exactly the input rate.
+
+Each lane's block buffer holds five windows of 256 symbols, each with
+window ``n`` of all four tracks. A buffer window is freed when the slot
+after the one that runs its track 3 backward pass starts. If a write
 would reach a buffer window that is not yet freed, the feeder stops
-writing that lane. Its data set ends there, the windows already written
-are decoded as if it had ended, and the rest is dropped until the next
-marker.
+writing that lane. It checks at each window's first symbol, so a data set
+is cut at a multiple of 256 symbols or dropped whole. The windows already
+written are decoded as if the data set had ended there, and the rest is
+dropped until the next marker.
 
 6 Reset
 =======
@@ -620,6 +631,10 @@ forward stream steps 0 to 63 of window ``n``, the acquisition stream
 steps 63 down to 0 of window ``n + 1``, and the backward stream steps 63
 down to 0 of the previous slot's forward window. Values on padded steps
 are ignored. ``slot_start`` is high at most once in 64 cycles.
+
+A slot with ``slot_fwd_steps`` = 0 runs no forward pass, and its other
+descriptor fields are ignored. Each last flag is ignored where its steps
+field is 0.
 
 
 8 Clock, test and implementation
