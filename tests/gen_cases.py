@@ -32,8 +32,8 @@ SKEW_LIMIT     = 128
 ARM_IDLE       = 200
 TAIL           = 1200
 
-MAX_CYCLES     = 32768
-MAX_RECORDS    = 16384
+MAX_CYCLES     = 81920
+MAX_RECORDS    = 81920
 FORMAT         = 2
 FLAG_FIGURES   = 2
 CHECK_LATENCY  = 1
@@ -387,6 +387,20 @@ def case_early_packet(stim):
 
     stim.markers(packet(120, rng.getrandbits(16)))
     stim.lanes([1100] * LANES)
+
+    # Three early marker groups in a row. The first comes while the data set
+    # two before still runs its last windows from the bank that both use,
+    # and that bank must be kept. The last finds its bank still holding the
+    # data set four before, whose tag equals its own, and must send nothing.
+    places = [stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]]
+    stim.lanes([600] * LANES)
+    for early, count in ((False, 100), (True, 100), (True, 100), (True, 100), (False, 600)):
+        if not early:
+            stim.idle(places[-1] + MARKER_SPACING - stim.align())
+        places.append(stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0])
+        assert (places[-1] - places[-2] < MARKER_SPACING) == early
+        stim.lanes([count] * LANES)
+    stim.idle(places[-1] + MARKER_SPACING - stim.align())
     stim.finish()
 
 
@@ -507,6 +521,16 @@ def case_lengths(stim):
     for length, pattern, count in plan:
         stim.markers(packet(length, pattern))
         stim.lanes([count + lane for lane in range(LANES)])
+
+    # Every track runs past window 255, so its window number wraps to 0
+    # inside the data set. Window 256 must continue the forward recursion and
+    # take a backward stream, and the data set after it must decode in step.
+    # Track 3 holds the last window, so that the next data set's first
+    # window does not carry the same track and window tag.
+    stim.markers(packet(101, rng.getrandbits(16)))
+    stim.lanes([4 * (64 * 256 + 1) + 5 * lane for lane in range(LANES)])
+    stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))
+    stim.lanes([700] * LANES)
     stim.finish()
 
 
@@ -584,6 +608,27 @@ def case_short_gap(stim):
         stim.relax(group, places[0], places[1])
         stim.relax(group, places[1], places[2], overflow=True)
         stim.lanes([1100] * LANES)
+
+    # Short gaps before the next two data sets delay the third (P) by about
+    # 450 cycles. The data set after P finds the buffer full and is dropped
+    # at its first symbol, and the packet of the one after that rewrites
+    # P's bank before P's last forward slots start. P must still be sent
+    # whole, and only its latency is relaxed. The gap of 190 cycles sits
+    # midway between a delay that lets the rewrite come after P's last
+    # forward slot and one that overflows the buffer inside P itself.
+    places = [stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]]
+    stim.lanes([1025] * LANES)
+    places.append(stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=190)[0])
+    stim.lanes([1281] * LANES)
+    places.append(stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)[0])
+    stim.lanes([1030 + 2 * lane for lane in range(LANES)])
+    places.append(stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=26)[0])
+    stim.lanes([960 + 4 * lane for lane in range(LANES)])
+    stim.idle(places[-1] + MARKER_SPACING - stim.align())
+    places.append(stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0])
+    stim.relax(range(LANES), places[1], places[3])
+    stim.relax(range(LANES), places[3], places[4], overflow=True)
+    stim.lanes([700] * LANES)
     stim.finish()
 
 
