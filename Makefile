@@ -297,8 +297,9 @@ runs/%_routed.png: build/%/final.gds flow/routed_picture.py
 # ============================================================================
 
 # Each check reads the latest database of a level, and fails when an input is
-# missing. The clock check needs a built tree, flat timing and IR need the
-# sign-off runs of both levels, and the mutant proof the tile's run.
+# missing. The clock check needs a built tree, the tile track check a routed
+# tile, flat timing and IR need the sign-off runs of both levels, and the
+# mutant proof the tile's run.
 # Every check is given the grade, reads that grade's folders and runs, and
 # works in build/checks$(SUFFIX). The checks that time confirm that their
 # sessions took the func period of the grade's locked limits.
@@ -306,7 +307,8 @@ TILE_LATEST  = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb $(TILE
 TOP_LATEST   = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb $(TOP)/cts.odb) $(TOP)/stitch.odb)
 TILE_TREE    = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb) $(TILE)/cts.odb)
 TOP_TREE     = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/route.odb) $(TOP)/cts.odb)
-CHECKS_LAYOUT  := check-scan-shift check-reset-x check-targets check-clock
+TILE_ROUTED  = $(firstword $(wildcard $(TILE)/final.odb $(TILE)/route.odb) $(TILE)/route.odb)
+CHECKS_LAYOUT  := check-scan-shift check-reset-x check-targets check-clock check-tile-tracks
 CHECKS_SIGNOFF := check-flat-timing check-ir check-mutant-proof
 CHECKS         := $(CHECKS_LAYOUT) $(CHECKS_SIGNOFF)
 
@@ -337,6 +339,9 @@ check-clock:
 	python3 flow/checks/clock.py magnesite_siso --grade=$(GRADE) --tile-db $(TILE_TREE) --top-db $(TOP_TREE) \
 	    $(if $(filter %/final.odb,$(TILE_TREE)),--tile-spef $(TILE)/final.spef) \
 	    $(if $(filter %/final.odb,$(TOP_TREE)),--top-spef $(TOP)/final.spef)
+
+check-tile-tracks:
+	$(OPENDB) flow/checks/tile_tracks.py $(TILE_ROUTED) --grade=$(GRADE)
 
 check-flat-timing:
 	python3 flow/checks/flat_timing.py --grade=$(GRADE)
