@@ -68,6 +68,43 @@ elif kind == "die":
     block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + block.getDbUnitsPerMicron(), die.yMax()))
     print(f"bad database: die {die.dx() / block.getDbUnitsPerMicron() + 1:.3f} um wide")
 
+# ----------------------------------------------------------------------------
+# A signal wire on a reserved M6 track
+# ----------------------------------------------------------------------------
+
+# The first net with an M6 segment gets 2 um more of M6 on the nearest
+# reserved track over the core, appended to its own wire.
+elif kind == "m6_track":
+    m6 = block.getTech().findLayer("M6")
+    core = block.getCoreArea()
+    half = m6.getWidth() // 2
+    tracks = [track for track in block.findTrackGrid(m6).getGridY()[::3]
+              if track - half >= core.yMin() and track + half <= core.yMax()]
+    found = None
+    for net in block.getNets():
+        if found is not None or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path, piece = odb.dbWirePath(), odb.dbWirePathShape()
+        while found is None and paths.getNextPath(path):
+            while found is None and paths.getNextShape(piece):
+                if not piece.shape.isVia() and piece.shape.getTechLayer() == m6:
+                    found = (net, piece.shape.xMin(), (piece.shape.yMin() + piece.shape.yMax()) // 2)
+    if found is None or not tracks:
+        raise SystemExit("no signal net with an M6 segment, or no reserved track")
+    net, x, y = found
+    track = min(tracks, key=lambda track: abs(track - y))
+    x = min(x, core.xMax() - 2 * block.getDbUnitsPerMicron())
+    encoder = odb.dbWireEncoder()
+    encoder.append(net.getWire())
+    encoder.newPath(m6, "ROUTED")
+    encoder.addPoint(x, track)
+    encoder.addPoint(x + 2 * block.getDbUnitsPerMicron(), track)
+    encoder.end()
+    print(f"bad database: {net.getName()} has an M6 wire on the reserved track at y = "
+          f"{track / block.getDbUnitsPerMicron():.3f} um")
+
 else:
     raise SystemExit(f"unknown fault {kind}")
 

@@ -145,6 +145,21 @@ if not wanted or "clock" in wanted:
         table.fail("registers off the tree", f"no bad database from {source}, see {folder / 'build.log'}")
 
 # ----------------------------------------------------------------------------
+# Tile tracks: a signal wire on a track of the top
+# ----------------------------------------------------------------------------
+
+if not wanted or "tile_tracks" in wanted:
+    folder = folder_for("tile_tracks")
+    source = latest(tile_build, ["final", "route"])
+    if build(opendb + [builder, "m6_track", source, str(folder / "bad.odb")], folder):
+        net = re.search(r"^bad database: (\S+) has an M6 wire", (folder / "build.log").read_text(), re.M)
+        expect("M6 wire on a reserved track", "check-tile-tracks",
+               opendb + ["flow/checks/tile_tracks.py", str(folder / "bad.odb"), option],
+               ["reserved track overlaps"] + ([net[1]] if net else ["the net named in build.log"]), folder)
+    else:
+        table.fail("M6 wire on a reserved track", f"no bad database from {source}, see {folder / 'build.log'}")
+
+# ----------------------------------------------------------------------------
 # Flat timing: a tile netlist from before the clock tree
 # ----------------------------------------------------------------------------
 
