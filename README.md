@@ -125,7 +125,7 @@ project's sign-off and which the project needs.
 | `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check, and the last three for the 1000 MHz tile |
 | `make views gds-top` | both levels to GDS (in R40 the tile 18 minutes on 8 threads, the top 56 minutes on 12) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 37 min in R40, largest process 22.7 GB); `make signoff GRADE=1000` does the same for the 1000 MHz grade |
-| `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, flat timing, summed drop, mutant proof |
+| `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, the top's M6 tracks over the routed tile, flat timing, summed drop, mutant proof |
 | `make check-faults` | each project check on an input broken on purpose |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) into `build/handoff`, with two checks of them |
 | `python3 flow/compare_signoff.py` | sign-off figures of several runs side by side |
