@@ -149,17 +149,16 @@ else:
           f"{len(starts)} chains of {sorted(lengths)} flops, {len(registers)} flops, target {chains} within 10%")
 
 # ----------------------------------------------------------------------------
-# Die of the speed grade
+# Die
 # ----------------------------------------------------------------------------
 
-# The 1000 MHz grade keeps release 1.1's die at both levels, so that its
-# tile drops into the same top floorplan.
-DIES = {"1000": {"siso_tile": (119.826, 80.730), "magnesite_siso": (998.352, 194.400)}}
-if arguments.grade in DIES:
-    width, height = DIES[arguments.grade][level]
-    die_width, die_height = microns(die.dx()), microns(die.dy())
-    check("die", abs(die_width - width) < 0.0005 and abs(die_height - height) < 0.0005,
-          f"die {die_width:.3f} x {die_height:.3f} um, target {width:.3f} x {height:.3f} as in release 1.1")
+# Both grades keep release 1.1's die at both levels, so that every tile
+# drops into the same top floorplan and bump plan.
+DIES = {"siso_tile": (119.826, 80.730), "magnesite_siso": (998.352, 194.400)}
+width, height = DIES[level]
+die_width, die_height = microns(die.dx()), microns(die.dy())
+check("die", abs(die_width - width) < 0.0005 and abs(die_height - height) < 0.0005,
+      f"die {die_width:.3f} x {die_height:.3f} um, target {width:.3f} x {height:.3f} as in release 1.1")
 
 # ============================================================================
 # siso_tile

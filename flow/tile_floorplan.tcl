@@ -28,15 +28,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilisation   0.52
-set aspect        1.5
+# The core of release 1.1 is held: 2,179 sites by 291 rows, sized then
+# from that release's area at 52% utilisation as a 3:2 rectangle. A later
+# netlist thus keeps the tile's outline and pins, the top's die and its
+# bump plan. check-floorplan holds the utilisation to 52 +- 2%.
 set site_width    0.054
 set row_height    0.270
 set margin        1.08
 
-set core_area   [expr {($cell_area + $scan_area) / $utilisation}]
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+set core_width  [expr {$site_width * 2179}]
+set core_height [expr {$row_height * 291}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

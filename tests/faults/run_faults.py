@@ -115,8 +115,6 @@ if not wanted or "targets" in wanted:
 # Floorplan: the tile's die one micron wider
 # ----------------------------------------------------------------------------
 
-# Only the 1000 MHz grade holds the die, so the floorplan check runs as that
-# grade whichever grade is broken here.
 if not wanted or "die" in wanted:
     folder = folder_for("die_width")
     if build(opendb + [builder, "die", str(tile_build / "stitch.odb"), str(folder / "bad.odb")], folder):
