@@ -757,19 +757,23 @@ period with the release 1.1 settings (R41), so neither budget was spent.
 9.1 Tile
 --------
 
-The tile core is sized from its synthesised cell area plus the scan
-flops' extra area at 52% utilisation, a density chosen for the wire-bound
-trellis, as a 3:2 rectangle with the wide side north.
+The tile core was sized for release 1.1 from its synthesised cell area
+plus the scan flops' extra area at 52% utilisation, a density chosen for
+the wire-bound trellis, as a 3:2 rectangle with the wide side north. That
+core (2,179 sites by 291 rows) is held for later netlists, so that the
+tile's outline and pins, the top's die and its bump plan stay as they
+are. The utilisation must stay within 52 +- 2%. The sizes are listed
+below.
 
-=============================  ===================  ===================
-Quantity                       Release 1.1 (R38)    Release 1.0.1 (R07)
-=============================  ===================  ===================
-Synthesised cell area          4,392.8 um2          4,579.3 um2
-Scan flop extra area           406.7 um2            409.3 um2
-Core at 52%                    9,245.0 um2          9,585.1 um2
-Core                           117.666 x 78.570 um  119.934 x 79.920 um
-Die                            119.826 x 80.730 um  122.094 x 82.080 um
-=============================  ===================  ===================
+=============================  ===================  ===================  ===================
+Quantity                       Mended RTL (R45)     Release 1.1 (R38)    Release 1.0.1 (R07)
+=============================  ===================  ===================  ===================
+Synthesised cell area          4,359.1 um2          4,392.8 um2          4,579.3 um2
+Scan flop extra area           406.8 um2            406.7 um2            409.3 um2
+Core                           117.666 x 78.570 um  117.666 x 78.570 um  119.934 x 79.920 um
+Utilisation at floorplan       51.6%                51.9%                52.0%
+Die                            119.826 x 80.730 um  119.826 x 80.730 um  122.094 x 82.080 um
+=============================  ===================  ===================  ===================
 
 The pins are placed by edge, as listed below. The 784 memory pins are
 spread over the middle 80 um of the north edge on M3 and M5, and the

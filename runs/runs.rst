@@ -62,6 +62,7 @@ R40   make signoff, release 1.1        release      +91.4     0        +10.4   0
 R41   1000 MHz tile, 1.1 settings      sign-off     +24.9     0        +4.2    0         pass    4,998
 R42   1000 MHz top on its tile         sign-off     +21.6     0        +11.3   0         pass    4,785
 R43   make signoff GRADE=1000          sign-off     +21.6     0        +11.3   0         pass    4,785
+R44   tile on the mended RTL           sign-off     +31.9     0        +7.4    0         pass    4,951
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records
