@@ -44,7 +44,7 @@ siso_tile,power_mw,11.0857
 siso_tile,setup_slack_ns,0.030577
 siso_tile,synth_cells,33807
 siso_tile,timed_endpoints,28558
-siso_tile,wire_length_um,170785
+siso_tile,wire_length_um,175786
 siso_tile_1000,bench_cycles,11049
 siso_tile_1000,bench_latency_cycles,840
 siso_tile_1000,bench_throughput_mbps,7500
