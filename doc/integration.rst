@@ -20,20 +20,25 @@ cycle behaviour are defined in the specification and the interface
 document. This datasheet gives what the chip needs to place, supply,
 clock, time and test the block. A second speed grade runs the same
 design at 1000 MHz (1000 ps) in the same outline (the specification,
-section 8.4), and its figures are given beside release 1.1's.
+section 8.4). Its figures are of release 1.1's RTL (``bbc70d9``), from
+before the mend described below, and are given beside those of the
+937.5 MHz grade.
 
-Figures name the run that produced them, as (R40). R40 built release 1.1
-by one ``make signoff`` from a clean checkout of commit ``68fa421`` with an
-empty build folder, on the RTL frozen at ``bbc70d9``. Figures marked
-"derived" were computed for this datasheet from the databases and reports
-of R40 by ``flow/datasheet_figures.py``, in the way that section 11
-states. Release 1.1 differs from release 1.0.1 in the tile, which lost
-dead logic and gained clock gates, and in the smaller outlines that
-follow. Release 1.0.1 (R32, commit ``9438531``) remains buildable from its
-commit. The 1000 MHz grade is built by ``make GRADE=1000`` from the same
-RTL into release 1.1's outlines. Its tile is that of R41 and its top that
-of R42, and its derived figures were computed from the databases and
-reports of R42 and R41 in the same way.
+Figures name the run that produced them, as (R45). R45 is one
+``make signoff`` from a clean checkout of commit ``7945254`` with an empty
+build folder, on the RTL frozen at ``f32f8f9``, which mends three
+decoding faults of release 1.1 (the specification, sections 4 and 10).
+The tile's core, outline and pins and the top's die are held at release
+1.1's, so the mend changes the cells, timing, clock and power figures and
+leaves the outline, pins and grid as they were. Figures marked "derived"
+were computed for this datasheet from the databases and reports of R45
+by the methods of ``flow/datasheet_figures.py`` that section 11 states.
+Release 1.1 (R40, commit ``68fa421``, RTL ``bbc70d9``) and release 1.0.1
+(R32, commit ``9438531``) remain buildable from their commits. The
+1000 MHz grade is built by ``make GRADE=1000`` into release 1.1's
+outlines. Its tile is that of R41 and its top that of R42, which R43
+rebuilt to the same bytes, and its derived figures were computed from the
+databases and reports of R42 and R41 in the same way.
 
 The 24 memories are abstract models. They have a typical-only timing view,
 which sign-off derates by 10% at every corner, their power is what their
@@ -44,13 +49,34 @@ are empty in the GDS. Every figure that depends on them is an estimate.
 2 Status
 ========
 
-Release 1.1 is the layouts of R40. Their sign-off runs end
+R45 builds both levels from the mended RTL. Its tile's sign-off run ends
+``SIGNOFF FAIL`` with 27 checks passed and one failed, the record check.
+The tile's routed wire length, 175,786 um, is 2.9% over the 170,785 um
+recorded for release 1.1, and the check allows 2%. Every other check of
+the tile passes, among them the bench with the three cases of the mend,
+the mutants (30 of 30, and 19 of 20 of the control group) and timing
+(+41.7 ps setup at SS, +7.0 ps hold at FF). The invocation was stopped
+after the top's GDS was written, so the top of R45 has no sign-off run.
+``make checks-layout`` was stopped with it and ``make checks-signoff``
+did not run. No release run was made and no hand-off view was written
+from R45.
+
+The five layout checks were then run one by one on R45's final databases
+and pass: scan shift through the tile's 8 chains alone and all 68 chains
+of the block (section 7), four-state reset, floorplan and SLVT targets,
+clock (section 4.1), and the tile track check, which finds none of the
+tile's 598 M6 signal shapes on the 421 tracks reserved for the top. The
+checks that read the sign-off runs of both levels (flat timing, drop and
+the mutant proof) have not run on R45.
+
+Figures that need the top's sign-off run therefore still name R40 and
+are of release 1.1's layouts. Release 1.1's sign-off runs end
 ``SIGNOFF PASS`` at the tile (28 checks) and at the top (30 checks,
-including the check that the tile passed its release run). Both release
-runs (``signoff run --release``) end ``SIGNOFF PASS`` as well. Every
-project check on the layouts passes (``make checks-layout`` and
-``make checks-signoff``), and both checks of the hand-off views pass. The
-two checks that judge the hierarchical views are listed below.
+including the check that the tile passed its release run), as do both of
+its release runs (``signoff run --release``). Every project check on
+those layouts passes (``make checks-layout`` and ``make checks-signoff``),
+and both checks of the hand-off views pass. The two checks that judge the
+hierarchical views of release 1.1 are listed below.
 
 ===============================  ==============  ==============================================
 Item                             Result          Figure
@@ -70,9 +96,9 @@ Hand-off Liberty of the top      pass (R40)      Every port group within 6.7 ps 
                                                  within 0.1 ps at SS setup.
 ===============================  ==============  ==============================================
 
-Against release 1.0.1, the tile holds 34,915 cells with 880 hold cells
-and draws 11.09 mW (R40), against 36,397 cells, 751 hold cells and
-12.22 mW (R32).
+R45's tile holds 34,799 cells with 830 hold cells and draws 11.03 mW,
+against 34,915 cells, 880 hold cells and 11.09 mW in release 1.1 (R40)
+and 36,397 cells, 751 hold cells and 12.22 mW in release 1.0.1 (R32).
 
 The 1000 MHz grade is the tile of R41 and the top of R42, signed off as
 ``siso_tile_1000`` and ``magnesite_siso_1000`` at a func period of
@@ -81,8 +107,13 @@ the top's with 29. Every project check of the grade passes on these
 layouts (``make GRADE=1000 checks-layout``, flat timing with the views
 within 5.3 ps on their sides, summed drop 1.956% and 1.834%, mutant
 proof), and the grade's clock figures (section 4) are from its clock
-check. The grade's release runs and hand-off views are not made yet. The grade's tile holds 35,083 cells with 827
-hold cells and draws 11.82 mW of its 12.22 mW limit (R41).
+check. The grade's tile holds 35,083 cells with 827 hold cells and draws
+11.82 mW of its 12.22 mW limit (R41). These layouts are of release 1.1's
+RTL (``bbc70d9``) and do not carry the mend of R45. R43 rebuilt both
+levels of the grade to the same bytes by one ``make GRADE=1000 signoff``
+(``SIGNOFF PASS`` with 28 and 30 checks). The grade's tile release run
+passes and its hand-off views pass both checks (R43), and its top release
+run is not made yet.
 
 
 3 Physical data
@@ -98,18 +129,18 @@ Its sizes are listed below.
 =============================  ==========================  =====
 Quantity                       Value                       Run
 =============================  ==========================  =====
-Die                            998.352 x 194.400 um        R40
-Die area                       194,079.6 um2               R40
-Core                           993.762 x 190.080 um        R40
-Tile die                       119.826 x 80.730 um         R40
-Tile pitch, channel            124.848 um, 5.022 um        R40
-Placed standard cells, top     30,018                      R40
-Placed standard cells, tile    34,915                      R40
-Macros                         8 tiles, 24 memories        R40
+Die                            998.352 x 194.400 um        R45
+Die area                       194,079.6 um2               R45
+Core                           993.762 x 190.080 um        R45
+Tile die                       119.826 x 80.730 um         R45
+Tile pitch, channel            124.848 um, 5.022 um        R45
+Placed standard cells, top     30,300                      R45
+Placed standard cells, tile    34,799                      R45
+Macros                         8 tiles, 24 memories        R45
 =============================  ==========================  =====
 
 The core is inset 2.16 um from the south and north edges, and 2.16 um and
-2.43 um from the two side edges (R40, derived).
+2.43 um from the two side edges (R45, derived).
 
 3.2 Pins
 --------
@@ -121,7 +152,7 @@ a span of 19.22 um that starts at x = 52.46 + 124.85 j um. Top scan chain
 ``c`` serves lanes ``2c`` and ``2c+1``: its ``scan_in`` pin ends the span
 of lane ``2c`` and its ``scan_out`` pin starts the span of lane ``2c+1``.
 The clock, reset and scan enable form one group at the middle of the
-edge. The pins are summarised by group below (R40, derived).
+edge. The pins are summarised by group below (R45, derived).
 
 =====================  =====  =====  ==============  =================  =============================
 Port                   Dir    Pins   Edge            Layers             Position
@@ -150,12 +181,12 @@ the block and are placed as the specification's section 9.1 lists, with 784
 memory pins on the north edge (M3, M5), 84 pins on the south edge (M3,
 M5), and the configuration chain on M4 at the west (9) and east (9)
 edges. Its supply pins are its M6 straps (15 for each rail). These
-counts are from R40 (derived).
+counts are from R45 (derived).
 
 3.3 Routing layers
 ------------------
 
-The routing layers of both levels are listed below (R40, derived).
+The routing layers of both levels are listed below (R45, derived).
 
 =========  =======================================  ===================================
 Layer      Top                                      Tile
@@ -166,7 +197,7 @@ M3, M4     signal wires                             signal wires
 M5         signal wires, grid straps                signal wires, grid straps
 M6         signal wires, grid straps                signal wires, grid straps and supply
                                                     pins, one track in three left free
-M7         signal wires (10,723 um), grid straps    not used
+M7         signal wires (10,645 um), grid straps    not used
 M8         grid straps only                         not used
 M9         grid straps, supply pins, bump sites     not used
 =========  =======================================  ===================================
@@ -179,7 +210,7 @@ edge pins and at the bump sites.
 3.4 Power grid and bump sites
 -----------------------------
 
-The top's grid is listed below (R40, derived). Over the tiles, M7 straps
+The top's grid is listed below (R45, derived). Over the tiles, M7 straps
 reach down to the tiles' M6 straps. Over the memories, M5 to M7 straps at
 a finer pitch (M5 2.7 um, M7 5.4 um) reach down to their M4 supply pins.
 
@@ -201,7 +232,7 @@ and the VSS rail 80 at x = 7.16 + 12.5 k um (k = 0 to 79). The bump sites
 are 50 um apart in x and y on each rail, and the VSS columns sit between
 the VDD columns. Each bump lands on 16 um of an M9 strap of its own rail,
 and sign-off feeds each site over that length (8 points of 2 um). The sites
-are listed below (R40, derived).
+are listed below (R45, derived).
 
 ======  =====  =============================  ===============================
 Rail    Sites  Columns, x (um)                Rows, bump centre y (um)
@@ -223,22 +254,23 @@ each tile has its own tree from its pin. The memories are clocked ahead of
 the registers that drive them, by at least 45 ps at FF, so that their hold
 need is met without hold buffers. Insertion is measured from the ``clk``
 pin of the top on the extracted layout. The figures are listed below (SS
-and FF from the clock check of R40, TT derived from R40).
+and FF from the clock check run on R45's final databases and parasitics,
+TT derived from R45).
 
 ===================================  ===========================  ===========================  ===========================
 Segment                              SS                           TT                           FF
 ===================================  ===========================  ===========================  ===========================
-Top pin to tile ``clk`` pins         231.5 to 251.9 ps            199.9 to 218.9 ps            187.6 to 205.5 ps
-Tile pin to tile registers           254.2 to 291.1 ps,           185.4 to 214.1 ps,           146.5 to 170.0 ps,
-                                     mean 268.4 ps                mean 196.9 ps                mean 156.4 ps
-Tile skew                            36.9 ps                      28.7 ps                      23.5 ps
-Top pin to every register            481.8 to 543.0 ps,           383.6 to 433.0 ps,           333.1 to 375.5 ps,
-                                     mean 509.8 ps                mean 406.1 ps                mean 353.0 ps
-Block skew                           61.2 ps                      49.4 ps                      42.4 ps
-Forward-metric memory clock pins     328.0 to 343.2 ps            276.9 to 290.5 ps            254.4 to 266.8 ps
-Block buffer clock pins              387.2 to 409.6 ps            310.1 to 330.6 ps            271.9 to 291.2 ps
-Memory clock lead, least of 24       88.1 ps                      71.0 ps                      60.9 ps
-                                     (``g_lane[4].u_buffer``)     (``g_lane[4].u_buffer``)     (``g_lane[4].u_buffer``)
+Top pin to tile ``clk`` pins         228.3 to 245.4 ps            197.2 to 212.7 ps            185.4 to 199.5 ps
+Tile pin to tile registers           259.9 to 294.7 ps,           191.6 to 220.2 ps,           152.3 to 177.9 ps,
+                                     mean 277.7 ps                mean 205.1 ps                mean 163.7 ps
+Tile skew                            34.8 ps                      28.5 ps                      25.5 ps
+Top pin to every register            473.6 to 540.1 ps,           379.2 to 432.9 ps,           331.2 to 377.4 ps,
+                                     mean 509.4 ps                mean 405.9 ps                mean 352.5 ps
+Block skew                           66.5 ps                      53.7 ps                      46.2 ps
+Forward-metric memory clock pins     329.3 to 337.9 ps            278.1 to 285.2 ps            255.4 to 261.4 ps
+Block buffer clock pins              383.2 to 424.2 ps            307.7 to 340.4 ps            270.6 to 297.9 ps
+Memory clock lead, least of 24       77.6 ps                      61.9 ps                      52.7 ps
+                                     (``g_lane[5].u_buffer``)     (``g_lane[5].u_buffer``)     (``g_lane[5].u_buffer``)
 ===================================  ===========================  ===========================  ===========================
 
 The 1000 MHz grade's top has a tree of its own, built by the same flow
@@ -264,34 +296,36 @@ Memory clock lead, least of 24       75.3 ps                      59.8 ps       
 The limits are 595 ps of insertion and 100 ps of skew over every register
 of the block, and 45 ps of memory clock lead at FF, in both speed grades
 (the specification, section 8.1). The arrival at each tile's ``clk`` pin
-and at each memory's clock pin in release 1.1 is listed below, with the
-later of a block buffer's two clock pins (SS and FF from R40, TT
+and at each memory's clock pin in R45 is listed below, with the later of
+a block buffer's two clock pins (SS and FF from the clock check, TT
 derived).
 
 =====  =====================  =====================  =====================  =====================
 Lane   Tile ``clk`` pin       ``u_fmem0``            ``u_fmem1``            ``u_buffer``
        SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)
 =====  =====================  =====================  =====================  =====================
-0      241.4 / 208.8 / 196.2  339.9 / 287.7 / 264.5  339.2 / 286.9 / 263.7  396.7 / 318.7 / 280.2
-1      243.8 / 211.1 / 198.3  339.6 / 287.4 / 264.2  338.7 / 286.5 / 263.3  400.2 / 321.8 / 282.9
-2      251.9 / 218.9 / 205.5  343.1 / 290.3 / 266.6  342.8 / 290.0 / 266.3  409.6 / 330.6 / 291.2
-3      245.1 / 212.1 / 198.9  343.2 / 290.5 / 266.8  342.5 / 289.7 / 266.0  401.8 / 323.0 / 283.8
-4      244.7 / 211.2 / 197.8  338.1 / 285.6 / 262.0  337.3 / 284.8 / 261.2  402.9 / 323.1 / 283.4
-5      250.4 / 217.1 / 203.4  337.9 / 285.4 / 261.8  337.1 / 284.6 / 261.0  408.3 / 328.8 / 289.0
-6      231.6 / 200.0 / 187.9  329.4 / 278.3 / 255.7  328.6 / 277.5 / 254.9  387.2 / 310.1 / 272.0
-7      231.5 / 199.9 / 187.6  328.8 / 277.8 / 255.2  328.0 / 276.9 / 254.4  387.3 / 310.1 / 271.9
+0      228.3 / 197.2 / 185.4  331.9 / 280.1 / 257.2  331.1 / 279.4 / 256.4  404.8 / 323.1 / 282.4
+1      232.2 / 200.7 / 188.5  331.7 / 280.1 / 257.2  330.9 / 279.2 / 256.3  411.4 / 328.7 / 287.4
+2      232.6 / 201.3 / 189.2  333.0 / 281.2 / 258.2  332.7 / 280.9 / 257.9  410.3 / 328.3 / 287.2
+3      230.9 / 199.5 / 187.5  333.1 / 281.3 / 258.3  332.3 / 280.5 / 257.5  383.2 / 307.7 / 270.6
+4      241.0 / 208.0 / 194.9  337.9 / 285.2 / 261.4  337.1 / 284.4 / 260.7  420.5 / 336.1 / 293.7
+5      245.4 / 212.7 / 199.5  337.6 / 285.0 / 261.2  336.9 / 284.2 / 260.5  424.2 / 340.4 / 297.9
+6      229.2 / 198.1 / 186.2  330.8 / 279.5 / 256.8  330.0 / 278.7 / 256.0  408.2 / 325.9 / 284.8
+7      228.4 / 197.4 / 185.5  330.2 / 278.9 / 256.2  329.3 / 278.1 / 255.4  405.9 / 324.0 / 283.0
 =====  =====================  =====================  =====================  =====================
 
 4.2 Reference of the port budgets
 ---------------------------------
 
 The port budgets of section 5 count from the mean clock arrival at the
-top's 6,693 registers, and not from the ``clk`` pin. The chip must
-therefore know that arrival at each corner. If the chip's own interface
-registers are clocked at that arrival, the budgets of section 5 hold as
-stated. Any difference between the two arrivals comes out of them. The
-arrival, and the largest distance from it of the registers at the ports
-(200 in R40, 197 in R42), are listed below for both grades (derived).
+top's own registers (6,701 in R45), and not from the ``clk`` pin. The chip
+must therefore know that arrival at each corner. If the chip's own
+interface registers are clocked at that arrival, the budgets of section 5
+hold as stated. Any difference between the two arrivals comes out of them.
+The arrival, and the largest distance from it of the registers at the
+ports (200 in R40, 197 in R42), are listed below for both grades
+(derived). They are taken from the top's sign-off run, so the 937.5 MHz
+rows are still release 1.1's.
 
 ================================  =====  ==========  ==========  ==========
 Figure                            Run    SS          TT          FF
@@ -303,10 +337,10 @@ Largest distance, 1000 MHz grade  R42    25.9 ps     20.8 ps     16.8 ps
 ================================  =====  ==========  ==========  ==========
 
 The sign-off limit on that distance is 5% of the period in func mode,
-53.3 ps in release 1.1 and 50.0 ps in the 1000 MHz grade. The tile's own
-port budgets count from its own mean in the same way (249.3 ps at SS,
-183.2 ps at TT and 145.9 ps at FF from its ``clk`` pin in R40, and
-254.7 ps, 189.2 ps and 151.9 ps in the 1000 MHz grade, R41).
+53.3 ps in the 937.5 MHz grade and 50.0 ps in the 1000 MHz grade. The
+tile's own port budgets count from its own mean in the same way
+(258.4 ps at SS, 191.3 ps at TT and 152.9 ps at FF from its ``clk`` pin
+in R45, and 254.7 ps, 189.2 ps and 151.9 ps in the 1000 MHz grade, R41).
 
 
 5 Port timing
@@ -345,7 +379,8 @@ SS, TT and FF, with 5% variation on cells and nets, 32 ps of setup and
 ----------------------
 
 The worst slack of each port group against these budgets is listed below
-(R40, derived by grouping sign-off's path slacks by port). Hold slack in
+(R40, derived by grouping sign-off's path slacks by port). The top of R45
+has no sign-off run, so these slacks are release 1.1's. Hold slack in
 shift mode equals that of func mode for every group that func mode times,
 since the tree and the minimum budgets are the same. ``scan_en`` is timed
 in shift mode only, with +42.4 ps of hold at FF.
@@ -450,10 +485,10 @@ lists every case.
 Case                                   Outcome
 =====================================  ==============================================
 Marker early on lane 0 (S3)            The marker still ends the data set. Its packet
-                                       is dropped, so the next data set is decoded
-                                       without output.
-Malformed packet                       The bank is rewritten and left invalid. The
-                                       data set has no output.
+                                       is dropped, so the data set that it opens is
+                                       decoded without output.
+Malformed packet                       The data set has no output. A bank that an
+                                       earlier data set still uses is kept.
 Flush gap short (S5)                   Data stays correct, but the next data set's
                                        latency grows by the missing cycles, and the
                                        delay adds up over data sets.
@@ -473,48 +508,49 @@ and each tile's registers 8, each chain with its own ports, so the chip
 sees 68 chains. Clock gates are held open in shift by their test enable,
 which is ``scan_en``. Shift runs at 100 MHz (10 ns). The chains are
 stitched by clock leaf after the clock tree, and their lengths differ by
-up to 2.6% within each set. They are listed below (R40, from the scan
-shift check). A chain marked inverted returns the complement of the
-shifted data.
+up to 1.4% among the top's chains and 3.8% among a tile's. They are
+listed below (R45, from the scan shift check). A chain marked inverted
+returns the complement of the shifted data.
 
 ================================  ======  ===================  ===========================
 Chains                            Count   Flops each           Inverted
 ================================  ======  ===================  ===========================
-``scan_in[c]`` to                 4       1,688 (c = 0),       c = 1
-``scan_out[c]``                           1,665 (c = 1),
-                                          1,676 (c = 2),
-                                          1,664 (c = 3)
-``scan_tile_in[8t+c]`` to         64      688 (c = 0, 5),      c = 1, 2, 7 of every tile
-``scan_tile_out[8t+c]``                   705 (c = 1),
-                                          703 (c = 2),
-                                          698 (c = 3),
-                                          700 (c = 4),
-                                          706 (c = 6),
-                                          691 (c = 7)
+``scan_in[c]`` to                 4       1,690 (c = 0),       c = 1
+``scan_out[c]``                           1,667 (c = 1),
+                                          1,678 (c = 2),
+                                          1,666 (c = 3)
+``scan_tile_in[8t+c]`` to         64      697 (c = 0),         c = 0, 3, 4, 5, 6, 7 of
+``scan_tile_out[8t+c]``                   692 (c = 1),         every tile
+                                          698 (c = 2),
+                                          709 (c = 3),
+                                          683 (c = 4),
+                                          699 (c = 5, 7),
+                                          703 (c = 6)
 ================================  ======  ===================  ===========================
 
-The block holds 51,325 scan flops (6,693 in the top, 5,579 in each tile).
-The scan shift check of R40 shifts through all 68 chains on the final
-netlists and passes. When the top's chains are restitched after the clock
-tree, each starts 10 to 12 um from its ``scan_in`` pin and ends 8 to 13 um
-from its ``scan_out`` pin (R40). Each ``scan_out`` pin is driven by a
-``BUFx4_ASAP7_75t_L`` of its own (R40). Shift timing is in section 5.2.
+The block holds 51,341 scan flops (6,701 in the top, 5,580 in each tile).
+The scan shift check of R45's final netlists shifts through all 68
+chains and passes. When the top's chains are restitched after the clock
+tree, each starts 6 to 13 um from its ``scan_in`` pin and ends 4 to 11 um
+from its ``scan_out`` pin (R45). Each ``scan_out`` pin is driven by a
+``BUFx4_ASAP7_75t_L`` of its own (R45). Shift timing is in section 5.2.
 
-``scan_en`` drives the SE pin of every scan flop (5,579 in each tile and
-6,693 in the top), the test enable of every clock gate (17 in each tile
+``scan_en`` drives the SE pin of every scan flop (5,580 in each tile and
+6,701 in the top), the test enable of every clock gate (17 in each tile
 and 152 in the top) and, at the top, the ``scan_en`` pin of each tile. Its
-tree has 126 cells in each tile and 156 in the top. In a tile it starts
-with the port's own ``BUFx2_ASAP7_75t_L``, a delay cell and a
-``BUFx16f_ASAP7_75t_L``, and in the top with two delay cells and a
-``BUFx12f_ASAP7_75t_L`` (R40, derived). Func mode holds ``scan_en`` at 0
-by case analysis. Shift mode leaves it free and times it from its port
-budget to every SE and clock-gate test pin against the 10 ns clock (the
-specification, section 8). The flow repairs its hold and leaves its setup
-to sign-off. In R40 its worst shift setup slack is +4,972.2 ps at SS from
-the top's port and +2,182.0 ps at SS inside a tile, its hold slack at FF
-is +42.4 ps from the top's port and +36.3 ps inside a tile, and its trees
-meet the slew and capacitance limits. The equivalence proofs compare the
-layout with the RTL for ``scan_en = 0`` only.
+tree has 346 cells in each tile, up to 33 levels deep, and 437 in the top,
+up to 54 levels deep. In a tile it starts with the port's own
+``BUFx2_ASAP7_75t_L``, a delay cell and a ``BUFx2_ASAP7_75t_L``, and in
+the top with three delay cells, before it fans out (R45, derived). Func
+mode holds ``scan_en`` at 0 by case analysis. Shift mode leaves it free
+and times it from its port budget to every SE and clock-gate test pin
+against the 10 ns clock (the specification, section 8). The flow repairs
+its hold and leaves its setup to sign-off. Inside a tile its worst shift
+setup slack is +2,455.1 ps at SS and its hold slack +32.4 ps at FF (R45),
+and the tile's trees meet the slew and capacitance limits (R45). From the
+top's port the worst shift setup slack is +4,972.2 ps at SS and the hold
+slack +42.4 ps at FF (R40). The equivalence proofs compare the layout with
+the RTL for ``scan_en = 0`` only.
 
 
 8 Power
@@ -528,22 +564,23 @@ percentages are of the TT supply, 0.7 V.
 The static drop limit of 3% per rail is split between the levels, 0.5% to
 the tile and 2.5% to the top (the specification, section 9.3). Sign-off
 computes the drop at TT with the power of section 8.2 and ideal supplies
-at the bump sites. The results are listed below (R40, derived).
+at the bump sites. The results are listed below (derived). The top of R45
+has no drop figure yet, so the top's row and the sum are release 1.1's.
 
 ===========  ==================  ==================  =======  =====
 Level        VDD                 VSS                 Limit    Run
 ===========  ==================  ==================  =======  =====
-Tile         0.204% (1.43 mV)    0.198% (1.39 mV)    0.5%     R40
+Tile         0.229% (1.60 mV)    0.190% (1.33 mV)    0.5%     R45
 Top          1.550% (10.9 mV)    1.515% (10.6 mV)    2.5%     R40
 Sum          1.754%              1.713%              3%       R40
 ===========  ==================  ==================  =======  =====
 
-The worst points of the top are the block LLR buffers (``g_lane[6]`` on
-VDD, ``g_lane[5]`` on VSS). Of the block's 3%, 1.246% on VDD and 1.287% on
-VSS are unused. The drop from the chip's supply to the bump sites is
-outside these figures and is left to the chip, which must hold the rails
-at every one of the 160 sites. Dynamic drop and current density were not
-measured.
+The worst points of the top in R40 are the block LLR buffers
+(``g_lane[6]`` on VDD, ``g_lane[5]`` on VSS), and of the block's 3%,
+1.246% on VDD and 1.287% on VSS are unused there. The drop from the
+chip's supply to the bump sites is outside these figures and is left to
+the chip, which must hold the rails at every one of the 160 sites.
+Dynamic drop and current density were not measured.
 
 8.2 Power by part
 -----------------
@@ -554,7 +591,8 @@ counted at its own run's 11.09 mW, measured on the tile of lane 0 on the
 same bench run. The memories are counted at their Liberty power plus the
 allowance of the sign-off limits (6.0 mW for each forward-metric memory,
 2.0 mW for each block buffer), so their rows are estimates on abstract,
-typical-only models. The split is listed below (R40, derived).
+typical-only models. The top of R45 has no power figure yet, so the
+split below is release 1.1's (R40, derived).
 
 ================================  ============  ============  ============
 Part                              Top (mW)      Tiles, 8      Block (mW)
@@ -574,6 +612,13 @@ Leakage is 3.14 mW in the top, most of it in the memories' views, and
 activity comes from a simulation without cell delays. The hold buffers
 are the 894 of the top, all from repair, and the 880 of each tile, and
 every one is an ``HB4xp67_ASAP7_75t_L`` delay cell (R40, derived).
+
+R45's tile draws 11.03 mW on the same bench run, of which 8.52 mW is
+logic, 2.43 mW the clock tree and 0.07 mW hold buffers, and leaks
+0.04 mW (R45, derived). Its 830 hold buffers are 828
+``HB4xp67_ASAP7_75t_L`` delay cells, one ``BUFx2_ASAP7_75t_L`` and one
+``BUFx4_ASAP7_75t_SL``, and the top of R45 has 924 hold buffers, every
+one an ``HB4xp67_ASAP7_75t_L`` (R45, derived).
 
 In the 1000 MHz grade the workload runs at the grade's period of 1000 ps,
 each tile is counted at its own run's 11.82 mW (R41), and the memory
@@ -603,10 +648,11 @@ release 1.1 (R42, R41).
 The views are written by ``make handoff`` into the hand-off folder of the
 build, from the routed databases that sign-off judged. Each is listed
 below with the check that judged it or its source, which R40 ran on
-these layouts. The top's LEF against its GDS passes (333 pin names, 490
-pin shapes in layer and position, the M8 and M9 supply pins and the
-outline). The top's Liberty against its routed timing at its ports passes
-with the figures of section 2.
+release 1.1's layouts. No hand-off view has been written from R45. The
+top's LEF against its GDS passes (333 pin names, 490 pin shapes in layer
+and position, the M8 and M9 supply pins and the outline). The top's
+Liberty against its routed timing at its ports passes with the figures of
+section 2.
 
 ===========================  ======  ==============  ======================================  ========
 View                         Level   Corners, modes  Check on the view or its source         Result
@@ -646,8 +692,9 @@ chip's tools do not have that procedure.
 10 Not checked
 ==============
 
-The items below were not checked in R40 or in the runs of the 1000 MHz
-grade (R41, R42), and no figure of this datasheet covers them.
+The items below were not checked in R40, in R45 or in the runs of the
+1000 MHz grade (R41, R42, R43), and no figure of this datasheet covers
+them.
 
 * Real memories, with their layout, timing at SS and FF, power and drop.
 * DRC outside the sampled windows, and 15 rules that stock blocks break
@@ -714,3 +761,14 @@ both grades.
   The parts add up to the sign-off total.
 * Static drop. The sign-off's drop of each rail at each level was summed
   as ``make check-ir`` sums it.
+
+The script needs a sign-off run of each level that ends ``SIGNOFF PASS``.
+R45's tile run ends ``SIGNOFF FAIL`` on its record check alone and its top
+has no sign-off run, so the script stops on R45. Its figures were derived
+by the same methods, step by step: the script's database session on the
+final databases of both levels, its wire sums on the final DEFs, its
+reading of the bump sites in the top's sign-off configuration, and its
+reductions of the tile's sign-off reports and of the clock check results.
+The clock check results are those of the clock check run on R45's final
+databases after the invocation (section 2). Every figure that needs the
+top's sign-off run still names R40.
