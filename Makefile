@@ -285,6 +285,41 @@ check-floorplan: $(TILE)/stitch.odb
 ci:
 	bash flow/ci_checks.sh
 
+# Directed cases: generated under tests/cases beside the bench's twelve runs,
+# and run on the same bench and RTL. The C++ is compiled without
+# optimisation, which takes a third off the build for a run of a few
+# thousand cycles.
+DIRECTED       := build/directed
+DIRECTED_BENCH := $(DIRECTED)/obj/Vmagnesite_siso_tb
+DIRECTED_TESTS := bank_keep
+DIRECTED_FILES  = $(shell python3 -c 'import glob, json; design = json.load(open("designs/magnesite_siso.json")); \
+                      print(*[name for pattern in design["files"] + design["bench"]["files"] for name in sorted(glob.glob(pattern))])') \
+                  $(wildcard rtl/models/*.sv)
+
+.PHONY: test-directed
+
+$(DIRECTED_BENCH): $(DIRECTED_FILES)
+	@mkdir -p $(DIRECTED)
+	verilator --binary --timing -j 4 --top-module magnesite_siso_tb --timescale 1ns/1ps -Wno-fatal \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(DIRECTED)/obj $(DIRECTED_FILES) \
+	    > $(DIRECTED)/build.log 2>&1 || (tail -20 $(DIRECTED)/build.log; exit 1)
+
+test-directed: $(DIRECTED_BENCH)
+	@failed=""; \
+	for test in $(DIRECTED_TESTS); do \
+	    log=$(DIRECTED)/$$test.log; \
+	    if timeout 120 $(DIRECTED_BENCH) +test=$$test +period_ns=1.06667 > $$log 2>&1 \
+	        && grep -qx "BENCH PASS" $$log && ! grep -q "^ERROR\|BENCH FAIL\|%Error\|Assertion failed" $$log; then \
+	        echo "test-directed: $$test passed"; \
+	    else \
+	        grep "^ERROR\|%Error" $$log | head -10; \
+	        grep "BENCH" $$log; \
+	        echo "test-directed: $$test FAILED ($$log)"; \
+	        failed="$$failed $$test"; \
+	    fi; \
+	done; \
+	[ -z "$$failed" ]
+
 # Pictures of the routed levels for the run records
 pictures: runs/$(TILE_NAME)_routed.png runs/$(TOP_NAME)_routed.png
 

@@ -49,12 +49,13 @@ step_background checks_siso_tile signoff run signoff/siso_tile.toml -j 3 \
     --only lock,design,bench,coverage --out build/signoff/ci_siso_tile
 
 # ----------------------------------------------------------------------------
-# Model, its bounds and the generated cases
+# Model, its bounds, the generated cases and the directed ones
 # ----------------------------------------------------------------------------
 
 step model_tests python3 -m pytest -q tests/model
 step model_bounds python3 -m model.bounds
 step cases_current python3 tests/gen_cases.py --check
+step test_directed make test-directed
 wait
 step mutants_siso_tile signoff run signoff/siso_tile.toml -j 3 --only mutants \
     --out build/signoff/ci_siso_tile_mutants

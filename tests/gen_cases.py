@@ -632,6 +632,34 @@ def case_short_gap(stim):
     stim.finish()
 
 
+def case_bank_keep(stim):
+    opening(stim)
+    rng = stim.rng
+
+    # Set 0 ends a step into its last window, so the tiles run its last two
+    # windows and its flush slot until about 500 cycles after the first
+    # symbol of set 1.
+    first = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
+    stim.lanes([769 + lane % 4 for lane in range(LANES)])
+
+    # Set 1 (bank 1, tag 1) is short and waits behind set 0. Set 2 has no
+    # data, so the early marker of set 3 follows its payload at once, and
+    # the dropped packet of set 3 (tag 3) reaches bank 1 about 180 cycles
+    # before the first slot of set 1 takes it. Set 1 must be sent whole.
+    kept = stim.markers(packet(40, rng.getrandbits(16)))[0]
+    assert kept - first >= MARKER_SPACING
+    stim.lanes([300 + lane for lane in range(LANES)])
+    stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)
+    early = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
+    assert early - kept < MARKER_SPACING
+    stim.lanes([600] * LANES)
+
+    stim.idle(early + MARKER_SPACING - stim.align())
+    stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))
+    stim.lanes([900] * LANES)
+    stim.finish()
+
+
 CASES_BY_NAME = {
     "workload":     case_workload,
     "flush_idle":   case_flush_idle,
@@ -646,6 +674,13 @@ CASES_BY_NAME = {
     "no_config":    case_no_config,
     "short_gap":    case_short_gap,
 }
+
+# Directed cases, run by make test-directed beside the bench's twelve runs
+DIRECTED_BY_NAME = {
+    "bank_keep": case_bank_keep,
+}
+
+ALL_CASES = dict(CASES_BY_NAME, **DIRECTED_BY_NAME)
 
 
 # ----------------------------------------------------------------------------
@@ -769,7 +804,7 @@ def write_case(folder, stim, lanes):
 
 def generate(name, folder):
     stim = Stimulus(sum(ord(c) for c in name) * 7919)
-    CASES_BY_NAME[name](stim)
+    ALL_CASES[name](stim)
     lanes = expected(stim)
     if os.path.isdir(folder):
         shutil.rmtree(folder)
@@ -796,12 +831,12 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with tests/cases")
-    parser.add_argument("--list", action="store_true", help="print the bench plusargs")
+    parser.add_argument("--list", action="store_true", help="print the bench plusargs (default: the bench's runs)")
     arguments = parser.parse_args()
 
-    names = arguments.names or list(CASES_BY_NAME)
+    names = arguments.names or list(CASES_BY_NAME if arguments.list else ALL_CASES)
     for name in names:
-        if name not in CASES_BY_NAME:
+        if name not in ALL_CASES:
             parser.error("unknown case %s" % name)
 
     if arguments.list:
