@@ -98,9 +98,6 @@ Still open:
 
 Noticed and not changed:
 
-- No bench case reaches the rule that a dropped packet leaves the bank
-  of data set `d - 2` as it is. It needs an early marker and a short
-  flush gap together, before that data set's first slot (R44).
 - The `lengths` case now takes 4.6 s of the bench's 13 s, because a
   track of 257 windows needs 65,540 symbols a lane.
 - The clock gates added 189 tile hold cells in release 1.1 (880 against
@@ -134,10 +131,11 @@ project's sign-off and which the project needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and bound proof, case check, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check, and the last three for the 1000 MHz tile |
+| `make ci` | the test command: model tests and bound proof, case check, directed case, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check, and the last three for the 1000 MHz tile |
 | `make views gds-top` | both levels to GDS (in R40 the tile 18 minutes on 8 threads, the top 56 minutes on 12) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 37 min in R40, largest process 22.7 GB); `make signoff GRADE=1000` does the same for the 1000 MHz grade |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, the top's M6 tracks over the routed tile, flat timing, summed drop, mutant proof |
+| `make test-directed` | the directed case `bank_keep` on the bench, beside the bench's twelve runs |
 | `make check-faults` | each project check on an input broken on purpose |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) into `build/handoff`, with two checks of them |
 | `python3 flow/compare_signoff.py` | sign-off figures of several runs side by side |
