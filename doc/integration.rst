@@ -28,14 +28,12 @@ Figures name the run that produced them, as (R45). R45 is one
 ``make signoff`` from a clean checkout of commit ``41f9fd0`` with an empty
 build folder, on the RTL frozen at ``f32f8f9``, which mends three
 decoding faults of release 1.1 (the specification, sections 4 and 10).
-Its derived figures were computed from the build of an earlier
-invocation of the same flow (``7945254``), whose GDS of both levels, top
-database and netlists are byte-identical to R45's.
 The tile's core, outline and pins and the top's die are held at release
 1.1's, so the mend changes the cells, timing, clock and power figures and
 leaves the outline, pins and grid as they were. Figures marked "derived"
-were computed for this datasheet from the databases and reports of R45
-by the methods of ``flow/datasheet_figures.py`` that section 11 states.
+were computed for this datasheet from R45's own build, its databases and
+the reports of its sign-off runs, by the methods of
+``flow/datasheet_figures.py`` that section 11 states.
 Release 1.1 (R40, commit ``68fa421``, RTL ``bbc70d9``) and release 1.0.1
 (R32, commit ``9438531``) remain buildable from their commits. The
 1000 MHz grade is built by ``make GRADE=1000`` into release 1.1's
@@ -58,34 +56,28 @@ the record check against the figures recorded from its own layouts). The
 project's layout checks pass on its layouts (scan shift through the
 tile's 8 chains alone and all 68 chains of the block, four-state reset,
 floorplan and SLVT targets, clock, and the tile track check), and
-so do the checks that read both sign-off runs (flat timing with the views
-within 5.0 ps on their sides, summed drop 1.781% and 1.704%, mutant
-proof). No release run was made and no hand-off view was written from
-R45.
+so do the checks that read both sign-off runs (flat timing, summed drop
+1.781% and 1.704%, mutant proof). The hand-off views were written from
+R45's build by ``make handoff`` and pass both of their checks, the top's
+Liberty against its routed timing and its LEF against its GDS. No release
+run (``signoff run --release``) has been made on R45 at either level.
 
-Figures derived from the top's sign-off reports, which the figures
-script reads, still name R40 and are of release 1.1's layouts. Release 1.1's sign-off runs end
-``SIGNOFF PASS`` at the tile (28 checks) and at the top (30 checks,
-including the check that the tile passed its release run), as do both of
-its release runs (``signoff run --release``). Every project check on
-those layouts passes (``make checks-layout`` and ``make checks-signoff``),
-and both checks of the hand-off views pass. The two checks that judge the
-hierarchical views of release 1.1 are listed below.
+The two checks that judge the hierarchical views of R45 are listed below.
 
 ===============================  ==============  ==============================================
 Item                             Result          Figure
 ===============================  ==============  ==============================================
-Project check, flat timing       pass (R40)      The whole block flat has no negative slack on
-                                                 any side (worst +30.6 ps setup at SS, +7.9 ps
+Project check, flat timing       pass (R45)      The whole block flat has no negative slack on
+                                                 any side (worst +41.7 ps setup at SS, +7.0 ps
                                                  hold at FF). On the side each tile view is
                                                  built for, every tile port path agrees with
-                                                 flat timing within 6.6 ps. On SS hold, TT
+                                                 flat timing within 5.0 ps. On SS hold, TT
                                                  setup and FF setup the views are up to
-                                                 21.3 ps optimistic, a limit of the sign-off
+                                                 22.9 ps optimistic, a limit of the sign-off
                                                  command (one view a corner, one
                                                  clock-to-output arc a view). There the flat
                                                  slack stands in.
-Hand-off Liberty of the top      pass (R40)      Every port group within 6.7 ps on the side
+Hand-off Liberty of the top      pass (R45)      Every port group within 6.7 ps on the side
                                                  each view is built for, and ``scan_out``
                                                  within 0.1 ps at SS setup.
 ===============================  ==============  ==============================================
@@ -317,15 +309,14 @@ must therefore know that arrival at each corner. If the chip's own
 interface registers are clocked at that arrival, the budgets of section 5
 hold as stated. Any difference between the two arrivals comes out of them.
 The arrival, and the largest distance from it of the registers at the
-ports (200 in R40, 197 in R42), are listed below for both grades
-(derived). They are taken from the top's sign-off run, so the 937.5 MHz
-rows are still release 1.1's.
+ports (200 in R45, 197 in R42), are listed below for both grades
+(derived).
 
 ================================  =====  ==========  ==========  ==========
 Figure                            Run    SS          TT          FF
 ================================  =====  ==========  ==========  ==========
-Mean arrival, top registers       R40    455.5 ps    364.2 ps    317.2 ps
-Largest distance, port registers  R40    25.8 ps     20.3 ps     16.0 ps
+Mean arrival, top registers       R45    451.2 ps    360.9 ps    314.6 ps
+Largest distance, port registers  R45    25.9 ps     19.6 ps     15.2 ps
 Mean arrival, 1000 MHz grade      R42    460.0 ps    368.9 ps    322.0 ps
 Largest distance, 1000 MHz grade  R42    25.9 ps     20.8 ps     16.8 ps
 ================================  =====  ==========  ==========  ==========
@@ -373,29 +364,28 @@ SS, TT and FF, with 5% variation on cells and nets, 32 ps of setup and
 ----------------------
 
 The worst slack of each port group against these budgets is listed below
-(R40, derived by grouping sign-off's path slacks by port). The top of R45
-has no sign-off run, so these slacks are release 1.1's. Hold slack in
+(R45, derived by grouping sign-off's path slacks by port). Hold slack in
 shift mode equals that of func mode for every group that func mode times,
 since the tree and the minimum budgets are the same. ``scan_en`` is timed
-in shift mode only, with +42.4 ps of hold at FF.
+in shift mode only, with +40.4 ps of hold at FF.
 
 =================================  ===============  ==============  ===============
 Ports                              Setup, func SS   Hold, func FF   Setup, shift SS
 =================================  ===============  ==============  ===============
-``det_valid``, ``det_llr``         +123.8 ps        +16.2 ps        +9057.1 ps
-``rst_n``                          +128.7 ps        +47.0 ps        +9062.0 ps
-``scan_en``                        not timed        not timed       +4972.2 ps
-``scan_in``                        +113.7 ps        +27.7 ps        +9047.0 ps
-``scan_tile_in``                   +118.9 ps        +20.5 ps        +9052.2 ps
-``ldpc_*``                         +316.4 ps        +30.5 ps        +9249.7 ps
-``scan_out``                       +386.8 ps        +28.4 ps        +9320.1 ps
-``scan_tile_out``                  +281.3 ps        +52.5 ps        +9214.7 ps
+``det_valid``, ``det_llr``         +125.1 ps        +19.9 ps        +9058.4 ps
+``rst_n``                          +121.2 ps        +55.8 ps        +9054.5 ps
+``scan_en``                        not timed        not timed       +5580.9 ps
+``scan_in``                        +122.5 ps        +26.6 ps        +9055.8 ps
+``scan_tile_in``                   +90.3 ps         +18.7 ps        +9023.6 ps
+``ldpc_*``                         +326.9 ps        +37.2 ps        +9260.2 ps
+``scan_out``                       +346.4 ps        +37.8 ps        +9279.8 ps
+``scan_tile_out``                  +234.5 ps        +70.4 ps        +9167.8 ps
 =================================  ===============  ==============  ===============
 
-The worst setup slack at a port is on ``scan_in[1]`` (+113.7 ps). On
-paths that neither start nor end at a port, the worst setup slack is the
-top's worst, +91.4 ps at SS in func mode, and the worst hold slack at FF
-is +10.4 ps in both modes (R40, derived).
+The worst setup slack at a port is on ``scan_tile_in[40]`` (+90.3 ps),
+and it is the top's worst. On paths that neither start nor end at a port,
+the worst setup slack is +148.7 ps at SS in func mode, and the worst hold
+slack at FF is +11.7 ps in both modes (R45, derived).
 
 In the 1000 MHz grade the budgets are the same at a period of 1000 ps.
 The worst slack of each port group is listed below (R42, derived), and
@@ -542,8 +532,8 @@ against the 10 ns clock (the specification, section 8). The flow repairs
 its hold and leaves its setup to sign-off. Inside a tile its worst shift
 setup slack is +2,455.1 ps at SS and its hold slack +32.4 ps at FF (R45),
 and the tile's trees meet the slew and capacitance limits (R45). From the
-top's port the worst shift setup slack is +4,972.2 ps at SS and the hold
-slack +42.4 ps at FF (R40). The equivalence proofs compare the layout with
+top's port the worst shift setup slack is +5,580.9 ps at SS and the hold
+slack +40.4 ps at FF (R45). The equivalence proofs compare the layout with
 the RTL for ``scan_en = 0`` only.
 
 
@@ -558,22 +548,21 @@ percentages are of the TT supply, 0.7 V.
 The static drop limit of 3% per rail is split between the levels, 0.5% to
 the tile and 2.5% to the top (the specification, section 9.3). Sign-off
 computes the drop at TT with the power of section 8.2 and ideal supplies
-at the bump sites. The results are listed below (derived). The top of R45
-has no drop figure yet, so the top's row and the sum are release 1.1's.
+at the bump sites. The results are listed below (R45, derived).
 
 ===========  ==================  ==================  =======  =====
 Level        VDD                 VSS                 Limit    Run
 ===========  ==================  ==================  =======  =====
 Tile         0.229% (1.60 mV)    0.190% (1.33 mV)    0.5%     R45
-Top          1.550% (10.9 mV)    1.515% (10.6 mV)    2.5%     R40
-Sum          1.754%              1.713%              3%       R40
+Top          1.552% (10.9 mV)    1.514% (10.6 mV)    2.5%     R45
+Sum          1.781%              1.704%              3%       R45
 ===========  ==================  ==================  =======  =====
 
-The worst points of the top in R40 are the block LLR buffers
-(``g_lane[6]`` on VDD, ``g_lane[5]`` on VSS), and of the block's 3%,
-1.246% on VDD and 1.287% on VSS are unused there. The drop from the
-chip's supply to the bump sites is outside these figures and is left to
-the chip, which must hold the rails at every one of the 160 sites.
+The worst points of the top are the block LLR buffers (``g_lane[6]`` on
+VDD, ``g_lane[5]`` on VSS), and of the block's 3%, 1.219% on VDD and
+1.296% on VSS are unused there (R45). The drop from the chip's supply
+to the bump sites is outside these figures and is left to the chip,
+which must hold the rails at every one of the 160 sites.
 Dynamic drop and current density were not measured.
 
 8.2 Power by part
@@ -581,38 +570,33 @@ Dynamic drop and current density were not measured.
 
 Power is computed at TT on the ``workload`` bench run in func mode, with
 the activity of the final netlist and extracted parasitics. Each tile is
-counted at its own run's 11.09 mW, measured on the tile of lane 0 on the
+counted at its own run's 11.03 mW, measured on the tile of lane 0 on the
 same bench run. The memories are counted at their Liberty power plus the
 allowance of the sign-off limits (6.0 mW for each forward-metric memory,
 2.0 mW for each block buffer), so their rows are estimates on abstract,
-typical-only models. The top of R45 has no power figure yet, so the
-split below is release 1.1's (R40, derived).
+typical-only models. The split is listed below (R45, derived).
 
 ================================  ============  ============  ============
 Part                              Top (mW)      Tiles, 8      Block (mW)
                                                 (mW)
 ================================  ============  ============  ============
-Logic                             3.99          68.45         72.44
-Clock tree                        3.65          19.54         23.20
-Hold buffers                      0.03          0.70          0.73
-Forward-metric memories, 16       140.43 (est)  n/a           140.43 (est)
+Logic                             4.00          68.19         72.19
+Clock tree                        3.74          19.45         23.19
+Hold buffers                      0.03          0.57          0.60
+Forward-metric memories, 16       140.44 (est)  n/a           140.44 (est)
 Block LLR buffers, 8              57.46 (est)   n/a           57.46 (est)
-Total                             205.57        88.69         294.26
+Total                             205.67        88.21         293.88
 ================================  ============  ============  ============
 
-The sign-off total is 294.3 mW, about 0.42 A at 0.7 V (R40, derived).
-Leakage is 3.14 mW in the top, most of it in the memories' views, and
-0.04 mW in each tile (R40). Glitch power is not counted, since the
-activity comes from a simulation without cell delays. The hold buffers
-are the 894 of the top, all from repair, and the 880 of each tile, and
-every one is an ``HB4xp67_ASAP7_75t_L`` delay cell (R40, derived).
-
-R45's tile draws 11.03 mW on the same bench run, of which 8.52 mW is
-logic, 2.43 mW the clock tree and 0.07 mW hold buffers, and leaks
-0.04 mW (R45, derived). Its 830 hold buffers are 828
-``HB4xp67_ASAP7_75t_L`` delay cells, one ``BUFx2_ASAP7_75t_L`` and one
-``BUFx4_ASAP7_75t_SL``, and the top of R45 has 924 hold buffers, every
-one an ``HB4xp67_ASAP7_75t_L`` (R45, derived).
+The sign-off total is 293.9 mW, about 0.42 A at 0.7 V (R45, derived),
+against 294.3 mW in release 1.1 (R40). Leakage is 3.14 mW in the top,
+most of it in the memories' views, and 0.04 mW in each tile (R45).
+Glitch power is not counted, since the activity comes from a simulation
+without cell delays. Each tile draws 8.52 mW in logic, 2.43 mW in its
+clock tree and 0.07 mW in hold buffers. The hold buffers are the 924 of
+the top, every one an ``HB4xp67_ASAP7_75t_L`` delay cell, and the 830 of
+each tile, which are 828 ``HB4xp67_ASAP7_75t_L`` delay cells, one
+``BUFx2_ASAP7_75t_L`` and one ``BUFx4_ASAP7_75t_SL`` (R45, derived).
 
 In the 1000 MHz grade the workload runs at the grade's period of 1000 ps,
 each tile is counted at its own run's 11.82 mW (R41), and the memory
@@ -641,12 +625,11 @@ release 1.1 (R42, R41).
 
 The views are written by ``make handoff`` into the hand-off folder of the
 build, from the routed databases that sign-off judged. Each is listed
-below with the check that judged it or its source, which R40 ran on
-release 1.1's layouts. No hand-off view has been written from R45. The
-top's LEF against its GDS passes (333 pin names, 490 pin shapes in layer
-and position, the M8 and M9 supply pins and the outline). The top's
-Liberty against its routed timing at its ports passes with the figures of
-section 2.
+below with the check that judged it or its source, all run on R45's
+build. The top's LEF against its GDS passes (333 pin names, 490 pin
+shapes in layer and position, the M8 and M9 supply pins and the
+outline). The top's Liberty against its routed timing at its ports
+passes with the figures of section 2.
 
 ===========================  ======  ==============  ======================================  ========
 View                         Level   Corners, modes  Check on the view or its source         Result
@@ -661,7 +644,7 @@ LEF abstract                 top     n/a             LEF against GDS            
 LEF abstract                 tile    n/a             macro check, no difference from the     pass
                                                      layout
 Liberty                      top     SS, TT, FF      Liberty against the routed top          pass
-Liberty                      tile    SS, TT, FF      flat timing check: within 6.6 ps        pass
+Liberty                      tile    SS, TT, FF      flat timing check: within 5.0 ps        pass
                                                      on the side each view is built for;
                                                      the other sides are a limit of the
                                                      sign-off command (section 2)
@@ -675,8 +658,8 @@ SDC                          both    func, shift     read by sign-off in both mo
 ===========================  ======  ==============  ======================================  ========
 
 ASAP7 has one set of extraction rules, so the three SPEF corners hold the
-same parasitics, and sign-off's own extraction finds 82.21 pF of wire
-capacitance in the top at every corner (R40). The committed top SDC finds
+same parasitics, and sign-off's own extraction finds 83.23 pF of wire
+capacitance in the top at every corner (R45). The committed top SDC finds
 its reference register through a procedure of the sign-off tool
 (section 4.2).
 A handed-off SDC must carry the resolved reference instead, because the
@@ -686,13 +669,12 @@ chip's tools do not have that procedure.
 10 Not checked
 ==============
 
-The items below were not checked in R40, in R45 or in the runs of the
-1000 MHz grade (R41, R42, R43), and no figure of this datasheet covers
-them.
+The items below were not checked in R45 or in the runs of the 1000 MHz
+grade (R41, R42, R43), and no figure of this datasheet covers them.
 
 * Real memories, with their layout, timing at SS and FF, power and drop.
 * DRC outside the sampled windows, and 15 rules that stock blocks break
-  (275,855 markers at the top in R40, not judged).
+  (275,971 markers at the top in R45, not judged).
 * LVS with device extraction, since ASAP7 has no LVS deck.
 * Antenna rules, since the kit has none.
 * Dynamic drop, current density and electromigration.
@@ -757,12 +739,6 @@ both grades.
   as ``make check-ir`` sums it.
 
 The script needs a sign-off run of each level that ends ``SIGNOFF PASS``.
-R45's tile run ends ``SIGNOFF FAIL`` on its record check alone and its top
-has no sign-off run, so the script stops on R45. Its figures were derived
-by the same methods, step by step: the script's database session on the
-final databases of both levels, its wire sums on the final DEFs, its
-reading of the bump sites in the top's sign-off configuration, and its
-reductions of the tile's sign-off reports and of the clock check results.
-The clock check results are those of the clock check run on R45's final
-databases after the invocation (section 2). Every figure that needs the
-top's sign-off run still names R40.
+The figures of R45 were derived by one run of the script on R45's build
+folder. The clock check results it read are those that
+``make checks-layout`` left in that build (section 2).
