@@ -87,14 +87,10 @@ Still open:
 
 - one `make signoff` from a single, unchanged clean checkout of the
   final commit, now that both levels' figures are recorded;
-- the integration datasheet's figures that are derived from the top's
-  sign-off reports (port slack by group, power by part, the top's drop,
-  flat timing, hand-off views), which still give release 1.1's R40
-  values;
 - the 1000 MHz grade rebuilt from the mended RTL, with `make signoff
   GRADE=1000` from a clean checkout;
 - `signoff run --release` at both levels of both grades on the mended
-  RTL, `make handoff` and `make check-faults` on R45's build.
+  RTL, and `make check-faults` on R45's build.
 
 Noticed and not changed:
 
