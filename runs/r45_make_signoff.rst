@@ -144,9 +144,25 @@ The views agree with flat timing within 5.0 ps on the sides they are
 built for (R40: 6.6 ps). On the other sides (``NOTE`` rows, the tool
 limit on one Liberty view a corner) they are up to 22.9 ps optimistic.
 
+Hand-off views and datasheet figures
+------------------------------------
+
+After the invocation, on R45's build, ``make handoff`` wrote every view
+of both levels in 8 min 43 s, and both of its checks passed::
+
+    PASS  setup det_valid      SS      8      6.7 ps at det_valid[2] (1151.5 routed, 1158.1 model)
+    PASS  setup ldpc_valid     SS      8      0.1 ps at ldpc_valid[0] (394.1 routed, 393.9 model)
+    PASS  hold scan_tile_out   FF      64     1.9 ps at scan_tile_out[47] (385.7 routed, 387.7 model)
+    check-handoff-liberty: PASS
+    PASS  outline               1         0           LEF 998.352 x 194.400 um, GDS 998.352 x 194.400 um
+    check-lef-gds: PASS
+
+``python3 flow/datasheet_figures.py build`` then derived the datasheet's
+figures from the same build and its sign-off reports in 487 s.
+
 Not run
 -------
 
 No release run (``signoff run --release``) was made at either level, and
-neither ``make handoff`` nor ``make check-faults`` ran on R45. The
-1000 MHz grade was not rebuilt from the mended RTL.
+``make check-faults`` did not run on R45. The 1000 MHz grade was not
+rebuilt from the mended RTL.
