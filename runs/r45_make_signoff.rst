@@ -157,8 +157,9 @@ of both levels in 8 min 43 s, and both of its checks passed::
     PASS  outline               1         0           LEF 998.352 x 194.400 um, GDS 998.352 x 194.400 um
     check-lef-gds: PASS
 
-``python3 flow/datasheet_figures.py build`` then derived the datasheet's
-figures from the same build and its sign-off reports in 487 s.
+Before it, ``python3 flow/datasheet_figures.py build`` derived the
+datasheet's figures from the same build and its sign-off reports in
+487 s.
 
 Not run
 -------
