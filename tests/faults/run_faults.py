@@ -83,8 +83,8 @@ if not wanted or "scan" in wanted:
 # Reset: the marker spacing counter left without its reset
 # ----------------------------------------------------------------------------
 
-# An unknown count makes the first marker after reset early or not, and the
-# configuration chain carries that unknown to every tile.
+# An unknown count makes the first marker after reset early or not, so
+# whether its packet is kept, and the tiles' output valid becomes unknown.
 if not wanted or "reset" in wanted:
     folder = folder_for("reset_counter")
     for part in ("rtl", "designs"):
@@ -97,7 +97,7 @@ if not wanted or "reset" in wanted:
     else:
         feeder.write_text(text.replace(reset, ""))
         expect("counter without reset", "check-reset-x", ["python3", "flow/checks/reset_x.py", str(folder), option],
-               "cfg_out_valid", folder)
+               "ldpc_valid", folder)
 
 # ----------------------------------------------------------------------------
 # Targets: a third of the cells in SLVT
