@@ -59,8 +59,13 @@ floorplan and SLVT targets, clock, and the tile track check), and
 so do the checks that read both sign-off runs (flat timing, summed drop
 1.781% and 1.704%, mutant proof). The hand-off views were written from
 R45's build by ``make handoff`` and pass both of their checks, the top's
-Liberty against its routed timing and its LEF against its GDS. No release
-run (``signoff run --release``) has been made on R45 at either level.
+Liberty against its routed timing and its LEF against its GDS. R46, one
+``make signoff`` from an unchanged clean checkout of ``a073361``, rebuilt
+R45's GDS of both levels, the tile's views and the top's database and
+netlist to the same bytes and ended ``SIGNOFF PASS`` at both levels, so
+every figure named R45 holds for it. On R46's build the release runs
+(``signoff run --release``) of both levels end ``SIGNOFF PASS``, and the
+hand-off views pass both checks again.
 
 The two checks that judge the hierarchical views of R45 are listed below.
 

@@ -64,6 +64,7 @@ R42   1000 MHz top on its tile         sign-off     +21.6     0        +11.3   0
 R43   make signoff GRADE=1000          sign-off     +21.6     0        +11.3   0         pass    4,785
 R44   tile on the mended RTL           sign-off     +31.9     0        +7.4    0         pass    4,951
 R45   make signoff, mended RTL         sign-off     +90.3     0        +11.7   0         pass    4,887
+R46   make signoff, unchanged clone    release      +90.3     0        +11.7   0         pass    4,887
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records

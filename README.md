@@ -20,8 +20,10 @@ south, under the M7 to M9 grid.
 
 The 937.5 MHz figures are those of R45, one `make signoff` from a clean
 clone of `41f9fd0` with an empty build folder, on the RTL frozen at
-`f32f8f9`, which mends three decoding faults of release 1.1 (R44).
-Release 1.1 (R40, commit `68fa421`, RTL `bbc70d9`) and release 1.0.1
+`f32f8f9`, which mends three decoding faults of release 1.1 (R44). R46,
+one `make signoff` from an unchanged clean clone of `a073361`, rebuilt
+the same layouts byte for byte and signed them off again, with the
+release runs of both levels. Release 1.1 (R40, commit `68fa421`, RTL `bbc70d9`) and release 1.0.1
 (R32 and R35, commit `9438531`) build from their own commits. The 1000 MHz
 grade's figures are those of R43, one `make signoff GRADE=1000` from a
 clean clone of `dc648b2`. Its layouts and sign-off are of the RTL before
@@ -46,8 +48,8 @@ the mend (`bbc70d9`), which has the three faults. Records are in `runs/`.
 | SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 52.7 ps (est) at FF, 77.6 ps (est) at SS at worst | 50.8 ps (est), 75.3 ps (est) |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.229% (VDD), 0.190% (VSS); top 1.552%, 1.514%; summed 1.781%, 1.704% | tile 0.303%, 0.220%; top 1.653%, 1.615%; summed 1.956%, 1.834% |
 | Tile views against flat timing | within 10 ps on their sides | 5.0 ps | 5.3 ps |
-| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 28 checks, in `make signoff`; release run not made | `SIGNOFF PASS` (`siso_tile_1000`), 28 checks, in `make signoff GRADE=1000` and in the release run |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks, in `make signoff`; release run not made | `SIGNOFF PASS` (`magnesite_siso_1000`), 30 checks, in `make signoff GRADE=1000`; release run not made yet |
+| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 28 checks, in `make signoff` (R45, R46) and in the release run (R46) | `SIGNOFF PASS` (`siso_tile_1000`), 28 checks, in `make signoff GRADE=1000` and in the release run |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks, in `make signoff` (R45, R46) and in the release run (R46) | `SIGNOFF PASS` (`magnesite_siso_1000`), 30 checks, in `make signoff GRADE=1000`; release run not made yet |
 
 Figures marked (est) are estimates on abstract, typical-only models,
 since their memory paths use the memories' typical-only timing views at
@@ -78,6 +80,17 @@ which is byte-identical to R45's top. Without them the top's record check would
 have failed on cell area (4,887.3 um2, 2.3% over release 1.1's recorded
 4,777.6 um2).
 
+R46 is one `make signoff` from a clean clone of `a073361`, left on that
+commit throughout. It rebuilt R45's layouts byte for byte (the tile's
+database aside, whose bytes differ with the same GDS) and ended
+`SIGNOFF PASS` at both levels with the record check 17 of 17, and every
+project check passed (2 h 55 min, largest process 21.9 GB). On its
+build, the release runs of both levels end `SIGNOFF PASS`, `make
+handoff` writes every view and passes both of its checks, and `make
+check-faults` passes its 14 cases. The commits after `a073361` add the
+directed case `bank_keep` and its `make test-directed` target, a fault
+case's expected row, documents and records, and change no build recipe.
+
 The 1000 MHz grade's layouts and sign-off (R41 to R43, commit `dc648b2`)
 are of the RTL before the mend (`bbc70d9`), so they carry the three
 faults. The grade has not been rebuilt from the mended RTL, and release
@@ -85,12 +98,10 @@ faults. The grade has not been rebuilt from the mended RTL, and release
 
 Still open:
 
-- one `make signoff` from a single, unchanged clean checkout of the
-  final commit, now that both levels' figures are recorded;
 - the 1000 MHz grade rebuilt from the mended RTL, with `make signoff
   GRADE=1000` from a clean checkout;
-- `signoff run --release` at both levels of both grades on the mended
-  RTL, and `make check-faults` on R45's build.
+- the 1000 MHz grade's release runs on the mended RTL, which wait for
+  its rebuild.
 
 Noticed and not changed:
 
@@ -129,7 +140,7 @@ project's sign-off and which the project needs.
 |---|---|
 | `make ci` | the test command: model tests and bound proof, case check, directed case, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check, and the last three for the 1000 MHz tile |
 | `make views gds-top` | both levels to GDS (in R40 the tile 18 minutes on 8 threads, the top 56 minutes on 12) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 37 min in R40, largest process 22.7 GB); `make signoff GRADE=1000` does the same for the 1000 MHz grade |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 55 min in R46, largest process 21.9 GB); `make signoff GRADE=1000` does the same for the 1000 MHz grade |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, the top's M6 tracks over the routed tile, flat timing, summed drop, mutant proof |
 | `make test-directed` | the directed case `bank_keep` on the bench, beside the bench's twelve runs |
 | `make check-faults` | each project check on an input broken on purpose |
