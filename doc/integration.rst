@@ -476,8 +476,11 @@ Case                                   Outcome
 Marker early on lane 0 (S3)            The marker still ends the data set. Its packet
                                        is dropped, so the data set that it opens is
                                        decoded without output.
-Malformed packet                       The data set has no output. A bank that an
-                                       earlier data set still uses is kept.
+Malformed packet                       The data set has no output. The banks of the
+                                       three data sets before it are kept.
+Data set ended at once by an early     Its first slot waits until lane 0's packet for
+marker                                 it has reached every tile, and every output is
+                                       sent.
 Flush gap short (S5)                   Data stays correct, but the next data set's
                                        latency grows by the missing cycles, and the
                                        delay adds up over data sets.

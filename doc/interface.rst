@@ -124,7 +124,10 @@ each with ``cfg_in_valid`` high and the data-set count modulo 4 on
 ``cfg_in_set``. The payload symbols of an early marker are sent with bit 5
 set. The last payload symbol of a packet must be sampled at ``cfg_in_*``
 at least 16 edges before the edge that samples ``slot_start`` for the
-first slot of its data set.
+first slot of its data set, since the tile takes the data set's
+configuration at that slot. The top holds the first slot of each data set
+on every lane until the last tile of the chain has had the packet for 16
+edges.
 
 4 Conflicts and their outcomes
 ==============================
@@ -146,22 +149,27 @@ below with their outcome.
    * - Marker on lane 0 while a packet is being received
      - The symbol is counted as payload. Its bit 5 is set, so the packet
        is dropped. The marker does not end a data set.
-   * - Packet for data set ``d + 1`` while data set ``d`` is decoding
-     - The packet writes bank ``(d + 1) mod 2``. Data set ``d`` keeps
-       bank ``d mod 2``.
-   * - Packet for data set ``d + 2`` while a delayed data set ``d`` still
-       has slots to run
-     - The packet rewrites bank ``d mod 2``. Data set ``d`` keeps the
-       configuration that its first window's slots took, and every output
-       is sent.
+   * - Packets for data sets ``d + 1`` to ``d + 3`` before the first slot
+       of a delayed data set ``d`` or while it decodes
+     - Each writes its own bank. Data set ``d`` takes bank ``d mod 4`` at
+       its first slot and keeps that configuration, and every output is
+       sent.
+   * - Packet for data set ``d + 4`` before the first slot of data set
+       ``d`` (only when markers break rule S3)
+     - The packet rewrites bank ``d mod 4``, so data set ``d`` is decoded
+       with data set ``d + 4``'s configuration, or without output if that
+       packet is dropped.
+   * - A data set ends before lane 0's packet for it has reached every tile
+       (an early marker right after a short data set)
+     - Its first slot waits until the last tile has had the packet for 16
+       edges (section 3.4), and every output is sent.
    * - Packet less than 1,024 cycles after the previous lane 0 marker
      - The marker ends the data set. The packet is sent with bit 5 set in
        its payload and dropped as a malformed packet, so its data set has
        no output. Every output of the earlier data sets is sent.
    * - Malformed packet (bit 5 set in a payload symbol, or length below 16)
-     - The packet for data set ``d`` clears bank ``d mod 2`` if the bank
-       holds the tag ``d mod 4``, and leaves the bank of data set
-       ``d - 2`` as it is. Its data set has no output.
+     - The packet for data set ``d`` clears bank ``d mod 4``. Its data set
+       has no output.
    * - Reset and any transfer
      - Reset wins. Symbols are dropped up to edge ``c0 + RESET_DROP``,
        windows in flight are lost, and no output is sent until a new data

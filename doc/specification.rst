@@ -384,21 +384,21 @@ count modulo 4. The payload of an early marker is sent with bit 5 set in
 every symbol, so that every tile drops the packet. Each tile registers the
 chain, decodes the packet, and passes the symbols east to the next tile.
 
-A tile holds two configuration banks, each with a codeword length, a
-pattern, a 2-bit data-set tag and a valid bit. A complete and well-formed
-packet for data set ``d`` writes bank ``d mod 2`` and sets its tag to
-``d mod 4``. A dropped packet for data set ``d`` clears the valid bit of
-bank ``d mod 2`` if the bank's tag is ``d mod 4``, which is a configuration
-left from data set ``d - 4``, and leaves the bank as it is otherwise,
-because data set ``d - 2`` can still be decoding with it. Reset clears both
-valid bits.
+A tile holds four configuration banks, each with a codeword length, a
+pattern and a valid bit. The packet for data set ``d`` writes bank
+``d mod 4``: a complete and well-formed packet sets the valid bit, and a
+dropped packet clears it. Reset clears all four valid bits.
 
-The slots of a data set's first window take the configuration from bank
-``d mod 2`` at their start, and the tile keeps it for the rest of the data
-set. The data set's outputs are sent only if that bank was valid with the
-tag ``d mod 4`` when its first window's slots started. A delayed data set
-therefore keeps its configuration when the packet of data set ``d + 2``
-rewrites the bank before its last slot.
+The first slot of a data set takes the configuration from bank
+``d mod 4`` at its start, and the tile keeps it for the rest of the data
+set. The data set's outputs are sent only if that bank was valid then.
+The top starts the first slot of a data set only once lane 0's packet for
+it has reached every tile (section 5.4), so the slot finds its own
+packet, unless the packet of data set ``d + 4`` has rewritten the bank
+before that slot. Under rule S3 that packet comes at least 4,096 cycles
+after the marker of ``d``, long after the first slot of ``d``. Markers
+that break S3 can bring it sooner, and a data set whose first slot has
+not started by then is decoded without output.
 
 Each lane counts its own data sets from 0 at its first accepted marker
 after reset. Sender rule S2 and the arming rule of section 6 keep the
@@ -464,7 +464,13 @@ edge after the symbol that closes window ``n + 1`` of track ``k`` (step
 in every cycle, the first slot of a data set therefore starts
 ``T0 = 513`` edges after the first data symbol. The slots that wait for
 a data-set end, and the flush slot, start two to five edges after the edge
-that samples the marker, two when the last window of every track is full.
+that samples the marker, two when the data set has ``256W`` symbols with
+``W`` at least 2. The first slot of a data set also waits until lane 0's
+packet for it has reached every tile: the tiles sample its ``slot_start``
+at least 16 edges after the last tile samples the packet's last payload
+symbol, and so at least 30 edges after the edge that samples lane 0's
+marker when the payload comes at full rate. Only a data set that a marker
+breaking rule S3 ends at once is delayed by this.
 The tile sends the output of a backward step eight edges after the step is
 on its ``bwd_llr`` port, and the top registers it once more. The worst
 LLR is step ``64(W - 2)`` of track 3 in a data set of ``256W`` symbols

@@ -12,11 +12,10 @@ module packet_decoder (
     output logic            cfg_out_valid,
     output logic [5:0]      cfg_out_data,
     output logic [1:0]      cfg_out_set,
-    output logic [1:0]      bank_valid,
-    output logic [1:0][1:0] bank_tag,
-    output logic [1:0][7:0] bank_length,
-    output logic [1:0][15:0] bank_pattern,
-    output logic [1:0][7:0] bank_offset
+    output logic [3:0]       bank_valid,
+    output logic [3:0][7:0]  bank_length,
+    output logic [3:0][15:0] bank_pattern,
+    output logic [3:0][7:0]  bank_offset
 );
 
     localparam logic [5:0] MARKER     = 6'b100000;
@@ -94,16 +93,18 @@ module packet_decoder (
     // Configuration banks
     // ------------------------------------------------------------------------
 
-    for (genvar b = 0; b < 2; b++) begin : gen_bank
+    // Bank d mod 4 holds the packet of data set d. Only the packet of data
+    // set d + 4 rewrites it, so a delayed data set finds its own packet
+    // whatever the packets of d + 1 to d + 3 do.
+    for (genvar b = 0; b < 4; b++) begin : gen_bank
         logic        write;
         logic        gated_clk;
         logic        valid_reg;
-        logic [1:0]  tag_reg;
         logic [7:0]  length_reg;
         logic [15:0] pattern_reg;
         logic [7:0]  offset_reg;
 
-        assign write = complete & (packet_set[0] == 1'(b)) & (accept | (tag_reg == packet_set));
+        assign write = complete & (packet_set == 2'(b));
 
         clock_gate u_gate (
             .clk         (clk),
@@ -112,20 +113,16 @@ module packet_decoder (
             .gated_clk   (gated_clk)
         );
 
-        // A good packet rewrites its bank. Tags repeat every four data sets,
-        // so a dropped packet clears the bank where it still holds the tag of
-        // the data set four before. A bank that holds the data set two before
-        // is kept, since that data set can still be decoding. The gate only
-        // opens for a write or for reset.
+        // A dropped packet clears the bank. The gate only opens for a write
+        // or for reset.
         always_ff @(posedge gated_clk) begin
             valid_reg   <= accept & ~rst;
-            tag_reg     <= packet_set;
             length_reg  <= packet_length;
             pattern_reg <= packet_pattern;
         end
 
         // 127 mod L, reduced by one subtract a cycle after each write. The
-        // first slot that uses the bank comes hundreds of cycles later.
+        // first slot that uses the bank comes at least 16 cycles later.
         always_ff @(posedge clk) begin
             if (write) begin
                 offset_reg <= ACQUIRE;
@@ -135,7 +132,6 @@ module packet_decoder (
         end
 
         assign bank_valid[b]   = valid_reg;
-        assign bank_tag[b]     = tag_reg;
         assign bank_length[b]  = length_reg;
         assign bank_pattern[b] = pattern_reg;
         assign bank_offset[b]  = offset_reg;

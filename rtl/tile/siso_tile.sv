@@ -104,11 +104,10 @@ module siso_tile #(
     // Configuration
     // ========================================================================
 
-    logic [1:0]       bank_valid;
-    logic [1:0][1:0]  bank_tag;
-    logic [1:0][7:0]  bank_length;
-    logic [1:0][15:0] bank_pattern;
-    logic [1:0][7:0]  bank_offset;
+    logic [3:0]       bank_valid;
+    logic [3:0][7:0]  bank_length;
+    logic [3:0][15:0] bank_pattern;
+    logic [3:0][7:0]  bank_offset;
 
     packet_decoder u_packet (
         .clk           (clk),
@@ -121,7 +120,6 @@ module siso_tile #(
         .cfg_out_data  (cfg_out_data),
         .cfg_out_set   (cfg_out_set),
         .bank_valid    (bank_valid),
-        .bank_tag      (bank_tag),
         .bank_length   (bank_length),
         .bank_pattern  (bank_pattern),
         .bank_offset   (bank_offset)
@@ -176,7 +174,6 @@ module siso_tile #(
         .slot_acq_steps         (slot_acq_steps_reg),
         .slot_acq_last          (slot_acq_last_reg),
         .bank_valid             (bank_valid),
-        .bank_tag               (bank_tag),
         .bank_length            (bank_length),
         .bank_pattern           (bank_pattern),
         .bank_offset            (bank_offset),

@@ -14,11 +14,10 @@ module slot_control (
     input  logic             slot_fwd_last,
     input  logic [6:0]       slot_acq_steps,
     input  logic             slot_acq_last,
-    input  logic [1:0]       bank_valid,
-    input  logic [1:0][1:0]  bank_tag,
-    input  logic [1:0][7:0]  bank_length,
-    input  logic [1:0][15:0] bank_pattern,
-    input  logic [1:0][7:0]  bank_offset,
+    input  logic [3:0]       bank_valid,
+    input  logic [3:0][7:0]  bank_length,
+    input  logic [3:0][15:0] bank_pattern,
+    input  logic [3:0][7:0]  bank_offset,
     input  logic [7:0]       start_position,
     input  logic [7:0]       held_position,
     output logic             forward_load,
@@ -92,16 +91,16 @@ module slot_control (
     logic        forward_has_steps;
     logic        forward_enable;
     logic        set_configured;
-    logic        bank_match;
+    logic        set_take;
     logic [7:0]  forward_length;
     logic [7:0]  forward_last_position;
     logic [15:0] forward_pattern;
     logic [7:0]  forward_offset;
 
-    // The configuration is taken from its bank in the slots of a data set's
-    // first window and kept for the rest of the data set. The next packet for
-    // that bank can arrive while a delayed data set still has slots to run.
-    assign bank_match = bank_valid[slot_set[0]] & (bank_tag[slot_set[0]] == slot_set);
+    // The first slot of a data set takes its configuration and the tile
+    // keeps it for the rest of the data set, since a delayed data set can
+    // still be running when the packet of data set d + 4 rewrites the bank.
+    assign set_take = slot_first & (slot_track == 2'd0);
 
     always_ff @(posedge clk) begin
         if (slot_start) begin
@@ -113,17 +112,17 @@ module slot_control (
             forward_acq_last      <= slot_acq_last;
             forward_bank          <= slot_track[0];
             forward_has_steps     <= slot_fwd_steps != 7'd0;
-            forward_enable        <= (slot_fwd_steps != 7'd0) & (slot_first ? bank_match : set_configured);
+            forward_enable        <= (slot_fwd_steps != 7'd0) & (set_take ? bank_valid[slot_set] : set_configured);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (slot_start && slot_first) begin
-            set_configured        <= bank_match;
-            forward_length        <= bank_length[slot_set[0]];
-            forward_last_position <= bank_length[slot_set[0]] - 8'd1;
-            forward_pattern       <= bank_pattern[slot_set[0]];
-            forward_offset        <= bank_offset[slot_set[0]];
+        if (slot_start && set_take) begin
+            set_configured        <= bank_valid[slot_set];
+            forward_length        <= bank_length[slot_set];
+            forward_last_position <= bank_length[slot_set] - 8'd1;
+            forward_pattern       <= bank_pattern[slot_set];
+            forward_offset        <= bank_offset[slot_set];
         end
     end
 

@@ -25,17 +25,19 @@ module lane_feeder #(
     output logic [1:0]      write_track,
     output logic [4:0]      window_last,
     output logic [4:0][8:0] window_count,
-    output logic [4:0][1:0] window_set,
+    output logic [4:0][3:0] window_set,
 
     output logic            cfg_valid,
     output logic [5:0]      cfg_data,
-    output logic [1:0]      cfg_set
+    output logic [1:0]      cfg_set,
+    output logic [3:0]      packet_ready
 );
 
     localparam logic [5:0]  MARKER         = 6'b100000;
     localparam logic [10:0] MARKER_SPACING = 11'd1024;
     localparam int          BAYS           = 5;
     localparam int          PAYLOAD        = 5;
+    localparam int          PACKET_DELAY   = 20;
 
     // ========================================================================
     // Input register
@@ -60,8 +62,8 @@ module lane_feeder #(
     logic            synced;
     logic            dropping;
     logic            has_data;
-    logic [1:0]      set_count;
-    logic [1:0]      next_set_count;
+    logic [3:0]      set_count;
+    logic [3:0]      next_set_count;
     logic [2:0]      payload_left;
     logic            early_packet;
     logic [10:0]     since_marker;
@@ -88,7 +90,7 @@ module lane_feeder #(
     assign marker         = marker_code && !in_payload && armed;
     assign early          = PACKET_LANE && since_marker < MARKER_SPACING;
     assign data_symbol    = in_valid && !marker_code && !in_payload && synced && !dropping;
-    assign next_set_count = synced ? set_count + 2'd1 : 2'd0;
+    assign next_set_count = synced ? set_count + 4'd1 : 4'd0;
 
     // A window may open only once the scheduler has freed the bay that it
     // reuses. Otherwise the rest of the data set is dropped.
@@ -144,7 +146,7 @@ module lane_feeder #(
             synced    <= 1'b0;
             dropping  <= 1'b0;
             has_data  <= 1'b0;
-            set_count <= 2'd0;
+            set_count <= 4'd0;
         end else begin
             if (marker) begin
                 synced    <= 1'b1;
@@ -285,7 +287,29 @@ module lane_feeder #(
     // that still holds the data set four before, whose tag matches.
     always_ff @(posedge clk) begin
         cfg_data <= {in_llr[5] | early_packet, in_llr[4:0]};
-        cfg_set  <= marker ? next_set_count : set_count;
+        cfg_set  <= marker ? next_set_count[1:0] : set_count[1:0];
+    end
+
+    // ========================================================================
+    // Packet delivery
+    // ========================================================================
+
+    // The count of the last packet that every tile has had for at least 16
+    // edges before a slot that the scheduler starts on it can be sampled.
+    // The last payload symbol reaches tile t one edge a tile after tile 0,
+    // and the count crosses to each scheduler through two more registers.
+    logic [PACKET_DELAY-1:0] packet_line;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            packet_line  <= '0;
+            packet_ready <= 4'hF;
+        end else begin
+            packet_line <= {packet_line[PACKET_DELAY-2:0], PACKET_LANE && payload_symbol && payload_left == 3'd1};
+            if (packet_line[PACKET_DELAY-1]) begin
+                packet_ready <= packet_ready + 4'd1;
+            end
+        end
     end
 
 endmodule

@@ -67,6 +67,7 @@ module magnesite_siso (
     logic       cfg_valid [LANES+1];
     logic [5:0] cfg_data  [LANES+1];
     logic [1:0] cfg_set   [LANES+1];
+    logic [3:0] packet_ready;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // ========================================================================
@@ -96,12 +97,13 @@ module magnesite_siso (
         logic [1:0]      write_track;
         logic [4:0]      window_last;
         logic [4:0][8:0] window_count;
-        logic [4:0][1:0] window_set;
+        logic [4:0][3:0] window_set;
         logic [3:0]      free_window;
         /* verilator lint_off UNUSEDSIGNAL */
         logic            feeder_cfg_valid;
         logic [5:0]      feeder_cfg_data;
         logic [1:0]      feeder_cfg_set;
+        logic [3:0]      feeder_packet_ready;
         /* verilator lint_on UNUSEDSIGNAL */
 
         lane_feeder #(
@@ -127,13 +129,15 @@ module magnesite_siso (
             .window_set    (window_set),
             .cfg_valid     (feeder_cfg_valid),
             .cfg_data      (feeder_cfg_data),
-            .cfg_set       (feeder_cfg_set)
+            .cfg_set       (feeder_cfg_set),
+            .packet_ready  (feeder_packet_ready)
         );
 
         if (lane == 0) begin : g_packet
             assign cfg_valid[0] = feeder_cfg_valid;
             assign cfg_data[0]  = feeder_cfg_data;
             assign cfg_set[0]   = feeder_cfg_set;
+            assign packet_ready = feeder_packet_ready;
         end
 
         // Block LLR buffer
@@ -190,6 +194,7 @@ module magnesite_siso (
             .window_last    (window_last),
             .window_count   (window_count),
             .window_set     (window_set),
+            .packet_ready   (packet_ready),
             .free_window    (free_window),
             .fwd_ready      (fwd_ready),
             .acq_ready      (acq_ready),

@@ -13,8 +13,9 @@ module slot_scheduler (
     input  logic            write_enable,
     input  logic [4:0]      window_last,
     input  logic [4:0][8:0] window_count,
-    input  logic [4:0][1:0] window_set,
+    input  logic [4:0][3:0] window_set,
     output logic [3:0]      free_window,
+    input  logic [3:0]      packet_ready,
 
     input  logic            fwd_ready,
     input  logic            acq_ready,
@@ -78,6 +79,7 @@ module slot_scheduler (
     logic       bwd_needed;
     logic       streams_ready;
     logic       slot_free;
+    logic       packet_wait;
     logic       start;
 
     assign after_bay        = next_bay == 3'd4 ? 3'd0 : next_bay + 3'd1;
@@ -107,7 +109,35 @@ module slot_scheduler (
     assign bwd_needed    = next_flush || !next_first || next_track != 2'd0;
     assign streams_ready = (next_flush || (fwd_ready && acq_ready)) && (!bwd_needed || bwd_ready);
     assign slot_free     = !slot_start && (!running || step >= 6'd62);
-    assign start         = slot_free && data_ready && streams_ready;
+    assign start         = slot_free && data_ready && streams_ready && !packet_wait;
+
+    // ========================================================================
+    // Packet wait
+    // ========================================================================
+
+    // The first slot of a data set waits until lane 0's packet for it has
+    // reached every tile, which a data set ended at once by an early marker
+    // can outrun. Counts one to seven ahead of the last delivered packet are
+    // taken as not yet sent, the rest as sent long ago. The wait is
+    // registered: the slot order only changes at a start, and a window's
+    // record is written cycles before its slot can be ready.
+    logic [3:0] delivered;
+    logic [3:0] packet_ahead;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            delivered <= 4'hF;
+        end else begin
+            delivered <= packet_ready;
+        end
+    end
+
+    assign packet_ahead = window_set[next_bay] - delivered;
+
+    always_ff @(posedge clk) begin
+        packet_wait <= !next_flush && next_first && next_track == 2'd0
+                    && packet_ahead != 4'd0 && !packet_ahead[3];
+    end
 
     // ========================================================================
     // Descriptor
@@ -148,7 +178,7 @@ module slot_scheduler (
     always_ff @(posedge start_clk) begin
         slot_track     <= next_flush ? 2'd0 : next_track;
         slot_window    <= next_flush ? next_number + 8'd1 : next_number;
-        slot_set       <= window_set[next_bay];
+        slot_set       <= window_set[next_bay][1:0];
         slot_first     <= !next_flush && next_first;
         slot_fwd_steps <= next_flush ? 7'd0 : fwd_steps;
         slot_fwd_last  <= !next_flush && fwd_steps != 7'd0 && acq_steps == 7'd0;
