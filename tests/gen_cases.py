@@ -660,6 +660,55 @@ def case_bank_keep(stim):
     stim.finish()
 
 
+def case_bank_ahead(stim):
+    opening(stim)
+    rng = stim.rng
+
+    # Each round sends a short data set d with no flush gap, ends it with an
+    # early marker, and follows with a full-rate data set d + 1 whose packet
+    # is dropped. A round asks for 18 slots in about 1,030 cycles, so each
+    # short set starts later than the one before, and in the later rounds
+    # the packet of d + 2 reaches bank d mod 2 before the last slot of d.
+    # Round 0 sends three symbols rather than one, because a data set whose
+    # only output is step 0 of track 0 would share that window tag with the
+    # next data set at the port. Each round is timed from the early marker
+    # before it, so the count of round 0 moves no later round.
+    places = []
+    early = None
+    for count in (3, 2, 4, 8, 12, 20, 8, 8, 8, 8):
+        places.append(stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)[0])
+        if early is not None:
+            assert places[-1] - early >= MARKER_SPACING
+        stim.lanes([count] * LANES)
+        early = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
+        assert early - places[-1] < MARKER_SPACING
+        stim.lanes([early + MARKER_SPACING - stim.align()] * LANES)
+
+    # The latency of the short sets is relaxed, but never for overflow,
+    # under which the bench takes a data set dropped before its first
+    # window. The full-rate sets have no outputs, so a cut in them needs no
+    # mark.
+    stim.relax(range(LANES), places[1], stim.align())
+    stim.finish()
+
+
+def case_packet_lead(stim):
+    opening(stim)
+    rng = stim.rng
+
+    # A data set of two symbols, then one of a single symbol, each ended at
+    # once by an early marker and decoded with nothing else in the tiles.
+    # The single step goes last, since a data set after it would open in
+    # its window at the port.
+    for count in (2, 1):
+        first = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)[0]
+        stim.lanes([count] * LANES)
+        early = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
+        assert early - first < MARKER_SPACING
+        stim.idle(early + MARKER_SPACING - stim.align())
+    stim.finish()
+
+
 CASES_BY_NAME = {
     "workload":     case_workload,
     "flush_idle":   case_flush_idle,
@@ -677,7 +726,9 @@ CASES_BY_NAME = {
 
 # Directed cases, run by make test-directed beside the bench's twelve runs
 DIRECTED_BY_NAME = {
-    "bank_keep": case_bank_keep,
+    "bank_keep":   case_bank_keep,
+    "bank_ahead":  case_bank_ahead,
+    "packet_lead": case_packet_lead,
 }
 
 ALL_CASES = dict(CASES_BY_NAME, **DIRECTED_BY_NAME)
