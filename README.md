@@ -142,7 +142,7 @@ project's sign-off and which the project needs.
 | `make views gds-top` | both levels to GDS (in R40 the tile 18 minutes on 8 threads, the top 56 minutes on 12) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 55 min in R46, largest process 21.9 GB); `make signoff GRADE=1000` does the same for the 1000 MHz grade |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, the top's M6 tracks over the routed tile, flat timing, summed drop, mutant proof |
-| `make test-directed` | the directed case `bank_keep` on the bench, beside the bench's twelve runs |
+| `make test-directed` | the directed cases `bank_keep`, `bank_ahead` and `packet_lead` on the bench, beside the bench's twelve runs |
 | `make check-faults` | each project check on an input broken on purpose |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) into `build/handoff`, with two checks of them |
 | `python3 flow/compare_signoff.py` | sign-off figures of several runs side by side |
