@@ -667,15 +667,20 @@ def case_bank_ahead(stim):
     # Each round sends a short data set d with no flush gap, ends it with an
     # early marker, and follows with a full-rate data set d + 1 whose packet
     # is dropped. A round asks for 18 slots in about 1,030 cycles, so each
-    # short set starts later than the one before, and in the later rounds
-    # the packet of d + 2 reaches bank d mod 2 before the last slot of d.
+    # short set starts later than the one before. From round 3 on, the good
+    # packet of d + 2 comes before the last first-window slot of d, and in
+    # round 5 before its first slot. The good packet of data set 12 that
+    # ends the run comes before the first slot of round 5's data set 10.
+    # A seventh round would find every block buffer window held at its
+    # first symbol and be dropped whole (specification, section 5.4), which
+    # the model does not know.
     # Round 0 sends three symbols rather than one, because a data set whose
     # only output is step 0 of track 0 would share that window tag with the
     # next data set at the port. Each round is timed from the early marker
     # before it, so the count of round 0 moves no later round.
     places = []
     early = None
-    for count in (3, 2, 4, 8, 12, 20, 8, 8, 8, 8):
+    for count in (3, 2, 4, 8, 12, 20):
         places.append(stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)[0])
         if early is not None:
             assert places[-1] - early >= MARKER_SPACING
@@ -683,6 +688,8 @@ def case_bank_ahead(stim):
         early = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
         assert early - places[-1] < MARKER_SPACING
         stim.lanes([early + MARKER_SPACING - stim.align()] * LANES)
+    last = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)[0]
+    assert last - early >= MARKER_SPACING
 
     # The latency of the short sets is relaxed, but never for overflow,
     # under which the bench takes a data set dropped before its first
@@ -696,15 +703,32 @@ def case_packet_lead(stim):
     opening(stim)
     rng = stim.rng
 
-    # A data set of two symbols, then one of a single symbol, each ended at
-    # once by an early marker and decoded with nothing else in the tiles.
-    # The single step goes last, since a data set after it would open in
-    # its window at the port.
-    for count in (2, 1):
-        first = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)[0]
+    # Data sets of two symbols, then of one, each ended at once by an early
+    # marker and decoded with nothing else in the tiles. The single step
+    # goes last, since a data set after it would open in its window at the
+    # port. In the middle part lane 0's payload has 40 idle cycles before
+    # its last symbol, while lanes 1 to 7 send their two symbols right after
+    # the marker and end the data set, so the data sets of those lanes end
+    # before the packet has reached any tile.
+    for count, spread in ((2, False), (2, True), (1, False)):
+        first = stim.align()
+        for lane in range(LANES):
+            stim.put(lane, MARKER)
+        for index, symbol in enumerate(packet(rng.randint(16, 255), rng.getrandbits(16))):
+            if spread and index == 4:
+                stim.skip(0, 40)
+            stim.put(0, symbol)
+        if not spread:
+            stim.align()
         stim.lanes([count] * LANES)
-        early = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
+        ends = list(stim.cursor)
+        assert max(ends) - min(ends) < SKEW_LIMIT
+        early = ends[0]
         assert early - first < MARKER_SPACING
+        for lane in range(LANES):
+            stim.put(lane, MARKER)
+        for symbol in packet(rng.randint(16, 255), rng.getrandbits(16)):
+            stim.put(0, symbol)
         stim.idle(early + MARKER_SPACING - stim.align())
     stim.finish()
 
