@@ -857,15 +857,16 @@ levels is frozen again at commit ``bbc70d9``, the last commit that changed
 it; release 1.0.1 still builds from its own commit.
 
 The RTL was reopened after release 1.1 for three decoding faults, each
-shown by a bench case that failed. A track of more than 256 windows
-restarted its recursion at window 256, because the first window was
-found from the 8-bit window number (case ``lengths``). A packet dropped
-for an early marker left a bank from four data sets before whose tag
-matched (case ``early_packet``). The packet of data set ``d + 2`` could
-rewrite the bank of a delayed data set ``d`` before its last slot (case
-``short_gap``). Section 4 and the slot scheduler's first-window flag give
-the mended behaviour. The tile's ports are unchanged. The RTL of both
-levels is frozen again at commit ``f32f8f9``.
+shown by a bench case that failed (``lengths``, ``early_packet`` and
+``short_gap``), and frozen again at commit ``f32f8f9``. It was reopened
+once more for two faults of the configuration banks, each shown by a
+directed case that failed (``bank_ahead`` and ``packet_lead``): a delayed
+data set could take its configuration from a bank that the packet of data
+set ``d + 2`` had rewritten, and a data set ended at once by an early
+marker could start before its packet reached the last tiles. Section 4
+and the packet wait of section 5.4 give the mended behaviour. The tile's
+ports are unchanged. The RTL of both levels is frozen again at commit
+``ee2e57d``.
 
 Coverage runs in the test command at both levels (lines and branches at
 90% or more). A later RTL change needs a reason from a report, a review
