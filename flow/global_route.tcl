@@ -53,11 +53,12 @@ set global_seconds [expr {[clock seconds] - $stage_start}]
 estimate_parasitics -global_routing
 report_stage $build/route_global_before.rpt [list global_route $global_seconds]
 
-# The fast corner's slew limit is the one met with the least room, so the
-# repair keeps a margin. A 72-load net met 10% here and missed the limit by
-# 6% once routed (R25), so the margin is 20%.
+# The estimate here runs low on long nets with many loads: a 72-load net
+# met 10% and missed the limit by 6% once routed (R25), and a 110-load net
+# estimated at 237 ps reached 333 ps against 320 ps in the tile (R47). The
+# tile's repair therefore keeps a 35% margin, the top's 20%.
 set stage_start [clock seconds]
-repair_design -slew_margin 20
+repair_design -slew_margin [expr {$level eq "siso_tile" ? 35 : 20}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt

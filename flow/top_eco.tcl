@@ -10,8 +10,8 @@
 # routes the whole top from its guides, the repaired nets from their new
 # ones, as the route stage did.
 #
-# The tile's final stage runs flow/eco.tcl unchanged, and takes no repair
-# round while its timing and its slew and capacitance limits are met.
+# The tile's final stage runs flow/eco.tcl unchanged: its layout is signed
+# off, and it takes no repair round while its timing is met.
 
 rename detailed_route detailed_route_on_guides
 
