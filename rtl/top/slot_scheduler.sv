@@ -178,7 +178,7 @@ module slot_scheduler (
     always_ff @(posedge start_clk) begin
         slot_track     <= next_flush ? 2'd0 : next_track;
         slot_window    <= next_flush ? next_number + 8'd1 : next_number;
-        slot_set       <= window_set[next_bay][1:0];
+        slot_set       <= 2'(window_set[next_bay]);
         slot_first     <= !next_flush && next_first;
         slot_fwd_steps <= next_flush ? 7'd0 : fwd_steps;
         slot_fwd_last  <= !next_flush && fwd_steps != 7'd0 && acq_steps == 7'd0;
