@@ -866,7 +866,8 @@ set ``d + 2`` had rewritten, and a data set ended at once by an early
 marker could start before its packet reached the last tiles. Section 4
 and the packet wait of section 5.4 give the mended behaviour. The tile's
 ports are unchanged. The RTL of both levels is frozen again at commit
-``ee2e57d``.
+``95679ea``, which writes one line of ``ee2e57d`` so that Icarus can
+elaborate it, with the same synthesised netlist.
 
 Coverage runs in the test command at both levels (lines and branches at
 90% or more). A later RTL change needs a reason from a report, a review
