@@ -470,7 +470,10 @@ packet for it has reached every tile: the tiles sample its ``slot_start``
 at least 16 edges after the last tile samples the packet's last payload
 symbol, and so at least 30 edges after the edge that samples lane 0's
 marker when the payload comes at full rate. Only a data set that a marker
-breaking rule S3 ends at once is delayed by this.
+breaking rule S3 ends at once is delayed by this. The top counts data sets
+modulo 16 for the wait, so a first slot that comes 9 to 15 data sets after
+lane 0's latest delivered packet also waits, for further packets, which
+only many markers that break S3 can cause.
 The tile sends the output of a backward step eight edges after the step is
 on its ``bwd_llr`` port, and the top registers it once more. The worst
 LLR is step ``64(W - 2)`` of track 3 in a data set of ``256W`` symbols

@@ -57,54 +57,80 @@ every corner.
 
 ## Status
 
-The 937.5 MHz layouts are those of R45, one `make signoff` from a clean
-checkout of `41f9fd0` with an empty build folder, on the RTL frozen at
-`f32f8f9`. That RTL mends three decoding faults of release 1.1 (R44). A
-track of more than 256 windows restarted its recursion at window 256,
-the data set of the third early marker in a row was sent with the
-configuration of the data set four before, and the packet of data set
-`d + 2` could cut the last windows of a delayed data set `d`. The
-tile's ports are unchanged. The tile keeps release 1.1's core, outline
-and pins, and the top its die and bump plan. The tile's repair round now
-keeps the top's M6 tracks free, and `make check-tile-tracks` reads the
-routed tile's M6 wires against them.
+The 937.5 MHz layouts are those of R48, one `make signoff` from a clean
+clone of `42ca3b5` with an empty build folder, on the RTL frozen at
+`ee2e57d`. That RTL mends two faults of the configuration banks (R47):
+a delayed data set could take its configuration from a bank that the
+packet of data set `d + 2` had rewritten, and a data set that an early
+marker ended at once could start before its packet reached the last
+tiles. Each tile now holds four banks (bank `d mod 4`), takes the
+configuration once at a data set's first slot, and the top holds that
+slot until lane 0's packet has been on the last tile for 16 edges. The
+directed cases `bank_ahead` and `packet_lead` fail before the mend and
+pass after it. The tile's ports are unchanged. The tile keeps release
+1.1's core, outline and pins, and the top its die and bump plan. The
+tile's global-route repair now keeps a 35% slew margin, after R47's
+first build left a 110-load net over the slew limit once routed.
 
-One `make signoff` from a clean clone of `41f9fd0` with an empty build
-folder gave `SIGNOFF PASS` at both levels (tile 28 checks, top 30 checks,
-each with the record check 17 of 17), and every project check passed
-(R45, 3 h 10 min, largest process 22.1 GB, sharing the machine with an earlier invocation and a CI dry run for its first two hours). While its top was building, the clone was moved to
-`38e2d9c`, which adds the top's recorded cell area and synthesised cells
-and changes no file that a build step reads. Those figures were measured
-on the top of an earlier invocation of the same flow and RTL (`7945254`),
-which is byte-identical to R45's top. Without them the top's record check would
-have failed on cell area (4,887.3 um2, 2.3% over release 1.1's recorded
-4,777.6 um2).
+R48's clone was moved twice while it ran, each time to a commit that
+adds recorded figures and changes no file that a build step reads:
+to `5d595c5` (the tile's figures) before the tile's sign-off began, and
+to `d5fc294` (the top's) while the top was building. The RTL change moved
+the tile's cell area, wire and the top's synthesised cells, cell area and
+wire by more than the record check's 2%. The figures were measured on a
+second clone of the same commits (R47), whose tile and top are byte-
+identical to R48's, and R48's record check then compared its own figures
+with them.
 
-R46 is one `make signoff` from a clean clone of `a073361`, left on that
-commit throughout. It rebuilt R45's layouts byte for byte (the tile's
-database aside, whose bytes differ with the same GDS) and ended
-`SIGNOFF PASS` at both levels with the record check 17 of 17, and every
-project check passed (2 h 55 min, largest process 21.9 GB). On its
-build, the release runs of both levels end `SIGNOFF PASS`, `make
-handoff` writes every view and passes both of its checks, and `make
-check-faults` passes its 14 cases. The commits after `a073361` add the
-directed case `bank_keep` and its `make test-directed` target, a fault
-case's expected row, documents and records, and change no build recipe.
+R48 ended `SIGNOFF PASS` at both levels (tile 28 checks, top 30, each
+with the record check 17 of 17) in 2 h 56 min (largest process 23.4 GB).
+Every project check passed in it but `check-reset-x`, which stopped at
+elaboration: Icarus cannot take a part select after a variable index into
+the packed window records. From `95679ea` on that line takes the bits by
+a size cast; the top synthesises to a byte-identical netlist, and on R48's
+build `check-reset-x` passes, as do the top's sign-off items that read
+the RTL (`--only lock,design,bench,coverage,mutants,rtl,equiv,gatesim`)
+and `make check-faults`. So `make signoff` exited 2, and the only failing
+check passes on the same layouts at the frozen RTL. The tile's release
+run on R48's build ends `SIGNOFF PASS`. The figures in this README and in
+the documents are R48's, from commit `d5fc294` and its build.
 
 The 1000 MHz grade's layouts and sign-off (R41 to R43, commit `dc648b2`)
-are of the RTL before the mend (`bbc70d9`), so they carry the three
-faults. The grade has not been rebuilt from the mended RTL, and release
-1.2 stays open.
+are of the RTL of release 1.1 (`bbc70d9`), before both mends, so they
+carry the three decoding faults of R44 and the two configuration faults
+of R47. The grade has not been rebuilt, and release 1.2 stays open.
 
 Still open:
 
 - the 1000 MHz grade rebuilt from the mended RTL, with `make signoff
-  GRADE=1000` from a clean checkout;
-- the 1000 MHz grade's release runs on the mended RTL, which wait for
-  its rebuild.
+  GRADE=1000` from a clean checkout, and its release runs;
+- the top's release run and `make handoff` on R48's layouts (both ran on
+  R45's layouts, R46);
+- one `make signoff` at `95679ea` or later from a clean checkout with
+  every project check passing in the same invocation;
+- the tile's repair round on a routed tile: run once in R47 to repair
+  slew, its incremental detailed route crashed (`checkConnectivity
+  break`, then a segmentation fault). The tile's timing repair relies on
+  the stages before it; the round has never completed on a real tile.
 
 Noticed and not changed:
 
+- A data set's bank is rewritten by the packet of data set `d + 4`. Under
+  rule S3 that comes long after the data set's first slot, but markers
+  that break S3 can bring it sooner, and the data set is then decoded
+  without its own configuration (specification, section 4).
+- The packet wait compares 4-bit data-set counts inside the top. A first
+  slot that comes 9 to 15 data sets after lane 0's last delivered packet
+  also waits, for further packets; only many markers that break rule S3
+  make that possible.
+- The model has no block buffer, so `bank_ahead` stops after six rounds:
+  a seventh is dropped whole by the full buffer, as specified.
+- The directed cases run on the RTL alone, outside sign-off's bench, so
+  they have no gate-level runs and count for neither coverage nor
+  mutants. The top's control survivor 94 (packet wait of lane 2) is
+  caught only by `packet_lead` (scratch run with the wait forced off).
+- The tile's control survivor 97 is equivalent only on the slot order
+  that the top keeps; the project's 300 s proof leaves it undecided.
 - The `lengths` case now takes 4.6 s of the bench's 13 s, because a
   track of 257 windows needs 65,540 symbols a lane.
 - The clock gates added 189 tile hold cells in release 1.1 (880 against
