@@ -95,7 +95,17 @@ from ``95679ea`` on, whose top synthesises to a byte-identical netlist
   lock,design,bench,coverage,mutants,rtl,equiv,gatesim --out
   build/signoff/r48_frozen_rtl``, see below).
 
-The other layout checks passed within the invocation: scan shift of both
+The frozen-RTL run of the top (8 jobs, 9 min)::
+
+    PASS  bench        15 of 15 items passed, 37 s
+    PASS  coverage     3 of 3 items passed, 45 s
+    PASS  equiv        6 of 6 items passed, 73 s
+    PASS  gatesim      24 of 24 items passed, 284 s
+    PASS  rtl          6 of 6 items passed, 287 s
+    PASS  mutants      2 of 2 items passed, 532 s
+    SIGNOFF PARTIAL magnesite_siso (not signed off): 8 passed; not run: [the layout checks]
+
+with the same survivors, 94 and 96. The other layout checks passed within the invocation: scan shift of both
 levels, targets of both levels, clock, tile tracks. ``make
 checks-signoff``::
 

@@ -65,6 +65,8 @@ R43   make signoff GRADE=1000          sign-off     +21.6     0        +11.3   0
 R44   tile on the mended RTL           sign-off     +31.9     0        +7.4    0         pass    4,951
 R45   make signoff, mended RTL         sign-off     +90.3     0        +11.7   0         pass    4,887
 R46   make signoff, unchanged clone    release      +90.3     0        +11.7   0         pass    4,887
+R47   tile, banks mended, slew fix     sign-off     +25.7     0        +6.7    0         pass    5,120
+R48   make signoff, banks mended       sign-off     +112.3    0        +11.8   0         pass    5,019
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records

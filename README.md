@@ -12,44 +12,44 @@ outline, pins and die (`make GRADE=1000`).
 
 ![Routed magnesite_siso](runs/magnesite_siso_routed.png)
 
-The picture is the routed top of R45, from M3 up:
+The picture is the routed top of R48, from M3 up:
 the SRAM row at the north, the eight tiles, and the feeder band at the
 south, under the M7 to M9 grid.
 
 ## Targets and results
 
-The 937.5 MHz figures are those of R45, one `make signoff` from a clean
-clone of `41f9fd0` with an empty build folder, on the RTL frozen at
-`f32f8f9`, which mends three decoding faults of release 1.1 (R44). R46,
-one `make signoff` from an unchanged clean clone of `a073361`, rebuilt
-the same layouts byte for byte and signed them off again, with the
-release runs of both levels. Release 1.1 (R40, commit `68fa421`, RTL `bbc70d9`) and release 1.0.1
+The 937.5 MHz figures are those of R48, one `make signoff` from a clean
+clone of `42ca3b5` with an empty build folder, on the RTL that mends the
+configuration banks (`ee2e57d`, R47; frozen at `95679ea` with the same
+netlist). That RTL also keeps the mends of three decoding faults of
+release 1.1 (R44). Release 1.1 (R40, commit `68fa421`, RTL `bbc70d9`) and release 1.0.1
 (R32 and R35, commit `9438531`) build from their own commits. The 1000 MHz
 grade's figures are those of R43, one `make signoff GRADE=1000` from a
-clean clone of `dc648b2`. Its layouts and sign-off are of the RTL before
-the mend (`bbc70d9`), which has the three faults. Records are in `runs/`.
+clean clone of `dc648b2`. Its layouts and sign-off are of the RTL of
+release 1.1 (`bbc70d9`), which has the three decoding faults and the two
+configuration faults. Records are in `runs/`.
 
-| Target | Limit | 937.5 MHz, mended RTL (R45) | 1000 MHz grade, RTL before the mend (R43) |
+| Target | Limit | 937.5 MHz, mended RTL (R48) | 1000 MHz grade, RTL of release 1.1 (R43) |
 |---|---|---|---|
-| Clock | 937.5 MHz (1066.67 ps); 1000 MHz (1000 ps) | tile: setup +41.7 ps at SS, hold +7.0 ps at FF; top: +90.3 ps (est), +11.7 ps (est); whole block flat: +41.7 ps (est), +7.0 ps (est) | tile: +24.9 ps, +4.2 ps; top: +21.6 ps (est), +11.3 ps (est); whole block flat: +23.9 ps (est), +9.3 ps (est) |
+| Clock | 937.5 MHz (1066.67 ps); 1000 MHz (1000 ps) | tile: setup +25.7 ps at SS, hold +6.7 ps at FF; top: +112.3 ps (est), +11.8 ps (est); whole block flat: +25.7 ps (est), +6.7 ps (est) | tile: +24.9 ps, +4.2 ps; top: +21.6 ps (est), +11.3 ps (est); whole block flat: +23.9 ps (est), +9.3 ps (est) |
 | Throughput, latency | 7500 or 8000 Mb/s, 900 cycles | 7500 Mb/s, 841 cycles (900 at the gap limit) | 8000 Mb/s, 841 cycles |
-| Tile cell area at synthesis | at least 3% below 1.0.1 (4,579.3 um2) | 4,359.1 um2, 4.8% below | the same synthesis |
-| Tile power, TT, workload | 1.1: 5% below 12.22 mW; grade: at most 12.22 mW | 11.026 mW, 9.8% below | 11.82 mW |
-| Tile cells | limit 48,000 | 33,570 synthesised, 34,799 routed (830 hold cells) | 33,807, 35,083 (827) |
+| Tile cell area at synthesis | at least 3% below 1.0.1 (4,579.3 um2) | 4,430.0 um2, 3.3% below | the same synthesis |
+| Tile power, TT, workload | 1.1: 5% below 12.22 mW; grade: at most 12.22 mW | 11.119 mW, 9.0% below | 11.82 mW |
+| Tile cells | limit 48,000 | 33,988 synthesised, 35,355 routed (940 hold cells) | 33,807, 35,083 (827) |
 | Tile outline | 3:2, wide side north, 52 +- 2%; both grades hold 1.1's die | core 117.666 x 78.570 um, die 119.826 x 80.730 um, 52.1% | the same die, 51.8% |
 | Die | narrower than 1018.656 um; both grades hold 1.1's | 998.352 x 194.400 um | 998.352 x 194.400 um |
-| Top own cells | limit 28,000 | 26,648 synthesised with 32 macros, 30,300 routed (924 hold cells) | 26,753, 30,063 (903) |
-| Block cells | first estimate about 206,000 | 307,784 logic cells (routed, taps and fill left out) | 310,718 |
+| Top own cells | limit 28,000 | 27,165 synthesised with 32 macros, 31,196 routed (961 hold cells) | 26,753, 30,063 (903) |
+| Block cells | first estimate about 206,000 | 314,027 logic cells (routed, taps and fill left out) | 310,718 |
 | Channels between tiles | at most 10 um | 5.02 um | 5.02 um |
-| SLVT share | at most 28% | tile 0.2%, top 1.1% | tile 0.2%, top 1.2% |
-| Scan chains | 8 a tile, 4 at the top, within 10% | 8 a tile, 4 of 1,675 to 1,676; shift simulation through all 68 chains passes | the same |
-| Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | up to 294.7 ps, mean 277.7 ps, skew 34.8 ps at SS, extracted | up to 293.1 ps, mean 273.7 ps, skew 39.3 ps |
-| Block insertion and skew | 595 ps, 100 ps (target 560, 80) | up to 540.1 ps, skew 66.5 ps at SS; top pin to tile pin 228.3 to 245.4 ps | up to 549.3 ps, skew 66.0 ps; 229.5 to 256.2 ps |
-| SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 52.7 ps (est) at FF, 77.6 ps (est) at SS at worst | 50.8 ps (est), 75.3 ps (est) |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.229% (VDD), 0.190% (VSS); top 1.552%, 1.514%; summed 1.781%, 1.704% | tile 0.303%, 0.220%; top 1.653%, 1.615%; summed 1.956%, 1.834% |
-| Tile views against flat timing | within 10 ps on their sides | 5.0 ps | 5.3 ps |
-| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 28 checks, in `make signoff` (R45, R46) and in the release run (R46) | `SIGNOFF PASS` (`siso_tile_1000`), 28 checks, in `make signoff GRADE=1000` and in the release run |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks, in `make signoff` (R45, R46) and in the release run (R46) | `SIGNOFF PASS` (`magnesite_siso_1000`), 30 checks, in `make signoff GRADE=1000`; release run not made yet |
+| SLVT share | at most 28% | tile 0.1%, top 1.2% | tile 0.2%, top 1.2% |
+| Scan chains | 8 a tile, 4 at the top, within 10% | 8 a tile of 705 to 706, 4 of 1,708 to 1,709; shift simulation through all 68 chains passes | the same |
+| Tile insertion and skew | 330 ps, 80 ps (target 290 within 15, 50) | up to 288.6 ps, mean 267.9 ps, skew 36.4 ps at SS, extracted | up to 293.1 ps, mean 273.7 ps, skew 39.3 ps |
+| Block insertion and skew | 595 ps, 100 ps (target 560, 80) | up to 541.1 ps, skew 57.0 ps at SS; top pin to tile pin 234.3 to 252.5 ps | up to 549.3 ps, skew 66.0 ps; 229.5 to 256.2 ps |
+| SRAM clock lead | at least 45 ps at FF, about 80 ps at SS | 60.7 ps (est) at FF, 90.5 ps (est) at SS at worst | 50.8 ps (est), 75.3 ps (est) |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.257% (VDD), 0.257% (VSS); top 1.556%, 1.517%; summed 1.813%, 1.774% | tile 0.303%, 0.220%; top 1.653%, 1.615%; summed 1.956%, 1.834% |
+| Tile views against flat timing | within 10 ps on their sides | 7.6 ps | 5.3 ps |
+| Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 28 checks, in `make signoff` (R48) and in the release run (R48) | `SIGNOFF PASS` (`siso_tile_1000`), 28 checks, in `make signoff GRADE=1000` and in the release run |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 30 checks, in `make signoff` (R48); release run not made on R48's layouts | `SIGNOFF PASS` (`magnesite_siso_1000`), 30 checks, in `make signoff GRADE=1000`; release run not made yet |
 
 Figures marked (est) are estimates on abstract, typical-only models,
 since their memory paths use the memories' typical-only timing views at
@@ -153,7 +153,7 @@ R35 from `9438531`) build from those commits.
 | Limit of the sign-off command | Stand-in |
 |---|---|
 | tool: sign-off reads one Liberty view of a hardened block for each corner, and OpenSTA takes only the first of two parallel arcs, so the top times the tile's ports on SS hold, TT setup and FF setup with the view built for the other side. | `make check-flat-timing` times the whole block flat on all six sides. |
-| tool: sign-off's prover stops each proof at 20 CPU seconds; one tile mutant (bit 0 of the forward track register) has needed 6 to 26 on this machine and survived in some runs (proved in time in the tile runs of R40 and R45). The tile's draw passes either way since R38. | `make check-mutant-proof` proves it equivalent with 300 CPU seconds. |
+| tool: sign-off's prover stops each proof at 20 CPU seconds; one tile mutant (bit 0 of the forward track register) has needed 6 to 26 on this machine and survived in some runs (proved in time in the tile runs of R40, R45 and R48). The tile's draw passes either way since R38. | `make check-mutant-proof` proves it equivalent with 300 CPU seconds. |
 
 ## Build and test
 
@@ -166,7 +166,7 @@ project's sign-off and which the project needs.
 |---|---|
 | `make ci` | the test command: model tests and bound proof, case check, directed case, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check, and the last three for the 1000 MHz tile |
 | `make views gds-top` | both levels to GDS (in R40 the tile 18 minutes on 8 threads, the top 56 minutes on 12) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 55 min in R46, largest process 21.9 GB); `make signoff GRADE=1000` does the same for the 1000 MHz grade |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 56 min in R48, largest process 23.4 GB); `make signoff GRADE=1000` does the same for the 1000 MHz grade |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, the top's M6 tracks over the routed tile, flat timing, summed drop, mutant proof |
 | `make test-directed` | the directed cases `bank_keep`, `bank_ahead` and `packet_lead` on the bench, beside the bench's twelve runs |
 | `make check-faults` | each project check on an input broken on purpose |
