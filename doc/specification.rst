@@ -775,12 +775,12 @@ are. The utilisation must stay within 52 +- 2%. The sizes are listed
 below.
 
 =============================  ===================  ===================  ===================
-Quantity                       Mended RTL (R45)     Release 1.1 (R38)    Release 1.0.1 (R07)
+Quantity                       Mended RTL (R48)     Release 1.1 (R38)    Release 1.0.1 (R07)
 =============================  ===================  ===================  ===================
-Synthesised cell area          4,359.1 um2          4,392.8 um2          4,579.3 um2
-Scan flop extra area           406.8 um2            406.7 um2            409.3 um2
+Synthesised cell area          4,430.0 um2          4,392.8 um2          4,579.3 um2
+Scan flop extra area           411.3 um2            406.7 um2            409.3 um2
 Core                           117.666 x 78.570 um  117.666 x 78.570 um  119.934 x 79.920 um
-Utilisation at floorplan       51.6%                51.9%                52.0%
+Utilisation at floorplan       52.4%                51.9%                52.0%
 Die                            119.826 x 80.730 um  119.826 x 80.730 um  122.094 x 82.080 um
 =============================  ===================  ===================  ===================
 
