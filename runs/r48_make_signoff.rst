@@ -93,7 +93,8 @@ from ``95679ea`` on, whose top synthesises to a byte-identical netlist
   reset or after release);
 - the top's sign-off items that read the RTL pass (``--only
   lock,design,bench,coverage,mutants,rtl,equiv,gatesim --out
-  build/signoff/r48_frozen_rtl``, see below).
+  build/signoff/r48_frozen_rtl``, see below);
+- ``make check-faults`` passes its 14 cases.
 
 The frozen-RTL run of the top (8 jobs, 9 min)::
 
