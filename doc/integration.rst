@@ -21,25 +21,32 @@ document. This datasheet gives what the chip needs to place, supply,
 clock, time and test the block. A second speed grade runs the same
 design at 1000 MHz (1000 ps) in the same outline (the specification,
 section 8.4). Its figures are of release 1.1's RTL (``bbc70d9``), from
-before the mend described below, and are given beside those of the
-937.5 MHz grade.
+before both mends described below, so its layouts still carry the three
+decoding faults and the two configuration-bank faults. They are given
+beside those of the 937.5 MHz grade.
 
-Figures name the run that produced them, as (R45). R45 is one
-``make signoff`` from a clean checkout of commit ``41f9fd0`` with an empty
-build folder, on the RTL frozen at ``f32f8f9``, which mends three
-decoding faults of release 1.1 (the specification, sections 4 and 10).
-The tile's core, outline and pins and the top's die are held at release
-1.1's, so the mend changes the cells, timing, clock and power figures and
-leaves the outline, pins and grid as they were. Figures marked "derived"
-were computed for this datasheet from R45's own build, its databases and
-the reports of its sign-off runs, by the methods of
-``flow/datasheet_figures.py`` that section 11 states.
+Figures name the run that produced them, as (R48). R48 is one
+``make signoff`` from a clean clone of commit ``42ca3b5`` with an empty
+build folder, on the RTL of ``ee2e57d``. Its record check read the
+recorded figures of ``d5fc294``, which changes no build input. That RTL
+mends three decoding faults of release 1.1 and two faults of its
+configuration banks, which now number four a tile (bank ``d mod 4``),
+and holds a data set's first slot until lane 0's packet has reached every
+tile (the specification, sections 4 and 10). The RTL is frozen at
+``95679ea``, which rewrites one line of the top's slot scheduler and
+synthesises to the same netlist. The tile's core, outline and pins and
+the top's die are held at release 1.1's, so the mends change the cells,
+timing, clock and power figures and leave the outline, pins and grid as
+they were. Figures marked "derived" were computed for this datasheet from
+R48's own build, its databases and the reports of its sign-off runs, by
+the methods of ``flow/datasheet_figures.py`` that section 11 states.
 Release 1.1 (R40, commit ``68fa421``, RTL ``bbc70d9``) and release 1.0.1
 (R32, commit ``9438531``) remain buildable from their commits. The
 1000 MHz grade is built by ``make GRADE=1000`` into release 1.1's
-outlines. Its tile is that of R41 and its top that of R42, which R43
-rebuilt to the same bytes, and its derived figures were computed from the
-databases and reports of R42 and R41 in the same way.
+outlines from release 1.1's RTL, without either mend. Its tile is that
+of R41 and its top that of R42, which R43 rebuilt to the same bytes, and
+its derived figures were computed from the databases and reports of R42
+and R41 in the same way.
 
 The 24 memories are abstract models. They have a typical-only timing view,
 which sign-off derates by 10% at every corner, their power is what their
@@ -50,44 +57,50 @@ are empty in the GDS. Every figure that depends on them is an estimate.
 2 Status
 ========
 
-R45 builds both levels from the mended RTL. Its sign-off runs end
-``SIGNOFF PASS`` at the tile (28 checks) and at the top (30 checks, with
-the record check against the figures recorded from its own layouts). The
-project's layout checks pass on its layouts (scan shift through the
-tile's 8 chains alone and all 68 chains of the block, four-state reset,
-floorplan and SLVT targets, clock, and the tile track check), and
-so do the checks that read both sign-off runs (flat timing, summed drop
-1.781% and 1.704%, mutant proof). The hand-off views were written from
-R45's build by ``make handoff`` and pass both of their checks, the top's
-Liberty against its routed timing and its LEF against its GDS. R46, one
-``make signoff`` from an unchanged clean checkout of ``a073361``, rebuilt
-R45's GDS of both levels, the tile's views and the top's database and
-netlist to the same bytes and ended ``SIGNOFF PASS`` at both levels, so
-every figure named R45 holds for it. On R46's build the release runs
-(``signoff run --release``) of both levels end ``SIGNOFF PASS``, and the
-hand-off views pass both checks again.
+R48 builds both levels from the mended RTL. Its sign-off runs end
+``SIGNOFF PASS`` at the tile (28 checks) and at the top (30 checks), each
+with the record check against figures recorded from layouts that are
+byte-identical to its own (R47). These project layout checks pass on its
+layouts: scan shift through the tile's 8 chains alone and all 68 chains
+of the block, floorplan and SLVT targets, clock, and the tile track
+check. The checks that read both sign-off runs pass too (flat timing,
+summed drop 1.813% and 1.774%, mutant proof).
 
-The two checks that judge the hierarchical views of R45 are listed below.
+The four-state reset check failed in R48's ``make signoff``, which
+therefore exited with an error. It stopped at elaboration, because Icarus
+cannot elaborate one line of the top's slot scheduler in the RTL of
+``ee2e57d``. On R48's build with the frozen RTL of ``95679ea``, the
+four-state reset check passes, as do the top's sign-off items that read
+the RTL (lock, design, bench, coverage, mutants, rtl, equiv and gatesim).
+
+On R48's build the tile's release run (``signoff run --release``) ends
+``SIGNOFF PASS`` with 28 checks. The top's release run and
+``make handoff`` have not been run on R48's build. They last ran on the
+builds of R45 and R46, whose layouts are of the RTL before the
+configuration-bank mend, and those results do not hold for the current
+layouts.
+
+The two checks that judge the hierarchical views of R48 are listed below.
 
 ===============================  ==============  ==============================================
 Item                             Result          Figure
 ===============================  ==============  ==============================================
-Project check, flat timing       pass (R45)      The whole block flat has no negative slack on
-                                                 any side (worst +41.7 ps setup at SS, +7.0 ps
+Project check, flat timing       pass (R48)      The whole block flat has no negative slack on
+                                                 any side (worst +25.7 ps setup at SS, +6.7 ps
                                                  hold at FF). On the side each tile view is
                                                  built for, every tile port path agrees with
-                                                 flat timing within 5.0 ps. On SS hold, TT
+                                                 flat timing within 7.6 ps. On SS hold, TT
                                                  setup and FF setup the views are up to
-                                                 22.9 ps optimistic, a limit of the sign-off
+                                                 25.6 ps optimistic, a limit of the sign-off
                                                  command (one view a corner, one
                                                  clock-to-output arc a view). There the flat
                                                  slack stands in.
-Hand-off Liberty of the top      pass (R45)      Every port group within 6.7 ps on the side
-                                                 each view is built for, and ``scan_out``
-                                                 within 0.1 ps at SS setup.
+Hand-off Liberty of the top      not run (R48)   ``make handoff`` has not been run on R48's
+                                                 build, so the top's Liberty of the current
+                                                 layouts has not been written or checked.
 ===============================  ==============  ==============================================
 
-R45's tile holds 34,799 cells with 830 hold cells and draws 11.03 mW,
+R48's tile holds 35,355 cells with 940 hold cells and draws 11.12 mW,
 against 34,915 cells, 880 hold cells and 11.09 mW in release 1.1 (R40)
 and 36,397 cells, 751 hold cells and 12.22 mW in release 1.0.1 (R32).
 
@@ -100,7 +113,8 @@ within 5.3 ps on their sides, summed drop 1.956% and 1.834%, mutant
 proof), and the grade's clock figures (section 4) are from its clock
 check. The grade's tile holds 35,083 cells with 827 hold cells and draws
 11.82 mW of its 12.22 mW limit (R41). These layouts are of release 1.1's
-RTL (``bbc70d9``) and do not carry the mend of R45. R43 rebuilt both
+RTL (``bbc70d9``) and carry neither mend, so the three decoding faults
+and the two configuration-bank faults remain in them. R43 rebuilt both
 levels of the grade to the same bytes by one ``make GRADE=1000 signoff``
 (``SIGNOFF PASS`` with 28 and 30 checks). The grade's tile release run
 passes and its hand-off views pass both checks (R43), and its top release
@@ -120,18 +134,18 @@ Its sizes are listed below.
 =============================  ==========================  =====
 Quantity                       Value                       Run
 =============================  ==========================  =====
-Die                            998.352 x 194.400 um        R45
-Die area                       194,079.6 um2               R45
-Core                           993.762 x 190.080 um        R45
-Tile die                       119.826 x 80.730 um         R45
-Tile pitch, channel            124.848 um, 5.022 um        R45
-Placed standard cells, top     30,300                      R45
-Placed standard cells, tile    34,799                      R45
-Macros                         8 tiles, 24 memories        R45
+Die                            998.352 x 194.400 um        R48
+Die area                       194,079.6 um2               R48
+Core                           993.762 x 190.080 um        R48
+Tile die                       119.826 x 80.730 um         R48
+Tile pitch, channel            124.848 um, 5.022 um        R48
+Placed standard cells, top     31,196                      R48
+Placed standard cells, tile    35,355                      R48
+Macros                         8 tiles, 24 memories        R48
 =============================  ==========================  =====
 
 The core is inset 2.16 um from the south and north edges, and 2.16 um and
-2.43 um from the two side edges (R45, derived).
+2.43 um from the two side edges (R48, derived).
 
 3.2 Pins
 --------
@@ -143,7 +157,7 @@ a span of 19.22 um that starts at x = 52.46 + 124.85 j um. Top scan chain
 ``c`` serves lanes ``2c`` and ``2c+1``: its ``scan_in`` pin ends the span
 of lane ``2c`` and its ``scan_out`` pin starts the span of lane ``2c+1``.
 The clock, reset and scan enable form one group at the middle of the
-edge. The pins are summarised by group below (R45, derived).
+edge. The pins are summarised by group below (R48, derived).
 
 =====================  =====  =====  ==============  =================  =============================
 Port                   Dir    Pins   Edge            Layers             Position
@@ -172,12 +186,12 @@ the block and are placed as the specification's section 9.1 lists, with 784
 memory pins on the north edge (M3, M5), 84 pins on the south edge (M3,
 M5), and the configuration chain on M4 at the west (9) and east (9)
 edges. Its supply pins are its M6 straps (15 for each rail). These
-counts are from R45 (derived).
+counts are from R48 (derived).
 
 3.3 Routing layers
 ------------------
 
-The routing layers of both levels are listed below (R45, derived).
+The routing layers of both levels are listed below (R48, derived).
 
 =========  =======================================  ===================================
 Layer      Top                                      Tile
@@ -188,7 +202,7 @@ M3, M4     signal wires                             signal wires
 M5         signal wires, grid straps                signal wires, grid straps
 M6         signal wires, grid straps                signal wires, grid straps and supply
                                                     pins, one track in three left free
-M7         signal wires (10,645 um), grid straps    not used
+M7         signal wires (10,699 um), grid straps    not used
 M8         grid straps only                         not used
 M9         grid straps, supply pins, bump sites     not used
 =========  =======================================  ===================================
@@ -201,7 +215,7 @@ edge pins and at the bump sites.
 3.4 Power grid and bump sites
 -----------------------------
 
-The top's grid is listed below (R45, derived). Over the tiles, M7 straps
+The top's grid is listed below (R48, derived). Over the tiles, M7 straps
 reach down to the tiles' M6 straps. Over the memories, M5 to M7 straps at
 a finer pitch (M5 2.7 um, M7 5.4 um) reach down to their M4 supply pins.
 
@@ -223,7 +237,7 @@ and the VSS rail 80 at x = 7.16 + 12.5 k um (k = 0 to 79). The bump sites
 are 50 um apart in x and y on each rail, and the VSS columns sit between
 the VDD columns. Each bump lands on 16 um of an M9 strap of its own rail,
 and sign-off feeds each site over that length (8 points of 2 um). The sites
-are listed below (R45, derived).
+are listed below (R48, derived).
 
 ======  =====  =============================  ===============================
 Rail    Sites  Columns, x (um)                Rows, bump centre y (um)
@@ -245,23 +259,23 @@ each tile has its own tree from its pin. The memories are clocked ahead of
 the registers that drive them, by at least 45 ps at FF, so that their hold
 need is met without hold buffers. Insertion is measured from the ``clk``
 pin of the top on the extracted layout. The figures are listed below (SS
-and FF from the clock check run on R45's final databases and parasitics,
-TT derived from R45).
+and FF from the clock check run on R48's final databases and parasitics,
+TT derived from R48).
 
 ===================================  ===========================  ===========================  ===========================
 Segment                              SS                           TT                           FF
 ===================================  ===========================  ===========================  ===========================
-Top pin to tile ``clk`` pins         228.3 to 245.4 ps            197.2 to 212.7 ps            185.4 to 199.5 ps
-Tile pin to tile registers           259.9 to 294.7 ps,           191.6 to 220.2 ps,           152.3 to 177.9 ps,
-                                     mean 277.7 ps                mean 205.1 ps                mean 163.7 ps
-Tile skew                            34.8 ps                      28.5 ps                      25.5 ps
-Top pin to every register            473.6 to 540.1 ps,           379.2 to 432.9 ps,           331.2 to 377.4 ps,
-                                     mean 509.4 ps                mean 405.9 ps                mean 352.5 ps
-Block skew                           66.5 ps                      53.7 ps                      46.2 ps
-Forward-metric memory clock pins     329.3 to 337.9 ps            278.1 to 285.2 ps            255.4 to 261.4 ps
-Block buffer clock pins              383.2 to 424.2 ps            307.7 to 340.4 ps            270.6 to 297.9 ps
-Memory clock lead, least of 24       77.6 ps                      61.9 ps                      52.7 ps
-                                     (``g_lane[5].u_buffer``)     (``g_lane[5].u_buffer``)     (``g_lane[5].u_buffer``)
+Top pin to tile ``clk`` pins         234.3 to 252.5 ps            202.4 to 218.9 ps            190.1 to 205.2 ps
+Tile pin to tile registers           252.2 to 288.6 ps,           183.9 to 214.6 ps,           145.1 to 174.1 ps,
+                                     mean 267.9 ps                mean 196.3 ps                mean 155.8 ps
+Tile skew                            36.4 ps                      30.7 ps                      28.9 ps
+Top pin to every register            484.1 to 541.1 ps,           386.4 to 433.5 ps,           335.3 to 379.3 ps,
+                                     mean 509.6 ps                mean 405.8 ps                mean 352.7 ps
+Block skew                           57.0 ps                      47.2 ps                      44.0 ps
+Forward-metric memory clock pins     331.2 to 340.2 ps            279.8 to 287.4 ps            257.0 to 263.7 ps
+Block buffer clock pins              389.7 to 410.5 ps            312.4 to 330.7 ps            274.2 to 290.8 ps
+Memory clock lead, least of 24       90.5 ps                      71.6 ps                      60.7 ps
+                                     (``g_lane[0].u_buffer``)     (``g_lane[0].u_buffer``)     (``g_lane[0].u_buffer``)
 ===================================  ===========================  ===========================  ===========================
 
 The 1000 MHz grade's top has a tree of its own, built by the same flow
@@ -287,7 +301,7 @@ Memory clock lead, least of 24       75.3 ps                      59.8 ps       
 The limits are 595 ps of insertion and 100 ps of skew over every register
 of the block, and 45 ps of memory clock lead at FF, in both speed grades
 (the specification, section 8.1). The arrival at each tile's ``clk`` pin
-and at each memory's clock pin in R45 is listed below, with the later of
+and at each memory's clock pin in R48 is listed below, with the later of
 a block buffer's two clock pins (SS and FF from the clock check, TT
 derived).
 
@@ -295,33 +309,33 @@ derived).
 Lane   Tile ``clk`` pin       ``u_fmem0``            ``u_fmem1``            ``u_buffer``
        SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)      SS / TT / FF (ps)
 =====  =====================  =====================  =====================  =====================
-0      228.3 / 197.2 / 185.4  331.9 / 280.1 / 257.2  331.1 / 279.4 / 256.4  404.8 / 323.1 / 282.4
-1      232.2 / 200.7 / 188.5  331.7 / 280.1 / 257.2  330.9 / 279.2 / 256.3  411.4 / 328.7 / 287.4
-2      232.6 / 201.3 / 189.2  333.0 / 281.2 / 258.2  332.7 / 280.9 / 257.9  410.3 / 328.3 / 287.2
-3      230.9 / 199.5 / 187.5  333.1 / 281.3 / 258.3  332.3 / 280.5 / 257.5  383.2 / 307.7 / 270.6
-4      241.0 / 208.0 / 194.9  337.9 / 285.2 / 261.4  337.1 / 284.4 / 260.7  420.5 / 336.1 / 293.7
-5      245.4 / 212.7 / 199.5  337.6 / 285.0 / 261.2  336.9 / 284.2 / 260.5  424.2 / 340.4 / 297.9
-6      229.2 / 198.1 / 186.2  330.8 / 279.5 / 256.8  330.0 / 278.7 / 256.0  408.2 / 325.9 / 284.8
-7      228.4 / 197.4 / 185.5  330.2 / 278.9 / 256.2  329.3 / 278.1 / 255.4  405.9 / 324.0 / 283.0
+0      244.1 / 211.5 / 198.5  338.0 / 285.7 / 262.3  337.2 / 284.9 / 261.5  400.8 / 322.4 / 283.4
+1      240.9 / 208.4 / 195.6  337.6 / 285.4 / 262.0  336.7 / 284.5 / 261.1  396.9 / 318.9 / 280.1
+2      241.0 / 208.4 / 195.6  337.5 / 285.4 / 262.1  337.2 / 285.1 / 261.8  399.7 / 320.8 / 281.8
+3      245.5 / 212.9 / 199.9  337.6 / 285.5 / 262.2  336.8 / 284.7 / 261.5  403.6 / 324.9 / 285.8
+4      247.3 / 213.4 / 199.8  340.2 / 287.4 / 263.7  339.5 / 286.7 / 262.9  407.0 / 326.3 / 286.2
+5      252.5 / 218.9 / 205.2  340.0 / 287.2 / 263.5  339.2 / 286.5 / 262.8  410.5 / 330.7 / 290.8
+6      235.7 / 203.6 / 191.3  332.7 / 281.2 / 258.4  331.9 / 280.5 / 257.7  392.1 / 314.4 / 276.0
+7      234.3 / 202.4 / 190.1  332.1 / 280.7 / 257.9  331.2 / 279.8 / 257.0  389.7 / 312.4 / 274.2
 =====  =====================  =====================  =====================  =====================
 
 4.2 Reference of the port budgets
 ---------------------------------
 
 The port budgets of section 5 count from the mean clock arrival at the
-top's own registers (6,701 in R45), and not from the ``clk`` pin. The chip
+top's own registers (6,833 in R48), and not from the ``clk`` pin. The chip
 must therefore know that arrival at each corner. If the chip's own
 interface registers are clocked at that arrival, the budgets of section 5
 hold as stated. Any difference between the two arrivals comes out of them.
 The arrival, and the largest distance from it of the registers at the
-ports (200 in R45, 197 in R42), are listed below for both grades
+ports (196 in R48, 197 in R42), are listed below for both grades
 (derived).
 
 ================================  =====  ==========  ==========  ==========
 Figure                            Run    SS          TT          FF
 ================================  =====  ==========  ==========  ==========
-Mean arrival, top registers       R45    451.2 ps    360.9 ps    314.6 ps
-Largest distance, port registers  R45    25.9 ps     19.6 ps     15.2 ps
+Mean arrival, top registers       R48    456.1 ps    365.3 ps    318.7 ps
+Largest distance, port registers  R48    28.5 ps     20.5 ps     15.0 ps
 Mean arrival, 1000 MHz grade      R42    460.0 ps    368.9 ps    322.0 ps
 Largest distance, 1000 MHz grade  R42    25.9 ps     20.8 ps     16.8 ps
 ================================  =====  ==========  ==========  ==========
@@ -329,8 +343,8 @@ Largest distance, 1000 MHz grade  R42    25.9 ps     20.8 ps     16.8 ps
 The sign-off limit on that distance is 5% of the period in func mode,
 53.3 ps in the 937.5 MHz grade and 50.0 ps in the 1000 MHz grade. The
 tile's own port budgets count from its own mean in the same way
-(258.4 ps at SS, 191.3 ps at TT and 152.9 ps at FF from its ``clk`` pin
-in R45, and 254.7 ps, 189.2 ps and 151.9 ps in the 1000 MHz grade, R41).
+(249.0 ps at SS, 182.7 ps at TT and 145.3 ps at FF from its ``clk`` pin
+in R48, and 254.7 ps, 189.2 ps and 151.9 ps in the 1000 MHz grade, R41).
 
 
 5 Port timing
@@ -369,28 +383,28 @@ SS, TT and FF, with 5% variation on cells and nets, 32 ps of setup and
 ----------------------
 
 The worst slack of each port group against these budgets is listed below
-(R45, derived by grouping sign-off's path slacks by port). Hold slack in
+(R48, derived by grouping sign-off's path slacks by port). Hold slack in
 shift mode equals that of func mode for every group that func mode times,
 since the tree and the minimum budgets are the same. ``scan_en`` is timed
-in shift mode only, with +40.4 ps of hold at FF.
+in shift mode only, with +36.6 ps of hold at FF.
 
 =================================  ===============  ==============  ===============
 Ports                              Setup, func SS   Hold, func FF   Setup, shift SS
 =================================  ===============  ==============  ===============
-``det_valid``, ``det_llr``         +125.1 ps        +19.9 ps        +9058.4 ps
-``rst_n``                          +121.2 ps        +55.8 ps        +9054.5 ps
-``scan_en``                        not timed        not timed       +5580.9 ps
-``scan_in``                        +122.5 ps        +26.6 ps        +9055.8 ps
-``scan_tile_in``                   +90.3 ps         +18.7 ps        +9023.6 ps
-``ldpc_*``                         +326.9 ps        +37.2 ps        +9260.2 ps
-``scan_out``                       +346.4 ps        +37.8 ps        +9279.8 ps
-``scan_tile_out``                  +234.5 ps        +70.4 ps        +9167.8 ps
+``det_valid``, ``det_llr``         +112.3 ps        +20.4 ps        +9045.7 ps
+``rst_n``                          +121.4 ps        +47.5 ps        +9054.7 ps
+``scan_en``                        not timed        not timed       +5858.1 ps
+``scan_in``                        +119.0 ps        +21.2 ps        +9052.3 ps
+``scan_tile_in``                   +114.8 ps        +16.3 ps        +9048.2 ps
+``ldpc_*``                         +341.9 ps        +33.6 ps        +9275.2 ps
+``scan_out``                       +334.4 ps        +32.7 ps        +9267.8 ps
+``scan_tile_out``                  +274.3 ps        +55.5 ps        +9207.6 ps
 =================================  ===============  ==============  ===============
 
-The worst setup slack at a port is on ``scan_tile_in[40]`` (+90.3 ps),
-and it is the top's worst. On paths that neither start nor end at a port,
-the worst setup slack is +148.7 ps at SS in func mode, and the worst hold
-slack at FF is +11.7 ps in both modes (R45, derived).
+The worst setup slack at a port is on ``det_llr[29]`` (+112.3 ps), and
+it is the top's worst. On paths that neither start nor end at a port,
+the worst setup slack is +131.2 ps at SS in func mode, and the worst hold
+slack at FF is +11.8 ps in both modes (R48, derived).
 
 In the 1000 MHz grade the budgets are the same at a period of 1000 ps.
 The worst slack of each port group is listed below (R42, derived), and
@@ -500,48 +514,50 @@ and each tile's registers 8, each chain with its own ports, so the chip
 sees 68 chains. Clock gates are held open in shift by their test enable,
 which is ``scan_en``. Shift runs at 100 MHz (10 ns). The chains are
 stitched by clock leaf after the clock tree, and their lengths differ by
-up to 1.4% among the top's chains and 3.8% among a tile's. They are
-listed below (R45, from the scan shift check). A chain marked inverted
+up to 1.8% among the top's chains and 2.6% among a tile's. They are
+listed below (R48, from the scan shift check). A chain marked inverted
 returns the complement of the shifted data.
 
 ================================  ======  ===================  ===========================
 Chains                            Count   Flops each           Inverted
 ================================  ======  ===================  ===========================
-``scan_in[c]`` to                 4       1,690 (c = 0),       c = 1
-``scan_out[c]``                           1,667 (c = 1),
-                                          1,678 (c = 2),
-                                          1,666 (c = 3)
-``scan_tile_in[8t+c]`` to         64      697 (c = 0),         c = 0, 3, 4, 5, 6, 7 of
-``scan_tile_out[8t+c]``                   692 (c = 1),         every tile
-                                          698 (c = 2),
-                                          709 (c = 3),
-                                          683 (c = 4),
-                                          699 (c = 5, 7),
-                                          703 (c = 6)
+``scan_in[c]`` to                 4       1,723 (c = 0),       c = 0, 1, 2
+``scan_out[c]``                           1,701 (c = 1),
+                                          1,717 (c = 2),
+                                          1,692 (c = 3)
+``scan_tile_in[8t+c]`` to         64      696 (c = 0),         c = 2, 3, 5, 7 of
+``scan_tile_out[8t+c]``                   712 (c = 1),         every tile
+                                          705 (c = 2, 7),
+                                          711 (c = 3),
+                                          702 (c = 4),
+                                          697 (c = 5),
+                                          714 (c = 6)
 ================================  ======  ===================  ===========================
 
-The block holds 51,341 scan flops (6,701 in the top, 5,580 in each tile).
-The scan shift check of R45's final netlists shifts through all 68
+The block holds 51,969 scan flops (6,833 in the top, 5,642 in each tile).
+The scan shift check of R48's final netlists shifts through all 68
 chains and passes. When the top's chains are restitched after the clock
 tree, each starts 6 to 13 um from its ``scan_in`` pin and ends 4 to 11 um
 from its ``scan_out`` pin (R45). Each ``scan_out`` pin is driven by a
 ``BUFx4_ASAP7_75t_L`` of its own (R45). Shift timing is in section 5.2.
 
-``scan_en`` drives the SE pin of every scan flop (5,580 in each tile and
-6,701 in the top), the test enable of every clock gate (17 in each tile
+``scan_en`` drives the SE pin of every scan flop (5,642 in each tile and
+6,833 in the top), the test enable of every clock gate (19 in each tile
 and 152 in the top) and, at the top, the ``scan_en`` pin of each tile. Its
-tree has 346 cells in each tile, up to 33 levels deep, and 437 in the top,
-up to 54 levels deep. In a tile it starts with the port's own
-``BUFx2_ASAP7_75t_L``, a delay cell and a ``BUFx2_ASAP7_75t_L``, and in
-the top with three delay cells, before it fans out (R45, derived). Func
-mode holds ``scan_en`` at 0 by case analysis. Shift mode leaves it free
-and times it from its port budget to every SE and clock-gate test pin
-against the 10 ns clock (the specification, section 8). The flow repairs
+tree has 352 cells in each tile and 451 in the top. In a tile it starts
+with the port's own ``BUFx2_ASAP7_75t_L``, a delay cell and a
+``BUFx2_ASAP7_75t_L``, and in the top with two delay cells and a
+``BUFx2_ASAP7_75t_L``, before it fans out (R48, derived). The depth of
+R48's trees was not derived, and R45's were up to 33 levels deep in a
+tile and 54 in the top. Func mode holds ``scan_en`` at 0 by case
+analysis. Shift mode leaves it free and times it from its port budget to
+every SE and clock-gate test pin against the 10 ns clock (the
+specification, section 8). The flow repairs
 its hold and leaves its setup to sign-off. Inside a tile its worst shift
-setup slack is +2,455.1 ps at SS and its hold slack +32.4 ps at FF (R45),
-and the tile's trees meet the slew and capacitance limits (R45). From the
-top's port the worst shift setup slack is +5,580.9 ps at SS and the hold
-slack +40.4 ps at FF (R45). The equivalence proofs compare the layout with
+setup slack is +2,565.6 ps at SS and its hold slack +27.6 ps at FF (R48),
+and the tile's trees meet the slew and capacitance limits (R48). From the
+top's port the worst shift setup slack is +5,858.1 ps at SS and the hold
+slack +36.6 ps at FF (R48). The equivalence proofs compare the layout with
 the RTL for ``scan_en = 0`` only.
 
 
@@ -556,19 +572,19 @@ percentages are of the TT supply, 0.7 V.
 The static drop limit of 3% per rail is split between the levels, 0.5% to
 the tile and 2.5% to the top (the specification, section 9.3). Sign-off
 computes the drop at TT with the power of section 8.2 and ideal supplies
-at the bump sites. The results are listed below (R45, derived).
+at the bump sites. The results are listed below (R48, derived).
 
 ===========  ==================  ==================  =======  =====
 Level        VDD                 VSS                 Limit    Run
 ===========  ==================  ==================  =======  =====
-Tile         0.229% (1.60 mV)    0.190% (1.33 mV)    0.5%     R45
-Top          1.552% (10.9 mV)    1.514% (10.6 mV)    2.5%     R45
-Sum          1.781%              1.704%              3%       R45
+Tile         0.257% (1.8 mV)     0.257% (1.8 mV)     0.5%     R48
+Top          1.556% (10.9 mV)    1.517% (10.6 mV)    2.5%     R48
+Sum          1.813%              1.774%              3%       R48
 ===========  ==================  ==================  =======  =====
 
 The worst points of the top are the block LLR buffers (``g_lane[6]`` on
-VDD, ``g_lane[5]`` on VSS), and of the block's 3%, 1.219% on VDD and
-1.296% on VSS are unused there (R45). The drop from the chip's supply
+VDD, ``g_lane[5]`` on VSS), and of the block's 3%, 1.187% on VDD and
+1.226% on VSS are unused there (R48). The drop from the chip's supply
 to the bump sites is outside these figures and is left to the chip,
 which must hold the rails at every one of the 160 sites.
 Dynamic drop and current density were not measured.
@@ -578,33 +594,34 @@ Dynamic drop and current density were not measured.
 
 Power is computed at TT on the ``workload`` bench run in func mode, with
 the activity of the final netlist and extracted parasitics. Each tile is
-counted at its own run's 11.03 mW, measured on the tile of lane 0 on the
+counted at its own run's 11.12 mW, measured on the tile of lane 0 on the
 same bench run. The memories are counted at their Liberty power plus the
 allowance of the sign-off limits (6.0 mW for each forward-metric memory,
 2.0 mW for each block buffer), so their rows are estimates on abstract,
-typical-only models. The split is listed below (R45, derived).
+typical-only models. The split is listed below (R48, derived).
 
 ================================  ============  ============  ============
 Part                              Top (mW)      Tiles, 8      Block (mW)
                                                 (mW)
 ================================  ============  ============  ============
-Logic                             4.00          68.19         72.19
-Clock tree                        3.74          19.45         23.19
-Hold buffers                      0.03          0.57          0.60
-Forward-metric memories, 16       140.44 (est)  n/a           140.44 (est)
+Logic                             4.15          68.55         72.71
+Clock tree                        4.54          19.69         24.22
+Hold buffers                      0.03          0.71          0.74
+Forward-metric memories, 16       140.46 (est)  n/a           140.46 (est)
 Block LLR buffers, 8              57.46 (est)   n/a           57.46 (est)
-Total                             205.67        88.21         293.88
+Total                             206.64        88.95         295.59
 ================================  ============  ============  ============
 
-The sign-off total is 293.9 mW, about 0.42 A at 0.7 V (R45, derived),
-against 294.3 mW in release 1.1 (R40). Leakage is 3.14 mW in the top,
-most of it in the memories' views, and 0.04 mW in each tile (R45).
+The sign-off total is 295.6 mW, about 0.42 A at 0.7 V (R48, derived),
+against 294.3 mW in release 1.1 (R40). Leakage is 3.15 mW in the top,
+most of it in the memories' views, and 0.04 mW in each tile (R48).
 Glitch power is not counted, since the activity comes from a simulation
-without cell delays. Each tile draws 8.52 mW in logic, 2.43 mW in its
-clock tree and 0.07 mW in hold buffers. The hold buffers are the 924 of
-the top, every one an ``HB4xp67_ASAP7_75t_L`` delay cell, and the 830 of
-each tile, which are 828 ``HB4xp67_ASAP7_75t_L`` delay cells, one
-``BUFx2_ASAP7_75t_L`` and one ``BUFx4_ASAP7_75t_SL`` (R45, derived).
+without cell delays. Each tile draws 8.57 mW in logic, 2.46 mW in its
+clock tree and 0.09 mW in hold buffers. The hold buffers are the 961 of
+the top, which are 959 ``HB4xp67_ASAP7_75t_L`` delay cells and two
+``BUFx2_ASAP7_75t_L``, and the 940 of each tile, which are 939
+``HB4xp67_ASAP7_75t_L`` delay cells and one ``BUFx2_ASAP7_75t_L`` (R48,
+derived).
 
 In the 1000 MHz grade the workload runs at the grade's period of 1000 ps,
 each tile is counted at its own run's 11.82 mW (R41), and the memory
@@ -632,12 +649,14 @@ release 1.1 (R42, R41).
 ================
 
 The views are written by ``make handoff`` into the hand-off folder of the
-build, from the routed databases that sign-off judged. Each is listed
-below with the check that judged it or its source, all run on R45's
-build. The top's LEF against its GDS passes (333 pin names, 490 pin
-shapes in layer and position, the M8 and M9 supply pins and the
-outline). The top's Liberty against its routed timing at its ports
-passes with the figures of section 2.
+build, from the routed databases that sign-off judged. ``make handoff``
+has not been run on R48's build, so the views of the current layouts
+have not been written, and the two checks of the views themselves (the
+top's LEF against its GDS and the top's Liberty against its routed
+timing) have no result for them. Their last results are of R45's and
+R46's builds, whose layouts are of the RTL before the configuration-bank
+mend. Each view is listed below with the check that judges it or its
+source. Every check on a source ran on R48's build.
 
 ===========================  ======  ==============  ======================================  ========
 View                         Level   Corners, modes  Check on the view or its source         Result
@@ -648,11 +667,11 @@ GDS                          top     n/a             DRC on 400 of 2,000 windows
                                                      are empty.
 GDS                          tile    n/a             DRC on 36 of 108 windows, LVS by        pass
                                                      tracing
-LEF abstract                 top     n/a             LEF against GDS                         pass
+LEF abstract                 top     n/a             LEF against GDS                         not run
 LEF abstract                 tile    n/a             macro check, no difference from the     pass
                                                      layout
-Liberty                      top     SS, TT, FF      Liberty against the routed top          pass
-Liberty                      tile    SS, TT, FF      flat timing check: within 5.0 ps        pass
+Liberty                      top     SS, TT, FF      Liberty against the routed top          not run
+Liberty                      tile    SS, TT, FF      flat timing check: within 7.6 ps        pass
                                                      on the side each view is built for;
                                                      the other sides are a limit of the
                                                      sign-off command (section 2)
@@ -666,8 +685,8 @@ SDC                          both    func, shift     read by sign-off in both mo
 ===========================  ======  ==============  ======================================  ========
 
 ASAP7 has one set of extraction rules, so the three SPEF corners hold the
-same parasitics, and sign-off's own extraction finds 83.23 pF of wire
-capacitance in the top at every corner (R45). The committed top SDC finds
+same parasitics, and sign-off's own extraction finds 85.09 pF of wire
+capacitance in the top at every corner (R48). The committed top SDC finds
 its reference register through a procedure of the sign-off tool
 (section 4.2).
 A handed-off SDC must carry the resolved reference instead, because the
@@ -677,18 +696,19 @@ chip's tools do not have that procedure.
 10 Not checked
 ==============
 
-The items below were not checked in R45 or in the runs of the 1000 MHz
+The items below were not checked in R48 or in the runs of the 1000 MHz
 grade (R41, R42, R43), and no figure of this datasheet covers them.
 
 * Real memories, with their layout, timing at SS and FF, power and drop.
 * DRC outside the sampled windows, and 15 rules that stock blocks break
-  (275,971 markers at the top in R45, not judged).
+  (275,480 markers at the top in R48, not judged).
 * LVS with device extraction, since ASAP7 has no LVS deck.
 * Antenna rules, since the kit has none.
 * Dynamic drop, current density and electromigration.
 * Crosstalk and noise.
 * ATPG patterns and fault coverage.
 * Glitch power.
+* The top's release run and the hand-off views of R48's layouts.
 
 
 11 Derived figures
@@ -747,6 +767,6 @@ both grades.
   as ``make check-ir`` sums it.
 
 The script needs a sign-off run of each level that ends ``SIGNOFF PASS``.
-The figures of R45 were derived by one run of the script on R45's build
+The figures of R48 were derived by one run of the script on R48's build
 folder. The clock check results it read are those that
 ``make checks-layout`` left in that build (section 2).
