@@ -733,6 +733,135 @@ def case_packet_lead(stim):
     stim.finish()
 
 
+def early_burst(stim, payload, count, burst, rng):
+    """Data set 0 of 1,100 symbols, then at once a short data set 1 with the
+    given payload and count symbols, ended by burst early marker groups in a
+    row, each in the cycle after the previous payload (empty data sets)."""
+    first = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
+    stim.lanes([1100] * LANES)
+    kept = stim.markers(payload, gap=0)[0]
+    assert kept - first >= MARKER_SPACING
+    stim.lanes([count] * LANES)
+    for _ in range(burst):
+        early = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)[0]
+        assert early - kept < MARKER_SPACING
+    return kept
+
+
+def regular_sets(stim, rng, count=2):
+    """Data sets of 700 symbols that keep every rule, 1,100 cycles or more
+    after the burst before them."""
+    stim.idle(1100)
+    for _ in range(count):
+        place = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
+        stim.lanes([700] * LANES)
+        assert stim.align() - place >= MARKER_SPACING
+
+
+def case_bank_hold(stim):
+    opening(stim)
+    rng = stim.rng
+
+    # Data set 1 (8 symbols, good packet) waits behind the last windows of
+    # data set 0 for about 650 cycles, while the four early markers of the
+    # empty data sets 2 to 5 follow its packet within 30 cycles. The
+    # dropped packet of data set 5 must not remove data set 1's
+    # configuration: every output of data set 1 is sent.
+    # The outputs of data set 1 come after the bound, which the early
+    # markers break (rule S3), so their latency is relaxed, never for
+    # overflow.
+    kept = early_burst(stim, packet(rng.randint(16, 255), rng.getrandbits(16)), 8, 4, rng)
+    stim.relax(range(LANES), kept, stim.align())
+    regular_sets(stim, rng)
+    stim.finish()
+
+
+def case_bank_lag(stim):
+    opening(stim)
+    rng = stim.rng
+
+    # Rounds 0 to 4 as in bank_ahead: a short data set d with a good packet
+    # and no flush gap, ended by an early marker whose data set d + 1 runs
+    # at full rate up to the next round, so each short set starts later
+    # than the one before. Round 5 sends data set 10 with 20 symbols, the
+    # empty data sets 11 and 12 and the full-rate data set 13, all with
+    # early markers. The good packet of data set 14 then comes before the
+    # first slot of data set 10, which must still be decoded with its own
+    # packet. Data set 14's pattern differs from data set 10's in every
+    # other bit (a pattern and its complement decode alike), so that a
+    # decode with the wrong packet differs. Round 0 sends three symbols, as
+    # in bank_ahead.
+    places = []
+    early = None
+    for count in (3, 2, 4, 8, 12):
+        places.append(stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)[0])
+        if early is not None:
+            assert places[-1] - early >= MARKER_SPACING
+        stim.lanes([count] * LANES)
+        early = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
+        assert early - places[-1] < MARKER_SPACING
+        stim.lanes([early + MARKER_SPACING - stim.align()] * LANES)
+    pattern = rng.getrandbits(16)
+    places.append(stim.markers(packet(16, pattern), gap=0)[0])
+    assert places[-1] - early >= MARKER_SPACING
+    stim.lanes([20] * LANES)
+    stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)
+    stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)
+    early = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))[0]
+    assert early - places[-1] < MARKER_SPACING
+    stim.lanes([early + MARKER_SPACING - stim.align()] * LANES)
+    last = stim.markers(packet(rng.randint(128, 255), pattern ^ 0x5555))[0]
+    assert last - early >= MARKER_SPACING
+    stim.lanes([700] * LANES)
+
+    # As in bank_ahead, the latency of the short sets and of the data sets
+    # after them is relaxed, never for overflow.
+    stim.relax(range(LANES), places[1], stim.align())
+    stim.finish()
+
+
+def case_marker_burst(stim):
+    opening(stim)
+    rng = stim.rng
+
+    # As bank_hold, with data set 1's packet malformed (bit 5 set in one
+    # payload symbol) and twelve early markers after it, then two regular
+    # data sets. While the first slot of data set 1 waits behind data set
+    # 0, lane 0 delivers the packets of data sets 2 to 13, and the first
+    # slot must still find its own packet delivered. The second part sends
+    # 40 early markers in the same way, more than any count of 4 or 5 bits
+    # can tell apart.
+    # Data set 1 has no outputs, so nothing is relaxed: the regular data
+    # sets keep the bound.
+    for burst in (12, 40):
+        malformed = packet(rng.randint(16, 255), rng.getrandbits(16))
+        malformed[2] = (malformed[2] | 0x21) - 0x40
+        early_burst(stim, malformed, 8, burst, rng)
+        regular_sets(stim, rng)
+    stim.finish()
+
+
+def case_set_wrap(stim):
+    opening(stim)
+    rng = stim.rng
+
+    # Data set 1 has a good packet and no data, so no slot takes its bank.
+    # 1,024 early markers follow in a row, and the last of them opens data
+    # set 1,025, whose count equals data set 1's in the tiles' ten bits. Its
+    # packet is dropped, so it must be decoded without output, although the
+    # bank of data set 1 still holds a good packet with the same count.
+    stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)))
+    stim.lanes([700] * LANES)
+    kept = stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=0)[0]
+    for index in range(1024):
+        gap = FLUSH_GAP if index == 1023 else 0
+        stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), gap=gap)
+    assert stim.align() - kept >= MARKER_SPACING
+    stim.lanes([300] * LANES)
+    regular_sets(stim, rng)
+    stim.finish()
+
+
 CASES_BY_NAME = {
     "workload":     case_workload,
     "flush_idle":   case_flush_idle,
@@ -753,6 +882,10 @@ DIRECTED_BY_NAME = {
     "bank_keep":   case_bank_keep,
     "bank_ahead":  case_bank_ahead,
     "packet_lead": case_packet_lead,
+    "bank_hold":    case_bank_hold,
+    "bank_lag":     case_bank_lag,
+    "marker_burst": case_marker_burst,
+    "set_wrap":     case_set_wrap,
 }
 
 ALL_CASES = dict(CASES_BY_NAME, **DIRECTED_BY_NAME)

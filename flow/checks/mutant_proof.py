@@ -31,7 +31,7 @@ from table import Table
 
 CPU_SECONDS = 300
 MUTANTS = {
-    "siso_tile": ["rtl/tile/slot_control.sv:105: u_control.forward_track[0] inverted"],
+    "siso_tile": ["rtl/tile/slot_control.sv:125: u_control.forward_track[0] inverted"],
 }
 SCRIPT = ("read_blif {blif}; strash; miter proof.aig; scleanup; &get; &lcorr; &scl; "
           "&scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500")

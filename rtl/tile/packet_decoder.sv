@@ -8,11 +8,12 @@ module packet_decoder (
     input  logic            test_enable,
     input  logic            cfg_in_valid,
     input  logic [5:0]      cfg_in_data,
-    input  logic [1:0]      cfg_in_set,
+    input  logic [9:0]      cfg_in_set,
     output logic            cfg_out_valid,
     output logic [5:0]      cfg_out_data,
-    output logic [1:0]      cfg_out_set,
+    output logic [9:0]      cfg_out_set,
     output logic [3:0]       bank_valid,
+    output logic [3:0][9:0]  bank_set,
     output logic [3:0][7:0]  bank_length,
     output logic [3:0][15:0] bank_pattern,
     output logic [3:0][7:0]  bank_offset
@@ -46,7 +47,7 @@ module packet_decoder (
     logic [2:0]  count;
     logic [19:0] payload;
     logic        malformed;
-    logic [1:0]  packet_set;
+    logic [9:0]  packet_set;
     logic        complete;
     logic        accept;
 
@@ -93,30 +94,57 @@ module packet_decoder (
     // Configuration banks
     // ------------------------------------------------------------------------
 
-    // Bank d mod 4 holds the packet of data set d. Only the packet of data
-    // set d + 4 rewrites it, so a delayed data set finds its own packet
-    // whatever the packets of d + 1 to d + 3 do.
+    // Each good packet takes the next of four banks in turn, with its data
+    // set count as tag, and a data set's first slot looks for its tag.
+    // Good packets come at least 1,024 cycles apart, so the fourth good
+    // packet after a data set's own, the first that can rewrite its bank,
+    // comes at least 3,072 cycles after the marker that ends the data set,
+    // later than its first slot (specification, section 4). A dropped
+    // packet writes no bank. Every packet clears a bank whose tag equals
+    // its own count: that bank holds a data set 1,024 counts older, whose
+    // first slot has long passed.
+    logic [1:0] next_bank;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            next_bank <= 2'd0;
+        end else if (accept) begin
+            next_bank <= next_bank + 2'd1;
+        end
+    end
+
     for (genvar b = 0; b < 4; b++) begin : gen_bank
         logic        write;
+        logic        stale;
         logic        gated_clk;
         logic        valid_reg;
+        logic [9:0]  set_reg;
         logic [7:0]  length_reg;
         logic [15:0] pattern_reg;
         logic [7:0]  offset_reg;
 
-        assign write = complete & (packet_set == 2'(b));
+        assign write = accept & (next_bank == 2'(b));
+        assign stale = complete & valid_reg & (set_reg == packet_set);
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                valid_reg <= 1'b0;
+            end else if (write) begin
+                valid_reg <= 1'b1;
+            end else if (stale) begin
+                valid_reg <= 1'b0;
+            end
+        end
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (write | rst),
+            .enable      (write),
             .test_enable (test_enable),
             .gated_clk   (gated_clk)
         );
 
-        // A dropped packet clears the bank. The gate only opens for a write
-        // or for reset.
         always_ff @(posedge gated_clk) begin
-            valid_reg   <= accept & ~rst;
+            set_reg     <= packet_set;
             length_reg  <= packet_length;
             pattern_reg <= packet_pattern;
         end
@@ -132,6 +160,7 @@ module packet_decoder (
         end
 
         assign bank_valid[b]   = valid_reg;
+        assign bank_set[b]     = set_reg;
         assign bank_length[b]  = length_reg;
         assign bank_pattern[b] = pattern_reg;
         assign bank_offset[b]  = offset_reg;

@@ -15,7 +15,7 @@ module siso_tile #(
     input  logic         slot_start,
     input  logic [1:0]   slot_track,
     input  logic [7:0]   slot_window,
-    input  logic [1:0]   slot_set,
+    input  logic [9:0]   slot_set,
     input  logic         slot_first,
     input  logic [6:0]   slot_fwd_steps,
     input  logic         slot_fwd_last,
@@ -43,10 +43,10 @@ module siso_tile #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic         cfg_in_valid,
     input  logic [5:0]   cfg_in_data,
-    input  logic [1:0]   cfg_in_set,
+    input  logic [9:0]   cfg_in_set,
     output logic         cfg_out_valid,
     output logic [5:0]   cfg_out_data,
-    output logic [1:0]   cfg_out_set
+    output logic [9:0]   cfg_out_set
 );
 
     localparam int VECTOR = 32 * SM_WIDTH;
@@ -65,7 +65,7 @@ module siso_tile #(
     logic       slot_start_reg;
     logic [1:0] slot_track_reg;
     logic [7:0] slot_window_reg;
-    logic [1:0] slot_set_reg;
+    logic [9:0] slot_set_reg;
     logic       slot_first_reg;
     logic [6:0] slot_fwd_steps_reg;
     logic       slot_fwd_last_reg;
@@ -105,6 +105,7 @@ module siso_tile #(
     // ========================================================================
 
     logic [3:0]       bank_valid;
+    logic [3:0][9:0]  bank_set;
     logic [3:0][7:0]  bank_length;
     logic [3:0][15:0] bank_pattern;
     logic [3:0][7:0]  bank_offset;
@@ -120,6 +121,7 @@ module siso_tile #(
         .cfg_out_data  (cfg_out_data),
         .cfg_out_set   (cfg_out_set),
         .bank_valid    (bank_valid),
+        .bank_set      (bank_set),
         .bank_length   (bank_length),
         .bank_pattern  (bank_pattern),
         .bank_offset   (bank_offset)
@@ -174,6 +176,7 @@ module siso_tile #(
         .slot_acq_steps         (slot_acq_steps_reg),
         .slot_acq_last          (slot_acq_last_reg),
         .bank_valid             (bank_valid),
+        .bank_set               (bank_set),
         .bank_length            (bank_length),
         .bank_pattern           (bank_pattern),
         .bank_offset            (bank_offset),

@@ -8,13 +8,14 @@ module slot_control (
     input  logic             slot_start,
     input  logic [1:0]       slot_track,
     input  logic [7:0]       slot_window,
-    input  logic [1:0]       slot_set,
+    input  logic [9:0]       slot_set,
     input  logic             slot_first,
     input  logic [6:0]       slot_fwd_steps,
     input  logic             slot_fwd_last,
     input  logic [6:0]       slot_acq_steps,
     input  logic             slot_acq_last,
     input  logic [3:0]       bank_valid,
+    input  logic [3:0][9:0]  bank_set,
     input  logic [3:0][7:0]  bank_length,
     input  logic [3:0][15:0] bank_pattern,
     input  logic [3:0][7:0]  bank_offset,
@@ -97,10 +98,29 @@ module slot_control (
     logic [15:0] forward_pattern;
     logic [7:0]  forward_offset;
 
-    // The first slot of a data set takes its configuration and the tile
-    // keeps it for the rest of the data set, since a delayed data set can
-    // still be running when the packet of data set d + 4 rewrites the bank.
-    assign set_take = slot_first & (slot_track == 2'd0);
+    // The first slot of a data set takes its configuration from the bank
+    // that holds its count, and the tile keeps it for the rest of the data
+    // set. A data set without such a bank is decoded without output.
+    logic [3:0]  bank_match;
+    logic        match_valid;
+    logic [7:0]  match_length;
+    logic [15:0] match_pattern;
+    logic [7:0]  match_offset;
+
+    always_comb begin
+        match_length  = '0;
+        match_pattern = '0;
+        match_offset  = '0;
+        for (int b = 0; b < 4; b++) begin
+            bank_match[b] = bank_valid[b] & (bank_set[b] == slot_set);
+            match_length  = match_length  | ({8{bank_match[b]}}  & bank_length[b]);
+            match_pattern = match_pattern | ({16{bank_match[b]}} & bank_pattern[b]);
+            match_offset  = match_offset  | ({8{bank_match[b]}}  & bank_offset[b]);
+        end
+    end
+
+    assign match_valid = |bank_match;
+    assign set_take    = slot_first & (slot_track == 2'd0);
 
     always_ff @(posedge clk) begin
         if (slot_start) begin
@@ -112,17 +132,17 @@ module slot_control (
             forward_acq_last      <= slot_acq_last;
             forward_bank          <= slot_track[0];
             forward_has_steps     <= slot_fwd_steps != 7'd0;
-            forward_enable        <= (slot_fwd_steps != 7'd0) & (set_take ? bank_valid[slot_set] : set_configured);
+            forward_enable        <= (slot_fwd_steps != 7'd0) & (set_take ? match_valid : set_configured);
         end
     end
 
     always_ff @(posedge clk) begin
         if (slot_start && set_take) begin
-            set_configured        <= bank_valid[slot_set];
-            forward_length        <= bank_length[slot_set];
-            forward_last_position <= bank_length[slot_set] - 8'd1;
-            forward_pattern       <= bank_pattern[slot_set];
-            forward_offset        <= bank_offset[slot_set];
+            set_configured        <= match_valid;
+            forward_length        <= match_length;
+            forward_last_position <= match_length - 8'd1;
+            forward_pattern       <= match_pattern;
+            forward_offset        <= match_offset;
         end
     end
 

@@ -25,12 +25,12 @@ module lane_feeder #(
     output logic [1:0]      write_track,
     output logic [4:0]      window_last,
     output logic [4:0][8:0] window_count,
-    output logic [4:0][3:0] window_set,
+    output logic [4:0][9:0] window_set,
 
     output logic            cfg_valid,
     output logic [5:0]      cfg_data,
-    output logic [1:0]      cfg_set,
-    output logic [3:0]      packet_ready
+    output logic [9:0]      cfg_set,
+    output logic [9:0]      packet_ready
 );
 
     localparam logic [5:0]  MARKER         = 6'b100000;
@@ -62,8 +62,8 @@ module lane_feeder #(
     logic            synced;
     logic            dropping;
     logic            has_data;
-    logic [3:0]      set_count;
-    logic [3:0]      next_set_count;
+    logic [9:0]      set_count;
+    logic [9:0]      next_set_count;
     logic [2:0]      payload_left;
     logic            early_packet;
     logic [10:0]     since_marker;
@@ -90,7 +90,7 @@ module lane_feeder #(
     assign marker         = marker_code && !in_payload && armed;
     assign early          = PACKET_LANE && since_marker < MARKER_SPACING;
     assign data_symbol    = in_valid && !marker_code && !in_payload && synced && !dropping;
-    assign next_set_count = synced ? set_count + 4'd1 : 4'd0;
+    assign next_set_count = synced ? set_count + 10'd1 : 10'd0;
 
     // A window may open only once the scheduler has freed the bay that it
     // reuses. Otherwise the rest of the data set is dropped.
@@ -146,7 +146,7 @@ module lane_feeder #(
             synced    <= 1'b0;
             dropping  <= 1'b0;
             has_data  <= 1'b0;
-            set_count <= 4'd0;
+            set_count <= 10'd0;
         end else begin
             if (marker) begin
                 synced    <= 1'b1;
@@ -283,11 +283,11 @@ module lane_feeder #(
     end
 
     // The packet of an early marker is sent with bit 5 set in every payload
-    // symbol, so each tile drops it as malformed. The drop clears a bank
-    // that still holds the data set four before, whose tag matches.
+    // symbol, so each tile drops it as malformed. The data set count goes
+    // with every symbol, so each tile tags its banks with it.
     always_ff @(posedge clk) begin
         cfg_data <= {in_llr[5] | early_packet, in_llr[4:0]};
-        cfg_set  <= marker ? next_set_count[1:0] : set_count[1:0];
+        cfg_set  <= marker ? next_set_count : set_count;
     end
 
     // ========================================================================
@@ -303,11 +303,11 @@ module lane_feeder #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             packet_line  <= '0;
-            packet_ready <= 4'hF;
+            packet_ready <= '1;
         end else begin
             packet_line <= {packet_line[PACKET_DELAY-2:0], PACKET_LANE && payload_symbol && payload_left == 3'd1};
             if (packet_line[PACKET_DELAY-1]) begin
-                packet_ready <= packet_ready + 4'd1;
+                packet_ready <= packet_ready + 10'd1;
             end
         end
     end

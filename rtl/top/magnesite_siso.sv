@@ -66,8 +66,8 @@ module magnesite_siso (
     /* verilator lint_off UNUSEDSIGNAL */
     logic       cfg_valid [LANES+1];
     logic [5:0] cfg_data  [LANES+1];
-    logic [1:0] cfg_set   [LANES+1];
-    logic [3:0] packet_ready;
+    logic [9:0] cfg_set   [LANES+1];
+    logic [9:0] packet_ready;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // ========================================================================
@@ -97,13 +97,13 @@ module magnesite_siso (
         logic [1:0]      write_track;
         logic [4:0]      window_last;
         logic [4:0][8:0] window_count;
-        logic [4:0][3:0] window_set;
+        logic [4:0][9:0] window_set;
         logic [3:0]      free_window;
         /* verilator lint_off UNUSEDSIGNAL */
         logic            feeder_cfg_valid;
         logic [5:0]      feeder_cfg_data;
-        logic [1:0]      feeder_cfg_set;
-        logic [3:0]      feeder_packet_ready;
+        logic [9:0]      feeder_cfg_set;
+        logic [9:0]      feeder_packet_ready;
         /* verilator lint_on UNUSEDSIGNAL */
 
         lane_feeder #(
@@ -173,7 +173,7 @@ module magnesite_siso (
         logic       slot_start;
         logic [1:0] slot_track;
         logic [7:0] slot_window;
-        logic [1:0] slot_set;
+        logic [9:0] slot_set;
         logic       slot_first;
         logic [6:0] slot_fwd_steps;
         logic       slot_fwd_last;

@@ -13,9 +13,9 @@ module slot_scheduler (
     input  logic            write_enable,
     input  logic [4:0]      window_last,
     input  logic [4:0][8:0] window_count,
-    input  logic [4:0][3:0] window_set,
+    input  logic [4:0][9:0] window_set,
     output logic [3:0]      free_window,
-    input  logic [3:0]      packet_ready,
+    input  logic [9:0]      packet_ready,
 
     input  logic            fwd_ready,
     input  logic            acq_ready,
@@ -32,7 +32,7 @@ module slot_scheduler (
     output logic            slot_start,
     output logic [1:0]      slot_track,
     output logic [7:0]      slot_window,
-    output logic [1:0]      slot_set,
+    output logic [9:0]      slot_set,
     output logic            slot_first,
     output logic [6:0]      slot_fwd_steps,
     output logic            slot_fwd_last,
@@ -117,16 +117,20 @@ module slot_scheduler (
 
     // The first slot of a data set waits until lane 0's packet for it has
     // reached every tile, which a data set ended at once by an early marker
-    // can outrun. Counts one to seven ahead of the last delivered packet are
-    // taken as not yet sent, the rest as sent long ago. The wait is
-    // registered: the slot order only changes at a start, and a window's
-    // record is written cycles before its slot can be ready.
-    logic [3:0] delivered;
-    logic [3:0] packet_ahead;
+    // can outrun. Counts 1 to 511 ahead of the last delivered packet are
+    // taken as not yet sent, the rest as sent. A first slot starts less
+    // than 1,800 cycles after the lane 0 marker that ends its data set (the
+    // skew, and four slots and a flush slot for each of the five buffer
+    // windows), and 512 markers take at least 3,072 cycles, so however many
+    // packets follow a data set's own, it never looks unsent. The wait is registered:
+    // the slot order only changes at a start, and a window's record is
+    // written cycles before its slot can be ready.
+    logic [9:0] delivered;
+    logic [9:0] packet_ahead;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            delivered <= 4'hF;
+            delivered <= '1;
         end else begin
             delivered <= packet_ready;
         end
@@ -136,7 +140,7 @@ module slot_scheduler (
 
     always_ff @(posedge clk) begin
         packet_wait <= !next_flush && next_first && next_track == 2'd0
-                    && packet_ahead != 4'd0 && !packet_ahead[3];
+                    && packet_ahead != 10'd0 && !packet_ahead[9];
     end
 
     // ========================================================================
@@ -178,7 +182,7 @@ module slot_scheduler (
     always_ff @(posedge start_clk) begin
         slot_track     <= next_flush ? 2'd0 : next_track;
         slot_window    <= next_flush ? next_number + 8'd1 : next_number;
-        slot_set       <= 2'(window_set[next_bay]);
+        slot_set       <= window_set[next_bay];
         slot_first     <= !next_flush && next_first;
         slot_fwd_steps <= next_flush ? 7'd0 : fwd_steps;
         slot_fwd_last  <= !next_flush && fwd_steps != 7'd0 && acq_steps == 7'd0;
