@@ -33,18 +33,18 @@ magnesite_siso_1000,wire_length_um,504454
 siso_tile,bench_cycles,11049
 siso_tile,bench_latency_cycles,840
 siso_tile,bench_throughput_mbps,7500
-siso_tile,cell_area_um2,5119.93
+siso_tile,cell_area_um2,5192.64
 siso_tile,core_area_um2,9245.02
 siso_tile,die_area_um2,9673.55
 siso_tile,excepted_endpoints,0
 siso_tile,exceptions,1
-siso_tile,hold_slack_ns,0.006685
+siso_tile,hold_slack_ns,0.007962
 siso_tile,period_ns,1.06667
-siso_tile,power_mw,11.119
-siso_tile,setup_slack_ns,0.025684
-siso_tile,synth_cells,33988
+siso_tile,power_mw,11.2068
+siso_tile,setup_slack_ns,0.037566
+siso_tile,synth_cells,34522
 siso_tile,timed_endpoints,28879
-siso_tile,wire_length_um,179907
+siso_tile,wire_length_um,179861
 siso_tile_1000,bench_cycles,11049
 siso_tile_1000,bench_latency_cycles,840
 siso_tile_1000,bench_throughput_mbps,7500
