@@ -291,7 +291,7 @@ ci:
 # thousand cycles.
 DIRECTED       := build/directed
 DIRECTED_BENCH := $(DIRECTED)/obj/Vmagnesite_siso_tb
-DIRECTED_TESTS := bank_keep bank_ahead packet_lead bank_hold bank_lag marker_burst set_wrap
+DIRECTED_TESTS := bank_keep bank_ahead packet_lead bank_hold bank_lag marker_burst set_wrap payload_noise
 DIRECTED_FILES  = $(shell python3 -c 'import glob, json; design = json.load(open("designs/magnesite_siso.json")); \
                       print(*[name for pattern in design["files"] + design["bench"]["files"] for name in sorted(glob.glob(pattern))])') \
                   $(wildcard rtl/models/*.sv)

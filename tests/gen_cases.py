@@ -862,6 +862,27 @@ def case_set_wrap(stim):
     stim.finish()
 
 
+def case_payload_noise(stim):
+    opening(stim)
+    rng = stim.rng
+    begin = stim.align()
+
+    # Lane 0's payloads have idle cycles between their symbols, the longest
+    # before the last, and every idle cycle of every lane carries a random
+    # code on det_llr, markers too, which the block must ignore. A tile
+    # that took a packet as complete before its last symbol had come would
+    # write a bank from an idle cycle's code. The codewords are long enough
+    # that every pattern bit is used.
+    for spacing in ((0, 3, 1, 0, 7), (2, 0, 5, 1, 1), (1, 1, 1, 1, 40)):
+        stim.markers(packet(rng.randint(16, 255), rng.getrandbits(16)), payload_idle=spacing)
+        stim.lanes([1100] * LANES)
+    stim.finish()
+    for cycle in range(begin, len(stim.rst_n)):
+        for lane in range(LANES):
+            if not stim.valid[cycle][lane]:
+                stim.llr[cycle][lane] = rng.randint(-LLR_MAX - 1, LLR_MAX)
+
+
 CASES_BY_NAME = {
     "workload":     case_workload,
     "flush_idle":   case_flush_idle,
@@ -886,6 +907,7 @@ DIRECTED_BY_NAME = {
     "bank_lag":     case_bank_lag,
     "marker_burst": case_marker_burst,
     "set_wrap":     case_set_wrap,
+    "payload_noise": case_payload_noise,
 }
 
 ALL_CASES = dict(CASES_BY_NAME, **DIRECTED_BY_NAME)
