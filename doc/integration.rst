@@ -474,7 +474,8 @@ S3    Markers on one lane are at least 1,024 cycles apart.
 S4    From a data set's first data symbol to the marker that ends it, a
       lane has at most 59 invalid cycles in any span of 900 cycles.
 S5    After each marker (after the payload on lane 0) a lane is idle for
-      the flush gap of 320 cycles before its next data symbol.
+      the flush gap of 320 cycles before its next data symbol. On lane 0
+      the last payload symbol comes at most 682 cycles after the marker.
 ====  ==================================================================
 
 6.4 Broken rules
@@ -489,12 +490,14 @@ Case                                   Outcome
 =====================================  ==============================================
 Marker early on lane 0 (S3)            The marker still ends the data set. Its packet
                                        is dropped, so the data set that it opens is
-                                       decoded without output.
-Malformed packet                       The data set has no output. The banks of the
-                                       three data sets before it are kept.
+                                       decoded without output. Every earlier data set
+                                       keeps its configuration, however many packets
+                                       follow before its first slot.
+Malformed packet                       The data set has no output. The packet writes no
+                                       bank, so every other data set keeps its own.
 Data set ended at once by an early     Its first slot waits until lane 0's packet for
-marker                                 it has reached every tile, and every output is
-                                       sent.
+marker, or payload later than S5       it has reached every tile, and every output is
+allows                                 sent. Later packets never hold the slot.
 Flush gap short (S5)                   Data stays correct, but the next data set's
                                        latency grows by the missing cycles, and the
                                        delay adds up over data sets.

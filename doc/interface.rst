@@ -112,7 +112,7 @@ slots, never both.
 The backward stream value of step ``63 - j`` is on the port at ``S' + 1 + j``
 and its output at ``S' + 9 + j``, eight edges later. ``out_valid`` is low
 for padded steps, for windows without a forward pass and for data sets
-whose bank did not match when the slots of their first window started
+that found no valid bank with their count at their first slot
 (specification, section 4).
 
 3.4 Configuration chain
@@ -120,7 +120,7 @@ whose bank did not match when the slots of their first window started
 
 ``cfg_in_*`` is registered and passed to ``cfg_out_*`` one edge later. The
 lane 0 feeder sends each accepted marker and its five payload symbols,
-each with ``cfg_in_valid`` high and the data-set count modulo 4 on
+each with ``cfg_in_valid`` high and the data-set count modulo 1,024 on
 ``cfg_in_set``. The payload symbols of an early marker are sent with bit 5
 set. The last payload symbol of a packet must be sampled at ``cfg_in_*``
 at least 16 edges before the edge that samples ``slot_start`` for the
@@ -149,27 +149,30 @@ below with their outcome.
    * - Marker on lane 0 while a packet is being received
      - The symbol is counted as payload. Its bit 5 is set, so the packet
        is dropped. The marker does not end a data set.
-   * - Packets for data sets ``d + 1`` to ``d + 3`` before the first slot
+   * - Packets of later data sets, dropped or good, before the first slot
        of a delayed data set ``d`` or while it decodes
-     - Each writes its own bank. Data set ``d`` takes bank ``d mod 4`` at
-       its first slot and keeps that configuration, and every output is
+     - A dropped packet writes no bank. A good packet takes the bank of
+       the fourth good packet before it, whose data set ended at least
+       3,072 cycles earlier and has had its first slot. Data set ``d``
+       takes the bank tagged with its count at its first slot and keeps
+       that configuration (specification, section 4), and every output is
        sent.
-   * - Packet for data set ``d + 4`` before the first slot of data set
-       ``d`` (only when markers break rule S3)
-     - The packet rewrites bank ``d mod 4``, so data set ``d`` is decoded
-       with data set ``d + 4``'s configuration, or without output if that
-       packet is dropped.
    * - A data set ends before lane 0's packet for it has reached every tile
-       (an early marker right after a short data set)
+       (an early marker right after a short data set, or a payload later
+       than rule S5 allows)
      - Its first slot waits until the last tile has had the packet for 16
        edges (section 3.4), and every output is sent.
+   * - Any number of early markers while a first slot waits for the slots
+       before it
+     - The slot waits only for its own packet, which has long been
+       delivered, and starts in its turn. Every output of its data set and
+       of the data sets after the early markers is sent.
    * - Packet less than 1,024 cycles after the previous lane 0 marker
      - The marker ends the data set. The packet is sent with bit 5 set in
        its payload and dropped as a malformed packet, so its data set has
        no output. Every output of the earlier data sets is sent.
    * - Malformed packet (bit 5 set in a payload symbol, or length below 16)
-     - The packet for data set ``d`` clears bank ``d mod 4``. Its data set
-       has no output.
+     - The packet writes no bank, so its data set has no output.
    * - Reset and any transfer
      - Reset wins. Symbols are dropped up to edge ``c0 + RESET_DROP``,
        windows in flight are lost, and no output is sent until a new data

@@ -128,7 +128,8 @@ S4      From a data set's first data symbol to the marker that ends it, a
         lane has at most 59 invalid cycles in any span of 900 cycles.
 S5      After each marker (after the payload on lane 0) the lane is idle for
         at least the flush gap ``G`` of section 5.4 before its next data
-        symbol.
+        symbol. On lane 0 the last payload symbol comes at most 682 cycles
+        after the marker.
 ======  =====================================================================
 
 A marker that breaks S3 still ends the data set on its lane. On lane 0 its
@@ -380,29 +381,36 @@ reset and holds unknown metrics for a slot after reset.
 
 The lane 0 feeder parses every accepted marker and its five payload symbols
 and sends them down the configuration chain, tagged with lane 0's data-set
-count modulo 4. The payload of an early marker is sent with bit 5 set in
-every symbol, so that every tile drops the packet. Each tile registers the
-chain, decodes the packet, and passes the symbols east to the next tile.
+count modulo 1,024. The payload of an early marker is sent with bit 5 set
+in every symbol, so that every tile drops the packet. Each tile registers
+the chain, decodes the packet, and passes the symbols east to the next
+tile.
 
 A tile holds four configuration banks, each with a codeword length, a
-pattern and a valid bit. The packet for data set ``d`` writes bank
-``d mod 4``: a complete and well-formed packet sets the valid bit, and a
-dropped packet clears it. Reset clears all four valid bits.
+pattern, a 10-bit data-set tag and a valid bit. A complete and well-formed
+packet takes the next bank in turn, writes its configuration and its data
+set's count as the tag, and sets the valid bit. A dropped packet writes no
+bank. Every packet clears the valid bit of a bank whose tag equals its own
+count, since that bank holds a data set 1,024 counts older. Reset clears
+all four valid bits.
 
-The first slot of a data set takes the configuration from bank
-``d mod 4`` at its start, and the tile keeps it for the rest of the data
-set. The data set's outputs are sent only if that bank was valid then.
-The top starts the first slot of a data set only once lane 0's packet for
-it has reached every tile (section 5.4), so the slot finds its own
-packet, unless the packet of data set ``d + 4`` has rewritten the bank
-before that slot. Under rule S3 that packet comes at least 4,096 cycles
-after the marker of ``d``, long after the first slot of ``d``. Markers
-that break S3 can bring it sooner, and a data set whose first slot has
-not started by then is decoded without output.
+The first slot of a data set takes the configuration from the valid bank
+whose tag equals the data set's count, and the tile keeps it for the rest
+of the data set. The data set's outputs are sent only if there was such a
+bank then. The top starts the first slot of a data set only once lane 0's
+packet for it has reached every tile (section 5.4). A first slot starts
+less than 1,800 cycles after the lane 0 marker that ends its data set: the
+skew of rule S2, and four slots and a flush slot for each of the five
+block-buffer windows ahead of it. Good packets come at least 1,024 cycles
+apart, so the fourth good packet after a data set's own, the first that
+can take its bank, comes at least 3,072 cycles after that marker, and the
+data set's count returns only 1,024 markers and at least 6,138 cycles
+later. The first slot therefore finds its own packet whatever packets
+follow it, and a data set whose packet was dropped finds none.
 
 Each lane counts its own data sets from 0 at its first accepted marker
-after reset. Sender rule S2 and the arming rule of section 6 keep the
-counts of all lanes equal.
+after reset, modulo 1,024. Sender rule S2 and the arming rule of section 6
+keep the counts of all lanes equal.
 
 
 5 Tile schedule
@@ -470,10 +478,13 @@ packet for it has reached every tile: the tiles sample its ``slot_start``
 at least 16 edges after the last tile samples the packet's last payload
 symbol, and so at least 30 edges after the edge that samples lane 0's
 marker when the payload comes at full rate. Only a data set that a marker
-breaking rule S3 ends at once is delayed by this. The top counts data sets
-modulo 16 for the wait, so a first slot that comes 9 to 15 data sets after
-lane 0's latest delivered packet also waits, for further packets, which
-only many markers that break S3 can cause.
+breaking rule S3 ends at once, or whose payload comes later than rule S5
+allows, is delayed by this. The wait compares 10-bit data-set counts and
+takes a count 1 to 511 ahead of lane 0's latest delivered packet as not
+yet delivered. A first slot starts less than 1,800 cycles after the lane
+0 marker that ends its data set (section 4), and 512 markers take at least
+3,072 cycles, so a first slot never waits for a packet that was delivered,
+however many packets follow it.
 The tile sends the output of a backward step eight edges after the step is
 on its ``bwd_llr`` port, and the top registers it once more. The worst
 LLR is step ``64(W - 2)`` of track 3 in a data set of ``256W`` symbols
@@ -602,7 +613,7 @@ Port                   Dir    Width   Edge    Function
 ``slot_start``         in     1       south   slot descriptor valid
 ``slot_track``         in     2       south   track ``k``
 ``slot_window``        in     8       south   window ``n``, modulo 256
-``slot_set``           in     2       south   data-set count modulo 4
+``slot_set``           in     10      south   data-set count modulo 1,024
 ``slot_first``         in     1       south   window ``n`` is window 0
 ``slot_fwd_steps``     in     7       south   real steps of window ``n``,
                                               0 to 64
@@ -628,10 +639,10 @@ Port                   Dir    Width   Edge    Function
 ``fmem1_rdata``        in     256     north   bank 1 read data
 ``cfg_in_valid``       in     1       west    configuration symbol valid
 ``cfg_in_data``        in     6       west    marker or payload symbol
-``cfg_in_set``         in     2       west    data-set count modulo 4
+``cfg_in_set``         in     10      west    data-set count modulo 1,024
 ``cfg_out_valid``      out    1       east    ``cfg_in_valid``, registered
 ``cfg_out_data``       out    6       east    ``cfg_in_data``, registered
-``cfg_out_set``        out    2       east    ``cfg_in_set``, registered
+``cfg_out_set``        out    10      east    ``cfg_in_set``, registered
 =====================  =====  ======  ======  ===================================
 
 A slot descriptor is valid in the cycle that ``slot_start`` is high. The
@@ -849,28 +860,27 @@ draws about 2.4 W/mm2 at the limits' 6 mW per 64 x 256 and 2 mW per
 10 RTL freeze
 =============
 
-Release 1.0.1 was built from RTL frozen at commit ``30c559f``. The RTL
-was reopened once for release 1.1, for design review finding G2: the
-combiner's backward column trees could not change an output, so their
-cells served no function. Release 1.1 removes them (section 3.8) and gates
-the tile's vector registers with enables that already existed, as the
-unit breakdown of R36 pointed to. Nothing that a tile or top port sees is
-changed, and the locked testbench passes unchanged. The RTL of both
-levels is frozen again at commit ``bbc70d9``, the last commit that changed
-it; release 1.0.1 still builds from its own commit.
+The RTL of both levels is frozen at commit ``441cef8``. Each reopening of
+the RTL had a reason from a review finding or a failing test, which the
+run records give with the commit that froze it again:
 
-The RTL was reopened after release 1.1 for three decoding faults, each
-shown by a bench case that failed (``lengths``, ``early_packet`` and
-``short_gap``), and frozen again at commit ``f32f8f9``. It was reopened
-once more for two faults of the configuration banks, each shown by a
-directed case that failed (``bank_ahead`` and ``packet_lead``): a delayed
-data set could take its configuration from a bank that the packet of data
-set ``d + 2`` had rewritten, and a data set ended at once by an early
-marker could start before its packet reached the last tiles. Section 4
-and the packet wait of section 5.4 give the mended behaviour. The tile's
-ports are unchanged. The RTL of both levels is frozen again at commit
-``95679ea``, which writes one line of ``ee2e57d`` so that Icarus can
-elaborate it, with the same synthesised netlist.
+=====================================================  ======  ===========
+Reason                                                 Record  Frozen at
+=====================================================  ======  ===========
+Design review finding G2, combiner trees (release      R37,    ``bbc70d9``
+1.1)                                                   R38
+Three decoding faults (``lengths``, ``early_packet``,  R44     ``f32f8f9``
+``short_gap``)
+Two faults of the configuration banks                  R47     ``95679ea``
+(``bank_ahead``, ``packet_lead``)
+Two faults with early markers (``bank_hold``,          R49     ``441cef8``
+``bank_lag``, ``marker_burst``): banks tagged with
+10-bit counts, and the tile's ``cfg_in_set``,
+``cfg_out_set`` and ``slot_set`` 10 bits wide
+=====================================================  ======  ===========
+
+Release 1.0.1 builds from the RTL frozen at ``30c559f`` and release 1.1
+from that of ``bbc70d9``, each from its own commit.
 
 Coverage runs in the test command at both levels (lines and branches at
 90% or more). A later RTL change needs a reason from a report, a review
