@@ -51,8 +51,12 @@ The findings of the first review of the plan are listed below.
        that the first data set still uses.
      - serious
      - Markers on a lane are at least 1,024 cycles apart (rule S3). An
-       early packet is dropped and its data set has no output.
-     - bench ``early_packet``
+       early packet is dropped and its data set has no output. Banks are
+       tagged with 10-bit data-set counts and only good packets take
+       them, so no later packet removes the configuration of a data set
+       whose first slot is still to come (section 4).
+     - bench ``early_packet``; directed ``bank_keep``, ``bank_ahead``,
+       ``bank_hold``, ``bank_lag``, ``set_wrap``
    * - L4
      - A detector that saturates at -32 sends the marker code inside
        data, and a payload can contain the marker code.

@@ -44,16 +44,17 @@ bounds of section 3.6 leave 7 bits a branch metric of at most 3, which
 would discard three of the five magnitude bits of every LLR. The planned
 sizes are corrected to the synthesised ones. The combiner (13,300 cells)
 and the forward-mask history (4,100) are the parts the first estimate left
-out.
+out. The 10-bit data-set counts of section 4 took the top from 27,165 to
+29,568 synthesised cells (R49), over the 28,000 of the block's plan.
 
 ======================  ==========  ===========  ===============================
 Level                   Instances   Planned      Contents
 ======================  ==========  ===========  ===============================
-``siso_tile``           8           34,000       branch metrics, forward,
+``siso_tile``           8           34,500       branch metrics, forward,
                                                  acquisition and backward ACS
                                                  arrays, combiner, packet
                                                  decoder, slot control
-``magnesite_siso``      1           27,000 own   feeders, slot schedulers,
+``magnesite_siso``      1           29,600 own   feeders, slot schedulers,
                                                  unpackers, 8 block LLR
                                                  buffers, 16 forward-metric
                                                  memories, output registers
