@@ -2,18 +2,18 @@ name,figure,value
 magnesite_siso,bench_cycles,11049
 magnesite_siso,bench_latency_cycles,840
 magnesite_siso,bench_throughput_mbps,7500
-magnesite_siso,cell_area_um2,5019.41
+magnesite_siso,cell_area_um2,5358.12
 magnesite_siso,core_area_um2,188894
 magnesite_siso,die_area_um2,194080
 magnesite_siso,excepted_endpoints,0
 magnesite_siso,exceptions,1
-magnesite_siso,hold_slack_ns,0.011765
+magnesite_siso,hold_slack_ns,0.007692
 magnesite_siso,period_ns,1.06667
-magnesite_siso,power_mw,295.594
-magnesite_siso,setup_slack_ns,0.112343
-magnesite_siso,synth_cells,27165
+magnesite_siso,power_mw,296.888
+magnesite_siso,setup_slack_ns,0.11123
+magnesite_siso,synth_cells,29536
 magnesite_siso,timed_endpoints,54209
-magnesite_siso,wire_length_um,522587
+magnesite_siso,wire_length_um,542043
 magnesite_siso_1000,bench_cycles,11049
 magnesite_siso_1000,bench_latency_cycles,840
 magnesite_siso_1000,bench_throughput_mbps,7500
