@@ -10,6 +10,8 @@
 # FF (45 ps due). The patch
 #   1  repairs hold at every corner to patch_hold_margin on the extracted
 #      parasitics of the final stage, with buffers placed among locked cells;
+#   1b buffers a long hop halfway where a pin's slew comes within 10% of
+#      its limit;
 #   2  takes one delay buffer out of a register file's clock branch where
 #      the file leads its launching registers by less than
 #      memory_lead_fast + patch_lead_margin at FF;
@@ -242,6 +244,61 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 set ends [hold_endpoints $patch_hold_margin]
 puts "top_patch: $hold_count hold buffers; [dict size $ends] endpoints still under $patch_hold_margin ps before routing"
 
+# ----------------------------------------------------------------------------
+# 1b Slew
+# ----------------------------------------------------------------------------
+
+# The global route's estimate of a long hop can fall short of its extracted
+# wire: in R49 a BUFx3 drove 184 um of the feeder band into a single load
+# at 369 ps at SS, against the 320 ps limit, after the final stage had met
+# timing. Every pin over patch_slew_fraction of its limit at any corner
+# gets a buffer halfway along from its driver, which then drives half the
+# wire. A split net has no parasitics until the final extraction, so the
+# pass runs once and the sign-off judges the result.
+proc slew_pins {limit} {
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin bound slew slack]} {
+            dict set pins $pin $slew
+        }
+    }
+    return $pins
+}
+
+set patch_slew_fraction 0.9
+set slew_limit 320.0
+set slew_cell   BUFx4f_ASAP7_75t_L
+set slew_count 0
+dict for {pin slew} [slew_pins [expr {$patch_slew_fraction * $slew_limit}]] {
+    set term [get_pins $pin]
+    if {[get_property $term direction] ne "input"} {
+        puts [format "top_patch: %s at %.1f ps drives its net, no buffer" $pin $slew]
+        continue
+    }
+    set load [sta::sta_to_db_inst [get_cells -of_objects $term]]
+    set driver ""
+    foreach other [get_pins -of_objects [get_nets -of_objects $term] -filter direction==output] {
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $other]]
+    }
+    if {$driver eq ""} {
+        puts [format "top_patch: %s at %.1f ps has no driving cell, no buffer" $pin $slew]
+        continue
+    }
+    lassign [$load getLocation] x y
+    lassign [$driver getLocation] dx dy
+    incr slew_count
+    puts [format "top_patch: %s at %.1f ps, driven by %s: patch_slew_%d" $pin $slew [$driver getName] $slew_count]
+    insert_buffer -buffer_cell $slew_cell -load_pins $term \
+        -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
+        -buffer_name patch_slew_$slew_count -net_name patch_slew_${slew_count}_net
+}
+set_max_transition $slew_limit [current_design]
+puts "top_patch: $slew_count slew buffers"
+
 # Only new cells may move: every placed cell is locked around the placer.
 set locked {}
 foreach inst [$block getInsts] {
@@ -324,6 +381,7 @@ set patch_seconds [expr {[clock seconds] - $stage_start}]
 report_stage $out/final.rpt [list patch $patch_seconds]
 set report [open $out/final.rpt a]
 puts $report [format "%-24s %10d" patch_cells $added]
+puts $report [format "%-24s %10d" patch_slew_buffers $slew_count]
 puts $report [format "%-24s %10d" patch_bypassed [llength $bypassed]]
 puts $report [format "%-24s %10d" patch_nets [dict size $touched]]
 close $report
