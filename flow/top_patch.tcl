@@ -251,10 +251,12 @@ puts "top_patch: $hold_count hold buffers; [dict size $ends] endpoints still und
 # The global route's estimate of a long hop can fall short of its extracted
 # wire: in R49 a BUFx3 drove 184 um of the feeder band into a single load
 # at 369 ps at SS, against the 320 ps limit, after the final stage had met
-# timing. Every pin over patch_slew_fraction of its limit at any corner
-# gets a buffer halfway along from its driver, which then drives half the
-# wire. A split net has no parasitics until the final extraction, so the
-# pass runs once and the sign-off judges the result.
+# timing. Every standard-cell input over patch_slew_fraction of its limit
+# at any corner gets a buffer halfway along from its driver, which then
+# drives half the wire. The memories' pins have no slew limit and tie
+# cells drive constants, so both are left as they are. A split net has no
+# parasitics until the final extraction, so the pass runs once and the
+# sign-off judges the result.
 proc slew_pins {limit} {
     set_max_transition $limit [current_design]
     sta::redirect_string_begin
@@ -280,12 +282,18 @@ dict for {pin slew} [slew_pins [expr {$patch_slew_fraction * $slew_limit}]] {
         continue
     }
     set load [sta::sta_to_db_inst [get_cells -of_objects $term]]
+    if {[[$load getMaster] isBlock]} {
+        continue
+    }
     set driver ""
     foreach other [get_pins -of_objects [get_nets -of_objects $term] -filter direction==output] {
         set driver [sta::sta_to_db_inst [get_cells -of_objects $other]]
     }
     if {$driver eq ""} {
         puts [format "top_patch: %s at %.1f ps has no driving cell, no buffer" $pin $slew]
+        continue
+    }
+    if {[string match TIE* [[$driver getMaster] getName]]} {
         continue
     }
     lassign [$load getLocation] x y
