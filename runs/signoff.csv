@@ -12,7 +12,7 @@ magnesite_siso,period_ns,1.06667
 magnesite_siso,power_mw,296.888
 magnesite_siso,setup_slack_ns,0.11123
 magnesite_siso,synth_cells,29536
-magnesite_siso,timed_endpoints,54209
+magnesite_siso,timed_endpoints,57025
 magnesite_siso,wire_length_um,542043
 magnesite_siso_1000,bench_cycles,11049
 magnesite_siso_1000,bench_latency_cycles,840
