@@ -63,50 +63,46 @@ are empty in the GDS. Every figure that depends on them is an estimate.
 2 Status
 ========
 
-R48 builds both levels from the mended RTL. Its sign-off runs end
-``SIGNOFF PASS`` at the tile (28 checks) and at the top (30 checks), each
-with the record check against figures recorded from layouts that are
-byte-identical to its own (R47). These project layout checks pass on its
-layouts: scan shift through the tile's 8 chains alone and all 68 chains
-of the block, floorplan and SLVT targets, clock, and the tile track
-check. The checks that read both sign-off runs pass too (flat timing,
-summed drop 1.813% and 1.774%, mutant proof).
+R50 builds both levels from the RTL frozen at ``441cef8`` by one
+``make signoff`` from a clean checkout of ``f07a423``. Its sign-off runs
+end ``SIGNOFF PASS`` at the tile (28 checks) and at the top (30 checks),
+each with the record check, and every project check passes in the same
+invocation: scan shift through the tile's 8 chains alone and all 68
+chains of the block, four-state reset, floorplan and SLVT targets,
+clock, the tile track check, flat timing, summed drop and the mutant
+proof. R50's tile is byte-identical to R49's, and its top is R49's with
+one buffer that the top's patch stage puts halfway along a 184 um hop of
+the feeder band, whose end R49's electrical check found at 369 ps at SS
+against the 320 ps limit (section 11). Figures marked (R49) were measured
+on R49's layouts.
 
-The four-state reset check failed in R48's ``make signoff``, which
-therefore exited with an error. It stopped at elaboration, because Icarus
-cannot elaborate one line of the top's slot scheduler in the RTL of
-``ee2e57d``. On R48's build with the frozen RTL of ``95679ea``, the
-four-state reset check passes, as do the top's sign-off items that read
-the RTL (lock, design, bench, coverage, mutants, rtl, equiv and gatesim).
+The tile's release run (``signoff run --release``) on R49's build ends
+``SIGNOFF PASS`` with 28 checks. The top's release run ends ``SIGNOFF
+PASS`` with 30 checks, and ``make handoff`` writes the views of both
+levels and passes both of its checks, each on a second build of
+``f07a423`` whose top is byte-identical to R50's.
 
-On R48's build the tile's release run (``signoff run --release``) ends
-``SIGNOFF PASS`` with 28 checks. The top's release run and
-``make handoff`` have not been run on R48's build. They last ran on the
-builds of R45 and R46, whose layouts are of the RTL before the
-configuration-bank mend, and those results do not hold for the current
-layouts.
-
-The two checks that judge the hierarchical views of R48 are listed below.
+The two checks that judge the hierarchical views are listed below.
 
 ===============================  ==============  ==============================================
 Item                             Result          Figure
 ===============================  ==============  ==============================================
-Project check, flat timing       pass (R48)      The whole block flat has no negative slack on
-                                                 any side (worst +25.7 ps setup at SS, +6.7 ps
+Project check, flat timing       pass (R49)      The whole block flat has no negative slack on
+                                                 any side (worst +37.6 ps setup at SS, +5.5 ps
                                                  hold at FF). On the side each tile view is
                                                  built for, every tile port path agrees with
-                                                 flat timing within 7.6 ps. On SS hold, TT
+                                                 flat timing within 5.9 ps. On SS hold, TT
                                                  setup and FF setup the views are up to
-                                                 25.6 ps optimistic, a limit of the sign-off
+                                                 22.0 ps optimistic, a limit of the sign-off
                                                  command (one view a corner, one
                                                  clock-to-output arc a view). There the flat
                                                  slack stands in.
-Hand-off Liberty of the top      not run (R48)   ``make handoff`` has not been run on R48's
-                                                 build, so the top's Liberty of the current
-                                                 layouts has not been written or checked.
+Hand-off Liberty of the top      pass (R50)      ``make handoff``: the top's Liberty agrees with
+                                                 its routed timing within 6.7 ps on every port
+                                                 group of the side each view is built for.
 ===============================  ==============  ==============================================
 
-R48's tile holds 35,355 cells with 940 hold cells and draws 11.12 mW,
+R49's tile holds 35,929 cells with 982 hold cells and draws 11.21 mW,
 against 34,915 cells, 880 hold cells and 11.09 mW in release 1.1 (R40)
 and 36,397 cells, 751 hold cells and 12.22 mW in release 1.0.1 (R32).
 
@@ -119,8 +115,9 @@ within 5.3 ps on their sides, summed drop 1.956% and 1.834%, mutant
 proof), and the grade's clock figures (section 4) are from its clock
 check. The grade's tile holds 35,083 cells with 827 hold cells and draws
 11.82 mW of its 12.22 mW limit (R41). These layouts are of release 1.1's
-RTL (``bbc70d9``) and carry neither mend, so the three decoding faults
-and the two configuration-bank faults remain in them. R43 rebuilt both
+RTL (``bbc70d9``) and carry none of the three mends, so the three
+decoding faults, the two configuration-bank faults and the two
+early-marker faults remain in them. R43 rebuilt both
 levels of the grade to the same bytes by one ``make GRADE=1000 signoff``
 (``SIGNOFF PASS`` with 28 and 30 checks). The grade's tile release run
 passes and its hand-off views pass both checks (R43), and its top release
