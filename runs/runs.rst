@@ -68,6 +68,7 @@ R46   make signoff, unchanged clone    release      +90.3     0        +11.7   0
 R47   tile, banks mended, slew fix     sign-off     +25.7     0        +6.7    0         pass    5,120
 R48   make signoff, banks mended       sign-off     +112.3    0        +11.8   0         pass    5,019
 R49   make signoff, top fails two      sign-off     +111.2    0        +7.7    0         pass    5,358
+R50   make signoff, top slew pass      sign-off     +111.2    0        +7.7    0         pass    5,358
 ====  ===============================  ===========  ========  =======  ======  ========  ======  ==========
 
 2 Records
