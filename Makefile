@@ -320,6 +320,29 @@ test-directed: $(DIRECTED_BENCH)
 	done; \
 	[ -z "$$failed" ]
 
+# Tile banks: lanes of the top whose tiles take their configuration chain
+# from a packet lane of their own, so that packets can run ahead of a first
+# slot, at both metric widths
+BANKS_BENCH := $(DIRECTED)/banks/Vtile_banks_tb
+BANKS_FILES  = $(filter-out tb/%,$(DIRECTED_FILES)) tests/tile_banks_tb.sv
+
+.PHONY: test-banks
+
+$(BANKS_BENCH): $(BANKS_FILES)
+	@mkdir -p $(DIRECTED)/banks
+	verilator --binary --timing -j 4 --top-module tile_banks_tb --timescale 1ns/1ps -Wno-fatal \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(DIRECTED)/banks $(BANKS_FILES) \
+	    > $(DIRECTED)/banks_build.log 2>&1 || (tail -20 $(DIRECTED)/banks_build.log; exit 1)
+
+test-banks: $(BANKS_BENCH)
+	@log=$(DIRECTED)/banks.log; \
+	if timeout 120 $(BANKS_BENCH) +period_ns=1.06667 > $$log 2>&1 \
+	    && grep -qx "BENCH PASS" $$log && ! grep -q "^ERROR\|BENCH FAIL\|%Error\|Assertion failed" $$log; then \
+	    grep "^SM_WIDTH" $$log; echo "test-banks: passed"; \
+	else \
+	    grep "^SM_WIDTH\|^ERROR\|%Error\|BENCH" $$log | head -20; echo "test-banks: FAILED ($$log)"; exit 1; \
+	fi
+
 # Pictures of the routed levels for the run records
 pictures: runs/$(TILE_NAME)_routed.png runs/$(TOP_NAME)_routed.png
 

@@ -129,6 +129,12 @@ configuration at that slot. The top holds the first slot of each data set
 on every lane until the last tile of the chain has had the packet for 16
 edges.
 
+The tile holds the configurations of the last four good packets, each
+tagged with its count. A first slot therefore finds its data set's
+configuration as long as at most three good packets have followed the
+data set's own, however close together they come at ``cfg_in_*``. A
+fourth takes the bank.
+
 4 Conflicts and their outcomes
 ==============================
 

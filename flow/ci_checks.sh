@@ -56,6 +56,7 @@ step model_tests python3 -m pytest -q tests/model
 step model_bounds python3 -m model.bounds
 step cases_current python3 tests/gen_cases.py --check
 step test_directed make test-directed
+step test_banks make test-banks
 wait
 step mutants_siso_tile signoff run signoff/siso_tile.toml -j 3 --only mutants \
     --out build/signoff/ci_siso_tile_mutants

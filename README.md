@@ -84,6 +84,15 @@ guards the tag clear and `payload_noise` idle-cycle codes inside lane 0's
 payloads. The tile keeps release 1.1's core, outline and pins (its count
 pins are added on the same edges), and the top its die and bump plan.
 
+`make test-banks` drives the tile through a lane of the top whose
+configuration chain comes from a packet lane of its own, at `SM_WIDTH` 8
+and 7. Up to three good packets of later data sets may reach the tile
+before a data set's first slot and its outputs are unchanged, while a
+fourth takes its bank. A tile fault that keeps only the last two good
+packets (each good packet writing every bank but the next) fails it, and
+no output at the block's ports can show that fault while the sender keeps
+rules S1 and S2 (verification document, section 2.2).
+
 R49, one `make signoff` from a clean clone of `441cef8`, ended
 `SIGNOFF PASS` at the tile (28 checks) and every project check passed in
 the same invocation, but the top's sign-off failed two checks:
@@ -148,8 +157,8 @@ Noticed and not changed:
 
 - The model has no block buffer, so `bank_ahead` stops after six rounds:
   a seventh is dropped whole by the full buffer, as specified.
-- The directed cases run on the RTL alone, outside sign-off's bench, so
-  they have no gate-level runs and count for neither coverage nor
+- The directed cases and `make test-banks` run on the RTL alone, outside
+  sign-off's bench, so they have no gate-level runs and count for neither coverage nor
   mutants. The top's survivors 28 and 95 (packet waits of lanes 3 and 2)
   are caught only by `packet_lead`, and the tile's survivor 8 (a bank
   kept valid at the tag clear) only by `set_wrap` (scratch runs).
@@ -193,10 +202,11 @@ project's sign-off and which the project needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and bound proof, case check, directed case, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check, and the last three for the 1000 MHz tile |
+| `make ci` | the test command: model tests and bound proof, case check, directed cases, tile banks, bench, coverage and mutants at both levels, tile through placement, early sign-off, floorplan check, and the last three for the 1000 MHz tile |
 | `make views gds-top` | both levels to GDS (in R40 the tile 18 minutes on 8 threads, the top 56 minutes on 12) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both levels and the project's checks (2 h 36 min in R50, largest process 24.0 GB); `make signoff GRADE=1000` does the same for the 1000 MHz grade |
 | `make checks` | the project's own checks: scan shift, four-state reset, targets, clock, the top's M6 tracks over the routed tile, flat timing, summed drop, mutant proof |
+| `make test-banks` | the tile's configuration banks under packets of up to four later data sets before a first slot, at both metric widths |
 | `make test-directed` | the eight directed cases (`bank_keep`, `bank_ahead`, `packet_lead`, `bank_hold`, `bank_lag`, `marker_burst`, `set_wrap`, `payload_noise`) on the bench, beside the bench's twelve runs |
 | `make check-faults` | each project check on an input broken on purpose |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) into `build/handoff`, with two checks of them |
@@ -220,7 +230,7 @@ the project's runs is in `runs/runs.rst` and the records beside it.
 | `doc/` | specification, interface, verification, design review, integration datasheet |
 | `model/` | bit-exact reference model and bound search |
 | `rtl/` | SystemVerilog of the tile, the top, the clock-gate wrapper and the SRAM models |
-| `tb/`, `tests/` | testbench, case generator, generated cases, model tests, fault cases |
+| `tb/`, `tests/` | testbench, case generator, generated cases, tile bank bench, model tests, fault cases |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and view scripts, constraints, the project's checks (`flow/checks/`) |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration with the locked limits |
 | `runs/` | run table, run records and layout pictures |
